@@ -83,8 +83,13 @@ export SETUP_SLACK_MARGIN = 0
 # Timing is repaired after the tree only. The global-route repair would take the hold repair of
 # about 15,000 scan and macro inputs through a second pass on 160,000 cells.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/slew_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/supply_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Detailed routing stops after DETAILED_ROUTE_END_ITERATION passes (flow/flow.mk). Its first
+# pass took 48 minutes and each later one about an hour on the first full pass.
+# Antenna repair after detailed routing starts the router again on every violation left, so it
+# is skipped while violations remain. Global routing repairs antennas with diodes before it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(OEI_FLOW)/final_report_setup.tcl

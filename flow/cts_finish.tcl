@@ -64,9 +64,10 @@ set ::macro_clock_pins $held
 puts "cts: clk_input_buffer drives [llength $loads] loads from the pin"
 
 # MACROS ONTO THE FLOP TREE
-# Each macro clock pin joins the tree one level above the leaf nearest to it, among those that
-# descend from its own clock net, so a gated macro stays behind its gate. The macros are then
-# clocked about one leaf buffer early, which gives their inputs room for the 50 ps hold time.
+# Each macro clock pin joins the leaf net nearest to it, among those that descend from its own
+# clock net, so a gated macro stays behind its gate. Hanging the pins one level above the leaf
+# instead, to clock the macros early, raised the skew at SS from 131 to 167 ps on the first full
+# tree, so the hold time of the macro inputs is left to the hold repair.
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
@@ -103,13 +104,6 @@ foreach entry $::macro_clock_pins {
     if {$best_distance < 0 || $gap < $best_distance} {
       set best $leaf
       set best_distance $gap
-    }
-  }
-  set driver [$best getFirstOutput]
-  if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
-    set parent [[[$driver getInst] findITerm A] getNet]
-    if {$parent ne "NULL"} {
-      set best $parent
     }
   }
   $iterm connect $best

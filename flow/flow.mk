@@ -8,8 +8,11 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/oei/$(FLOW_VARIANT)
 FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Results repeat only at a fixed thread count, so each stage has its own. Routing gets more.
+# Detailed routing peaked at 44.8 GB on 14 threads, so it gets 12 of the 15 cores and runs
+# alone. DRT_END_ITER bounds its passes.
 FLOW_THREADS = 8
-ROUTE_THREADS = 14
+ROUTE_THREADS = 12
+DRT_END_ITER ?= 2
 
 # The platform overwrites DONT_USE_CELLS, so the list is given here. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -47,7 +50,7 @@ flow-clock-report:
 	done; grep -E "^(clk at|  |CLOCK)" $(FLOW_LOGS)/clock_report.log; exit $$status
 
 flow-route: flow-cts
-	$(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) route
+	$(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER) route
 
 flow-final: flow-route
 	$(FLOW_MAKE) finish

@@ -13,8 +13,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
+# M8 and M9 carry the bump current across the die. Each strap is 1.92 um wide, under the deck's
+# 2 um limit, with 1.28 um to its neighbour of the other net, so each net repeats every 6.4 um
+# and at least two straps of each lie wholly under every 16 um pad, whichever column it stands
+# in. The first pass had 1.6 um straps every 10 um, and only one VSS strap under each VSS pad.
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.28 -pitch 6.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.28 -pitch 6.4 -offset 1.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -57,11 +57,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 SIGNOFF_STEP_LOGS ?= build/signoff/steps
 CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 SIGNOFF_STEPS = signoff-flow signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
-	check-floorplan check-pace ir-map handoff-views
+	check-floorplan check-pace check-bump-sources ir-map handoff-views
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-flow signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift check-floorplan \
-	check-pace ir-map
+	check-pace check-bump-sources ir-map
 .NOTPARALLEL: signoff
 
 signoff: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
@@ -109,6 +109,10 @@ check-floorplan:
 
 check-pace:
 	scripts/pace_check.sh
+
+# The IR run feeds the grid at the points in signoff/oei.toml, which must be those of this grid.
+check-bump-sources:
+	$(PYTHON) scripts/bump_sources_check.py --odb $(FINAL_ODB)
 
 # The power of each instance comes from the sign-off run's workload table when it exists.
 ir-map:

@@ -1,9 +1,9 @@
 # Feed points of the bump checkerboard for the [power] sources of the sign-off configuration.
 # Bumps stand on a 50 um pitch from the southwest corner of the die, centred at (25 + 50i,
 # 25 + 50j) um, VDD where i + j is even. Each is a 16 um pad, and it feeds every M9 strap of its
-# own net whose centre line lies under the pad, over the length of strap that the pad covers. That
-# length is given as ten points 1.6 um apart, one strap width each. The database is named by
-# BUMP_ODB.
+# own net that lies wholly under the pad, over the length of strap that the pad covers. That
+# length is given as ten points 1.6 um apart. A strap only partly under a pad is not fed. The
+# database is named by BUMP_ODB.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +23,8 @@ foreach name {VDD VSS} {
         continue
       }
       set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      dict lappend straps $name [list $centre [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+      dict lappend straps $name [list $centre [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $width]
     }
   }
 }
@@ -38,8 +39,8 @@ for {set i 0} {[expr {$pitch / 2 + $i * $pitch + $pad / 2}] <= $die_width} {incr
     set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
     set fed 0
     foreach strap [dict get $straps $net] {
-      lassign $strap centre low high
-      if {abs($centre - $x) > $pad / 2 || $y < $low || $y > $high} {
+      lassign $strap centre low high width
+      if {abs($centre - $x) + $width / 2 > $pad / 2 || $y < $low || $y > $high} {
         continue
       }
       foreach offset {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2} {
@@ -50,8 +51,8 @@ for {set i 0} {[expr {$pitch / 2 + $i * $pitch + $pad / 2}] <= $die_width} {incr
       }
       incr fed
     }
-    if {$fed == 0} {
-      puts stderr "no $net strap under the bump at ($x, $y)"
+    if {$fed < 2} {
+      puts stderr "$fed $net straps wholly under the bump at ($x, $y), fewer than the two that flow/pdn.tcl plans"
       exit 1
     }
     incr pads

@@ -77,16 +77,26 @@ macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
 # 16 bumps on a 231.12 x 227.07 um die, from scripts/bump_sources.tcl
 sources.VDD = [
-  ["M9", 29.160, 17.800],
-  ["M9", 29.160, 19.400],
-  ["M9", 29.160, 21.000],
-  ["M9", 29.160, 22.600],
-  ["M9", 29.160, 24.200],
-  ["M9", 29.160, 25.800],
-  ["M9", 29.160, 27.400],
-  ["M9", 29.160, 29.000],
-  ["M9", 29.160, 30.600],
-  ["M9", 29.160, 32.200],
+  ["M9", 31.960, 17.800],
+  ["M9", 31.960, 19.400],
+  ["M9", 31.960, 21.000],
+  ["M9", 31.960, 22.600],
+  ["M9", 31.960, 24.200],
+  ["M9", 31.960, 25.800],
+  ["M9", 31.960, 27.400],
+  ["M9", 31.960, 29.000],
+  ["M9", 31.960, 30.600],
+  ["M9", 31.960, 32.200],
+  ["M9", 25.560, 17.800],
+  ["M9", 25.560, 19.400],
+  ["M9", 25.560, 21.000],
+  ["M9", 25.560, 22.600],
+  ["M9", 25.560, 24.200],
+  ["M9", 25.560, 25.800],
+  ["M9", 25.560, 27.400],
+  ["M9", 25.560, 29.000],
+  ["M9", 25.560, 30.600],
+  ["M9", 25.560, 32.200],
   ["M9", 19.160, 17.800],
   ["M9", 19.160, 19.400],
   ["M9", 19.160, 21.000],
@@ -97,16 +107,26 @@ sources.VDD = [
   ["M9", 19.160, 29.000],
   ["M9", 19.160, 30.600],
   ["M9", 19.160, 32.200],
-  ["M9", 29.160, 117.800],
-  ["M9", 29.160, 119.400],
-  ["M9", 29.160, 121.000],
-  ["M9", 29.160, 122.600],
-  ["M9", 29.160, 124.200],
-  ["M9", 29.160, 125.800],
-  ["M9", 29.160, 127.400],
-  ["M9", 29.160, 129.000],
-  ["M9", 29.160, 130.600],
-  ["M9", 29.160, 132.200],
+  ["M9", 31.960, 117.800],
+  ["M9", 31.960, 119.400],
+  ["M9", 31.960, 121.000],
+  ["M9", 31.960, 122.600],
+  ["M9", 31.960, 124.200],
+  ["M9", 31.960, 125.800],
+  ["M9", 31.960, 127.400],
+  ["M9", 31.960, 129.000],
+  ["M9", 31.960, 130.600],
+  ["M9", 31.960, 132.200],
+  ["M9", 25.560, 117.800],
+  ["M9", 25.560, 119.400],
+  ["M9", 25.560, 121.000],
+  ["M9", 25.560, 122.600],
+  ["M9", 25.560, 124.200],
+  ["M9", 25.560, 125.800],
+  ["M9", 25.560, 127.400],
+  ["M9", 25.560, 129.000],
+  ["M9", 25.560, 130.600],
+  ["M9", 25.560, 132.200],
   ["M9", 19.160, 117.800],
   ["M9", 19.160, 119.400],
   ["M9", 19.160, 121.000],
@@ -117,86 +137,86 @@ sources.VDD = [
   ["M9", 19.160, 129.000],
   ["M9", 19.160, 130.600],
   ["M9", 19.160, 132.200],
-  ["M9", 79.160, 67.800],
-  ["M9", 79.160, 69.400],
-  ["M9", 79.160, 71.000],
-  ["M9", 79.160, 72.600],
-  ["M9", 79.160, 74.200],
-  ["M9", 79.160, 75.800],
-  ["M9", 79.160, 77.400],
-  ["M9", 79.160, 79.000],
-  ["M9", 79.160, 80.600],
-  ["M9", 79.160, 82.200],
-  ["M9", 69.160, 67.800],
-  ["M9", 69.160, 69.400],
-  ["M9", 69.160, 71.000],
-  ["M9", 69.160, 72.600],
-  ["M9", 69.160, 74.200],
-  ["M9", 69.160, 75.800],
-  ["M9", 69.160, 77.400],
-  ["M9", 69.160, 79.000],
-  ["M9", 69.160, 80.600],
-  ["M9", 69.160, 82.200],
-  ["M9", 79.160, 167.800],
-  ["M9", 79.160, 169.400],
-  ["M9", 79.160, 171.000],
-  ["M9", 79.160, 172.600],
-  ["M9", 79.160, 174.200],
-  ["M9", 79.160, 175.800],
-  ["M9", 79.160, 177.400],
-  ["M9", 79.160, 179.000],
-  ["M9", 79.160, 180.600],
-  ["M9", 79.160, 182.200],
-  ["M9", 69.160, 167.800],
-  ["M9", 69.160, 169.400],
-  ["M9", 69.160, 171.000],
-  ["M9", 69.160, 172.600],
-  ["M9", 69.160, 174.200],
-  ["M9", 69.160, 175.800],
-  ["M9", 69.160, 177.400],
-  ["M9", 69.160, 179.000],
-  ["M9", 69.160, 180.600],
-  ["M9", 69.160, 182.200],
-  ["M9", 129.160, 17.800],
-  ["M9", 129.160, 19.400],
-  ["M9", 129.160, 21.000],
-  ["M9", 129.160, 22.600],
-  ["M9", 129.160, 24.200],
-  ["M9", 129.160, 25.800],
-  ["M9", 129.160, 27.400],
-  ["M9", 129.160, 29.000],
-  ["M9", 129.160, 30.600],
-  ["M9", 129.160, 32.200],
-  ["M9", 119.160, 17.800],
-  ["M9", 119.160, 19.400],
-  ["M9", 119.160, 21.000],
-  ["M9", 119.160, 22.600],
-  ["M9", 119.160, 24.200],
-  ["M9", 119.160, 25.800],
-  ["M9", 119.160, 27.400],
-  ["M9", 119.160, 29.000],
-  ["M9", 119.160, 30.600],
-  ["M9", 119.160, 32.200],
-  ["M9", 129.160, 117.800],
-  ["M9", 129.160, 119.400],
-  ["M9", 129.160, 121.000],
-  ["M9", 129.160, 122.600],
-  ["M9", 129.160, 124.200],
-  ["M9", 129.160, 125.800],
-  ["M9", 129.160, 127.400],
-  ["M9", 129.160, 129.000],
-  ["M9", 129.160, 130.600],
-  ["M9", 129.160, 132.200],
-  ["M9", 119.160, 117.800],
-  ["M9", 119.160, 119.400],
-  ["M9", 119.160, 121.000],
-  ["M9", 119.160, 122.600],
-  ["M9", 119.160, 124.200],
-  ["M9", 119.160, 125.800],
-  ["M9", 119.160, 127.400],
-  ["M9", 119.160, 129.000],
-  ["M9", 119.160, 130.600],
-  ["M9", 119.160, 132.200],
+  ["M9", 76.760, 67.800],
+  ["M9", 76.760, 69.400],
+  ["M9", 76.760, 71.000],
+  ["M9", 76.760, 72.600],
+  ["M9", 76.760, 74.200],
+  ["M9", 76.760, 75.800],
+  ["M9", 76.760, 77.400],
+  ["M9", 76.760, 79.000],
+  ["M9", 76.760, 80.600],
+  ["M9", 76.760, 82.200],
+  ["M9", 70.360, 67.800],
+  ["M9", 70.360, 69.400],
+  ["M9", 70.360, 71.000],
+  ["M9", 70.360, 72.600],
+  ["M9", 70.360, 74.200],
+  ["M9", 70.360, 75.800],
+  ["M9", 70.360, 77.400],
+  ["M9", 70.360, 79.000],
+  ["M9", 70.360, 80.600],
+  ["M9", 70.360, 82.200],
+  ["M9", 76.760, 167.800],
+  ["M9", 76.760, 169.400],
+  ["M9", 76.760, 171.000],
+  ["M9", 76.760, 172.600],
+  ["M9", 76.760, 174.200],
+  ["M9", 76.760, 175.800],
+  ["M9", 76.760, 177.400],
+  ["M9", 76.760, 179.000],
+  ["M9", 76.760, 180.600],
+  ["M9", 76.760, 182.200],
+  ["M9", 70.360, 167.800],
+  ["M9", 70.360, 169.400],
+  ["M9", 70.360, 171.000],
+  ["M9", 70.360, 172.600],
+  ["M9", 70.360, 174.200],
+  ["M9", 70.360, 175.800],
+  ["M9", 70.360, 177.400],
+  ["M9", 70.360, 179.000],
+  ["M9", 70.360, 180.600],
+  ["M9", 70.360, 182.200],
+  ["M9", 127.960, 17.800],
+  ["M9", 127.960, 19.400],
+  ["M9", 127.960, 21.000],
+  ["M9", 127.960, 22.600],
+  ["M9", 127.960, 24.200],
+  ["M9", 127.960, 25.800],
+  ["M9", 127.960, 27.400],
+  ["M9", 127.960, 29.000],
+  ["M9", 127.960, 30.600],
+  ["M9", 127.960, 32.200],
+  ["M9", 121.560, 17.800],
+  ["M9", 121.560, 19.400],
+  ["M9", 121.560, 21.000],
+  ["M9", 121.560, 22.600],
+  ["M9", 121.560, 24.200],
+  ["M9", 121.560, 25.800],
+  ["M9", 121.560, 27.400],
+  ["M9", 121.560, 29.000],
+  ["M9", 121.560, 30.600],
+  ["M9", 121.560, 32.200],
+  ["M9", 127.960, 117.800],
+  ["M9", 127.960, 119.400],
+  ["M9", 127.960, 121.000],
+  ["M9", 127.960, 122.600],
+  ["M9", 127.960, 124.200],
+  ["M9", 127.960, 125.800],
+  ["M9", 127.960, 127.400],
+  ["M9", 127.960, 129.000],
+  ["M9", 127.960, 130.600],
+  ["M9", 127.960, 132.200],
+  ["M9", 121.560, 117.800],
+  ["M9", 121.560, 119.400],
+  ["M9", 121.560, 121.000],
+  ["M9", 121.560, 122.600],
+  ["M9", 121.560, 124.200],
+  ["M9", 121.560, 125.800],
+  ["M9", 121.560, 127.400],
+  ["M9", 121.560, 129.000],
+  ["M9", 121.560, 130.600],
+  ["M9", 121.560, 132.200],
   ["M9", 179.160, 67.800],
   ["M9", 179.160, 69.400],
   ["M9", 179.160, 71.000],
@@ -207,16 +227,16 @@ sources.VDD = [
   ["M9", 179.160, 79.000],
   ["M9", 179.160, 80.600],
   ["M9", 179.160, 82.200],
-  ["M9", 169.160, 67.800],
-  ["M9", 169.160, 69.400],
-  ["M9", 169.160, 71.000],
-  ["M9", 169.160, 72.600],
-  ["M9", 169.160, 74.200],
-  ["M9", 169.160, 75.800],
-  ["M9", 169.160, 77.400],
-  ["M9", 169.160, 79.000],
-  ["M9", 169.160, 80.600],
-  ["M9", 169.160, 82.200],
+  ["M9", 172.760, 67.800],
+  ["M9", 172.760, 69.400],
+  ["M9", 172.760, 71.000],
+  ["M9", 172.760, 72.600],
+  ["M9", 172.760, 74.200],
+  ["M9", 172.760, 75.800],
+  ["M9", 172.760, 77.400],
+  ["M9", 172.760, 79.000],
+  ["M9", 172.760, 80.600],
+  ["M9", 172.760, 82.200],
   ["M9", 179.160, 167.800],
   ["M9", 179.160, 169.400],
   ["M9", 179.160, 171.000],
@@ -227,98 +247,198 @@ sources.VDD = [
   ["M9", 179.160, 179.000],
   ["M9", 179.160, 180.600],
   ["M9", 179.160, 182.200],
-  ["M9", 169.160, 167.800],
-  ["M9", 169.160, 169.400],
-  ["M9", 169.160, 171.000],
-  ["M9", 169.160, 172.600],
-  ["M9", 169.160, 174.200],
-  ["M9", 169.160, 175.800],
-  ["M9", 169.160, 177.400],
-  ["M9", 169.160, 179.000],
-  ["M9", 169.160, 180.600],
-  ["M9", 169.160, 182.200]
+  ["M9", 172.760, 167.800],
+  ["M9", 172.760, 169.400],
+  ["M9", 172.760, 171.000],
+  ["M9", 172.760, 172.600],
+  ["M9", 172.760, 174.200],
+  ["M9", 172.760, 175.800],
+  ["M9", 172.760, 177.400],
+  ["M9", 172.760, 179.000],
+  ["M9", 172.760, 180.600],
+  ["M9", 172.760, 182.200]
 ]
 sources.VSS = [
-  ["M9", 24.160, 67.800],
-  ["M9", 24.160, 69.400],
-  ["M9", 24.160, 71.000],
-  ["M9", 24.160, 72.600],
-  ["M9", 24.160, 74.200],
-  ["M9", 24.160, 75.800],
-  ["M9", 24.160, 77.400],
-  ["M9", 24.160, 79.000],
-  ["M9", 24.160, 80.600],
-  ["M9", 24.160, 82.200],
-  ["M9", 24.160, 167.800],
-  ["M9", 24.160, 169.400],
-  ["M9", 24.160, 171.000],
-  ["M9", 24.160, 172.600],
-  ["M9", 24.160, 174.200],
-  ["M9", 24.160, 175.800],
-  ["M9", 24.160, 177.400],
-  ["M9", 24.160, 179.000],
-  ["M9", 24.160, 180.600],
-  ["M9", 24.160, 182.200],
-  ["M9", 74.160, 17.800],
-  ["M9", 74.160, 19.400],
-  ["M9", 74.160, 21.000],
-  ["M9", 74.160, 22.600],
-  ["M9", 74.160, 24.200],
-  ["M9", 74.160, 25.800],
-  ["M9", 74.160, 27.400],
-  ["M9", 74.160, 29.000],
-  ["M9", 74.160, 30.600],
-  ["M9", 74.160, 32.200],
-  ["M9", 74.160, 117.800],
-  ["M9", 74.160, 119.400],
-  ["M9", 74.160, 121.000],
-  ["M9", 74.160, 122.600],
-  ["M9", 74.160, 124.200],
-  ["M9", 74.160, 125.800],
-  ["M9", 74.160, 127.400],
-  ["M9", 74.160, 129.000],
-  ["M9", 74.160, 130.600],
-  ["M9", 74.160, 132.200],
-  ["M9", 124.160, 67.800],
-  ["M9", 124.160, 69.400],
-  ["M9", 124.160, 71.000],
-  ["M9", 124.160, 72.600],
-  ["M9", 124.160, 74.200],
-  ["M9", 124.160, 75.800],
-  ["M9", 124.160, 77.400],
-  ["M9", 124.160, 79.000],
-  ["M9", 124.160, 80.600],
-  ["M9", 124.160, 82.200],
-  ["M9", 124.160, 167.800],
-  ["M9", 124.160, 169.400],
-  ["M9", 124.160, 171.000],
-  ["M9", 124.160, 172.600],
-  ["M9", 124.160, 174.200],
-  ["M9", 124.160, 175.800],
-  ["M9", 124.160, 177.400],
-  ["M9", 124.160, 179.000],
-  ["M9", 124.160, 180.600],
-  ["M9", 124.160, 182.200],
-  ["M9", 174.160, 17.800],
-  ["M9", 174.160, 19.400],
-  ["M9", 174.160, 21.000],
-  ["M9", 174.160, 22.600],
-  ["M9", 174.160, 24.200],
-  ["M9", 174.160, 25.800],
-  ["M9", 174.160, 27.400],
-  ["M9", 174.160, 29.000],
-  ["M9", 174.160, 30.600],
-  ["M9", 174.160, 32.200],
-  ["M9", 174.160, 117.800],
-  ["M9", 174.160, 119.400],
-  ["M9", 174.160, 121.000],
-  ["M9", 174.160, 122.600],
-  ["M9", 174.160, 124.200],
-  ["M9", 174.160, 125.800],
-  ["M9", 174.160, 127.400],
-  ["M9", 174.160, 129.000],
-  ["M9", 174.160, 130.600],
-  ["M9", 174.160, 132.200]
+  ["M9", 28.760, 67.800],
+  ["M9", 28.760, 69.400],
+  ["M9", 28.760, 71.000],
+  ["M9", 28.760, 72.600],
+  ["M9", 28.760, 74.200],
+  ["M9", 28.760, 75.800],
+  ["M9", 28.760, 77.400],
+  ["M9", 28.760, 79.000],
+  ["M9", 28.760, 80.600],
+  ["M9", 28.760, 82.200],
+  ["M9", 22.360, 67.800],
+  ["M9", 22.360, 69.400],
+  ["M9", 22.360, 71.000],
+  ["M9", 22.360, 72.600],
+  ["M9", 22.360, 74.200],
+  ["M9", 22.360, 75.800],
+  ["M9", 22.360, 77.400],
+  ["M9", 22.360, 79.000],
+  ["M9", 22.360, 80.600],
+  ["M9", 22.360, 82.200],
+  ["M9", 28.760, 167.800],
+  ["M9", 28.760, 169.400],
+  ["M9", 28.760, 171.000],
+  ["M9", 28.760, 172.600],
+  ["M9", 28.760, 174.200],
+  ["M9", 28.760, 175.800],
+  ["M9", 28.760, 177.400],
+  ["M9", 28.760, 179.000],
+  ["M9", 28.760, 180.600],
+  ["M9", 28.760, 182.200],
+  ["M9", 22.360, 167.800],
+  ["M9", 22.360, 169.400],
+  ["M9", 22.360, 171.000],
+  ["M9", 22.360, 172.600],
+  ["M9", 22.360, 174.200],
+  ["M9", 22.360, 175.800],
+  ["M9", 22.360, 177.400],
+  ["M9", 22.360, 179.000],
+  ["M9", 22.360, 180.600],
+  ["M9", 22.360, 182.200],
+  ["M9", 79.960, 17.800],
+  ["M9", 79.960, 19.400],
+  ["M9", 79.960, 21.000],
+  ["M9", 79.960, 22.600],
+  ["M9", 79.960, 24.200],
+  ["M9", 79.960, 25.800],
+  ["M9", 79.960, 27.400],
+  ["M9", 79.960, 29.000],
+  ["M9", 79.960, 30.600],
+  ["M9", 79.960, 32.200],
+  ["M9", 73.560, 17.800],
+  ["M9", 73.560, 19.400],
+  ["M9", 73.560, 21.000],
+  ["M9", 73.560, 22.600],
+  ["M9", 73.560, 24.200],
+  ["M9", 73.560, 25.800],
+  ["M9", 73.560, 27.400],
+  ["M9", 73.560, 29.000],
+  ["M9", 73.560, 30.600],
+  ["M9", 73.560, 32.200],
+  ["M9", 79.960, 117.800],
+  ["M9", 79.960, 119.400],
+  ["M9", 79.960, 121.000],
+  ["M9", 79.960, 122.600],
+  ["M9", 79.960, 124.200],
+  ["M9", 79.960, 125.800],
+  ["M9", 79.960, 127.400],
+  ["M9", 79.960, 129.000],
+  ["M9", 79.960, 130.600],
+  ["M9", 79.960, 132.200],
+  ["M9", 73.560, 117.800],
+  ["M9", 73.560, 119.400],
+  ["M9", 73.560, 121.000],
+  ["M9", 73.560, 122.600],
+  ["M9", 73.560, 124.200],
+  ["M9", 73.560, 125.800],
+  ["M9", 73.560, 127.400],
+  ["M9", 73.560, 129.000],
+  ["M9", 73.560, 130.600],
+  ["M9", 73.560, 132.200],
+  ["M9", 131.160, 67.800],
+  ["M9", 131.160, 69.400],
+  ["M9", 131.160, 71.000],
+  ["M9", 131.160, 72.600],
+  ["M9", 131.160, 74.200],
+  ["M9", 131.160, 75.800],
+  ["M9", 131.160, 77.400],
+  ["M9", 131.160, 79.000],
+  ["M9", 131.160, 80.600],
+  ["M9", 131.160, 82.200],
+  ["M9", 124.760, 67.800],
+  ["M9", 124.760, 69.400],
+  ["M9", 124.760, 71.000],
+  ["M9", 124.760, 72.600],
+  ["M9", 124.760, 74.200],
+  ["M9", 124.760, 75.800],
+  ["M9", 124.760, 77.400],
+  ["M9", 124.760, 79.000],
+  ["M9", 124.760, 80.600],
+  ["M9", 124.760, 82.200],
+  ["M9", 118.360, 67.800],
+  ["M9", 118.360, 69.400],
+  ["M9", 118.360, 71.000],
+  ["M9", 118.360, 72.600],
+  ["M9", 118.360, 74.200],
+  ["M9", 118.360, 75.800],
+  ["M9", 118.360, 77.400],
+  ["M9", 118.360, 79.000],
+  ["M9", 118.360, 80.600],
+  ["M9", 118.360, 82.200],
+  ["M9", 131.160, 167.800],
+  ["M9", 131.160, 169.400],
+  ["M9", 131.160, 171.000],
+  ["M9", 131.160, 172.600],
+  ["M9", 131.160, 174.200],
+  ["M9", 131.160, 175.800],
+  ["M9", 131.160, 177.400],
+  ["M9", 131.160, 179.000],
+  ["M9", 131.160, 180.600],
+  ["M9", 131.160, 182.200],
+  ["M9", 124.760, 167.800],
+  ["M9", 124.760, 169.400],
+  ["M9", 124.760, 171.000],
+  ["M9", 124.760, 172.600],
+  ["M9", 124.760, 174.200],
+  ["M9", 124.760, 175.800],
+  ["M9", 124.760, 177.400],
+  ["M9", 124.760, 179.000],
+  ["M9", 124.760, 180.600],
+  ["M9", 124.760, 182.200],
+  ["M9", 118.360, 167.800],
+  ["M9", 118.360, 169.400],
+  ["M9", 118.360, 171.000],
+  ["M9", 118.360, 172.600],
+  ["M9", 118.360, 174.200],
+  ["M9", 118.360, 175.800],
+  ["M9", 118.360, 177.400],
+  ["M9", 118.360, 179.000],
+  ["M9", 118.360, 180.600],
+  ["M9", 118.360, 182.200],
+  ["M9", 175.960, 17.800],
+  ["M9", 175.960, 19.400],
+  ["M9", 175.960, 21.000],
+  ["M9", 175.960, 22.600],
+  ["M9", 175.960, 24.200],
+  ["M9", 175.960, 25.800],
+  ["M9", 175.960, 27.400],
+  ["M9", 175.960, 29.000],
+  ["M9", 175.960, 30.600],
+  ["M9", 175.960, 32.200],
+  ["M9", 169.560, 17.800],
+  ["M9", 169.560, 19.400],
+  ["M9", 169.560, 21.000],
+  ["M9", 169.560, 22.600],
+  ["M9", 169.560, 24.200],
+  ["M9", 169.560, 25.800],
+  ["M9", 169.560, 27.400],
+  ["M9", 169.560, 29.000],
+  ["M9", 169.560, 30.600],
+  ["M9", 169.560, 32.200],
+  ["M9", 175.960, 117.800],
+  ["M9", 175.960, 119.400],
+  ["M9", 175.960, 121.000],
+  ["M9", 175.960, 122.600],
+  ["M9", 175.960, 124.200],
+  ["M9", 175.960, 125.800],
+  ["M9", 175.960, 127.400],
+  ["M9", 175.960, 129.000],
+  ["M9", 175.960, 130.600],
+  ["M9", 175.960, 132.200],
+  ["M9", 169.560, 117.800],
+  ["M9", 169.560, 119.400],
+  ["M9", 169.560, 121.000],
+  ["M9", 169.560, 122.600],
+  ["M9", 169.560, 124.200],
+  ["M9", 169.560, 125.800],
+  ["M9", 169.560, 127.400],
+  ["M9", 169.560, 129.000],
+  ["M9", 169.560, 130.600],
+  ["M9", 169.560, 132.200]
 ]
 
 # COVERAGE EXCLUSIONS
