@@ -23,6 +23,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
 # The schedule and program tables are ROMs built from gates, the largest 2048 x 112 bits.
 export SYNTH_MEMORY_MAX_BITS = 262144
+# Every RTL array is mapped to flops before synthesis, which would otherwise merge, widen or pad
+# its words and give the flops names that the rtl check of sign-off cannot pair with the RTL.
+export SYNTH_CANONICALIZE_TCL = $(OEI_FLOW)/synth_arrays.tcl
 export ADDER_MAP_FILE :=
 # The wrappers instantiate RVT clock cells, so RVT stays loaded beside LVT and SLVT.
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -16,3 +16,4 @@ route_first,detailed routing (stopped in its second pass),,,,0,51667,,route_firs
 signoff_first,whole sign-off without detailed wires,,,,0,,16983,signoff_first.rst
 ir_first,IR map estimate (own script),,,,,,,ir_first.rst
 mutants_second,mutant check and coverage (function),,,,,,,mutants_second.rst
+rtl_pairing,global placement (rtl check),,,,,,25446,rtl_pairing.rst
