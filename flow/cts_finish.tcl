@@ -12,62 +12,19 @@ proc distance {iterm inst} {
   return [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
 }
 
-# CLOCK INPUT BUFFER
-# The port is modelled with a BUFx2 driver, which took 130 to 170 ps at SS to drive the wire
-# from the corner to the root buffers of the tree. One BUFx16f at the pin drives it instead.
-set port_net [$block findNet clk]
-set trunk [odb::dbNet_create $block clk_trunk]
-$trunk setSigType CLOCK
-set loads [$port_net getITerms]
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $trunk
-}
-set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clk_input_buffer]
-[$input_buffer findITerm A] connect $port_net
-[$input_buffer findITerm Y] connect $trunk
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-$input_buffer setLocation [expr {[[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron]}] [$pin_box yMin]
-$input_buffer setPlacementStatus PLACED
-# The builder puts no repeater on the wire from the pin to a distant branch root (150 um to
-# the root of the clock gates' tree, 144 ps at SS), so one goes half way on each such wire.
-set pin_x [[$block getCoreArea] xMin]
-set pin_y [$pin_box yMin]
-set repeaters 0
-foreach iterm [$trunk getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  lassign [[$iterm getInst] getLocation] x y
-  if {abs($x - $pin_x) + abs($y - $pin_y) < 80 * [$block getDbUnitsPerMicron]} {
-    continue
-  }
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clk_trunk_repeater_$repeaters]
-  set branch [odb::dbNet_create $block clk_trunk_$repeaters]
-  $branch setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $branch
-  [$repeater findITerm A] connect $trunk
-  [$repeater findITerm Y] connect $branch
-  $repeater setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-  $repeater setPlacementStatus PLACED
-  incr repeaters
-}
-puts "cts: $repeaters repeaters on the trunk"
-
 set held {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
   lappend held [list $iterm [expr {$net_name eq "clk" ? "clk_trunk" : $net_name}]]
 }
 set ::macro_clock_pins $held
-puts "cts: clk_input_buffer drives [llength $loads] loads from the pin"
 
 # MACROS ONTO THE FLOP TREE
 # Each macro clock pin joins the leaf net nearest to it, among those that descend from its own
-# clock net, so a gated macro stays behind its gate. Hanging the pins one level above the leaf
-# instead, to clock the macros early, raised the skew at SS from 131 to 167 ps on the first full
-# tree, so the hold time of the macro inputs is left to the hold repair.
+# clock net, so a gated macro stays behind its gate. Nets that drive clock gates are not leaves.
+# Hanging the pins one level above the leaf instead, to clock the macros early, raised the skew
+# at SS from 131 to 167 ps on the first full tree, so the hold time of the macro inputs is left
+# to the hold repair.
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
@@ -79,6 +36,9 @@ foreach entry $::macro_clock_pins {
     set below 0
     foreach load [$net getITerms] {
       set inst [$load getInst]
+      if {[$load isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        set below 1
+      }
       if {[$load isInputSignal] && [is_tree_buffer $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -113,9 +73,11 @@ foreach entry $::macro_clock_pins {
 source $::env(OEI_FLOW)/scan_restitch.tcl
 
 # UPPER LEVELS
-# Nets that drive tree buffers get double width and spacing, to cut their resistance and
-# coupling. The leaf nets keep the default rule so that they reach the flops without detours.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Nets that drive tree buffers get double spacing, to cut their coupling. The leaf nets keep the
+# default rule so that they reach the flops without detours. Double width broke the deck's rule
+# against widths of an even multiple of the minimum (M4.W.3 to M7.W.3, 211 markers in the second
+# full pass), and a via must be as wide as its M4 wire (V3.M4.AUX.2), so the width stays.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

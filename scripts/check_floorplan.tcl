@@ -324,10 +324,12 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next shape]} {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+  # The shape iterator has no Tcl binding, so the wire is decoded op by op.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
       incr high_signal
       break
     }
