@@ -138,6 +138,16 @@ def feed_currents(path, feeds):
             nx, ny = min(nodes[layer], key=lambda node: (node[0] - x) ** 2 + (node[1] - y) ** 2)
             under = {(layer, nx, ny)}
         held.append(under)
+    # Squares of neighbouring points overlap where the points stand closer than the strap is
+    # wide, so a node under two of them counts for the nearest point only.
+    owner = {}
+    for index, under in enumerate(held):
+        _, _, x, y, _ = feeds[index]
+        for node in under:
+            gap = (node[1] - x) ** 2 + (node[2] - y) ** 2
+            if node not in owner or gap < owner[node][0]:
+                owner[node] = (gap, index)
+    held = [{node for node in under if owner[node][1] == index} for index, under in enumerate(held)]
     every = set().union(*held)
 
     currents = []
