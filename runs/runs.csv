@@ -17,3 +17,9 @@ signoff_first,whole sign-off without detailed wires,,,,0,,16983,signoff_first.rs
 ir_first,IR map estimate (own script),,,,,,,ir_first.rst
 mutants_second,mutant check and coverage (function),,,,,,,mutants_second.rst
 rtl_pairing,global placement (rtl check),,,,,,25446,rtl_pairing.rst
+ctsA,trial clock tree (no repair),,,,,,,cts_trial4.rst
+route_second,GDS (make signoff from a clean clone),-0.130,-1.244,-0.028,0,8420,16931,route_second.rst
+signoff_second,whole sign-off in both modes,-0.130,-1.244,-0.028,0,8420,16931,signoff_second.rst
+cts_t1,trial clock tree (no repair),-0.058,,-0.112,,,,cts_trial4.rst
+cts_t2,trial clock tree (no repair),-0.036,,-0.078,,,,cts_trial4.rst
+cts_t3,trial clock tree (no repair),-0.045,,-0.106,,,,cts_trial4.rst
