@@ -77,3 +77,34 @@ What failed or went unchecked:
 - It relies on two behaviours of this OpenROAD build: the builder skips a net that holds a
   timing buffer (``CTS-0105``), and it takes the last load connected to the port net as the
   first tree.
+
+Tree of the flow with repair
+----------------------------
+
+A clean clone of 0466448 ran ``make signoff`` through global routing, with the netlist of
+b39c309 and this tree, and was stopped at the start of detailed routing so that CI could run on
+the machine alone. After timing repair the tree read, one corner per session with placement
+parasitics::
+
+    clk at SS: 15669 sinks (18 macro pins)
+      flop       325.7 to   408.8 ps, median   373.2 ps
+      macro      353.3 to   412.2 ps, median   403.4 ps
+    CLOCK SS FAIL: insertion 412.2 ps (limit 350), skew 86.5 ps (limit 80)
+    CLOCK TT PASS: insertion 339.0 ps (limit 350), skew 71.8 ps (limit 80)
+    CLOCK FF PASS: insertion 306.0 ps (limit 350), skew 77.2 ps (limit 80)
+
+========================  ===============  ===============
+figure                    second pass      0466448
+========================  ===============  ===============
+insertion at SS (ps)      469.2            412.2
+skew at SS (ps)           129.0            86.5
+hold buffers at the tree  2,427            2,036
+setup WNS after repair    +19.6 ps         +10.0 ps
+hold WNS after repair     +4.0 ps          +4.3 ps
+global route overflow     0                0
+========================  ===============  ===============
+
+The latest sinks are now macro clock pins (``u_scratch_mem[3]``, ``u_pair_mem0``), so the SS
+targets are missed by 62 ps of insertion and 7 ps of skew. On the second pass the routed tree
+read 8 ps less insertion and 17 ps more skew at SS than with placement parasitics, so the skew
+target is not yet met at SS once routed either.

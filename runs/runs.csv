@@ -23,3 +23,4 @@ signoff_second,whole sign-off in both modes,-0.130,-1.244,-0.028,0,8420,16931,si
 cts_t1,trial clock tree (no repair),-0.058,,-0.112,,,,cts_trial4.rst
 cts_t2,trial clock tree (no repair),-0.036,,-0.078,,,,cts_trial4.rst
 cts_t3,trial clock tree (no repair),-0.045,,-0.106,,,,cts_trial4.rst
+cts_pass3,clock tree and repair (stopped before detailed routing),0.010,0.000,0.004,0,,,cts_trial4.rst

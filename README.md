@@ -27,8 +27,8 @@ RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). 
 | SLVT share | at most 28% of cells | 24.2% of 126,179 cells | signoff_second (d0bcbe7) |
 | utilization, aspect ratio | 53% start, at most 1.3 | 53.7% final, 1.02 | signoff_second (d0bcbe7) |
 | hold cells | kept down by early macro clocks (R6) | 2,427 hold buffers at the tree; the macros hang on their nearest leaf, since clocking them a level early raised the skew | route_second (d0bcbe7) |
-| core insertion delay | at most 350 ps | 461 ps at SS, 392 at TT, 360 at FF (routed, SPEF); 420, 357, 327 on trial tree t2 | signoff_second (d0bcbe7), cts_trial4 (0466448) |
-| core clock skew | at most 80 ps | 146 ps at SS, 142 at TT, 142 at FF (routed, SPEF); 108, 104, 105 on trial tree t2 | signoff_second (d0bcbe7), cts_trial4 (0466448) |
+| core insertion delay | at most 350 ps | 461 ps at SS, 392 at TT, 360 at FF (routed, SPEF); 412, 339, 306 on the tree of 0466448 after repair, placement parasitics | signoff_second (d0bcbe7), cts_trial4 (0466448) |
+| core clock skew | at most 80 ps | 146 ps at SS, 142 at TT, 142 at FF (routed, SPEF); 86.5, 71.8, 77.2 on the tree of 0466448 after repair, placement parasitics | signoff_second (d0bcbe7), cts_trial4 (0466448) |
 | clock pin slew | at most 60 ps at TT | 134 ps on 78 of 15,771 pins | signoff_second (d0bcbe7) |
 | signal slew and load | 320 ps, Liberty capacitance | 3,379 pins over the slew limit and 3 over capacitance at SS | signoff_second (d0bcbe7) |
 | global routing | no overflow | no overflow on M2 to M7 | route_second (d0bcbe7) |
@@ -81,7 +81,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 - Detailed routing left 8,420 violations after three passes (8,899 in the router's count), most of them end-of-line keep-out on M2 and M4. With that, routing, DRC and LVS are open (runs/route_second.rst).
 - Setup misses by 130 ps at SS in func mode on scan inputs fed through chains of HB4xp67 hold cells, and hold by up to 28 ps at FF on paths into the pair setup unit, whose clock leaves come latest (runs/signoff_second.rst).
-- Clock tree: 461 ps of insertion and 146 ps of skew at SS against 350 and 80 on the routed tree. The tree of 0466448 reached 420 and 108 on a trial (runs/cts_trial4.rst), still over both, and has not been routed.
+- Clock tree: 461 ps of insertion and 146 ps of skew at SS against 350 and 80 on the routed tree of d0bcbe7. The tree of 0466448 meets both targets at TT and FF after repair and reads 412 ps and 86.5 ps at SS with placement parasitics (runs/cts_trial4.rst). It has not been routed.
 - Slew: 3,379 pins over 320 ps at SS and 78 clock pins over 60 ps at TT. The slow-corner slew repair runs only before global routing.
 - The `rtl` check fails on d0bcbe7, since synthesis renamed small arrays. Synthesis of b39c309 keeps them apart and the check proved every register point on a placed database (runs/rtl_pairing.rst), but no full pass has run with it.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs, although the throughput goal is met.
