@@ -87,5 +87,5 @@ The project needs the installed tools and nothing else: the sign-off command `si
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs, although the throughput goal is met.
 - Three mutants survive, each argued unreachable at the ports (runs/mutants_second.rst).
 - The ECO stage (`make flow-eco`, flow/eco.tcl) has not been run.
-- CI took 44 minutes from a clean clone on commit 2c5592e against an aim of 20 (runs/ci_s2.rst).
+- CI took 22 minutes 50 seconds from a clean clone of cb4f495 against an aim of 20 (runs/ci_s3.rst).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only. IR at 1.25 times peak power was not run.
