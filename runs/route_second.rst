@@ -13,6 +13,9 @@ Changes against the first pass
 - Macro clock pins back on the leaf nearest to them (``flow/cts_finish.tcl``).
 - M8 and M9 straps of 1.92 um every 6.4 um for each net, so that two straps of each net lie
   wholly under every pad (``flow/pdn.tcl``), and the bump feed points regenerated from them.
+  ``scripts/bump_sources_check.py``, a step of ``make signoff``, compares those points with the
+  final grid. Run on the new floorplan against the old points, it failed (``BUMP SOURCES FAIL:
+  363 of 365 lines differ``), and it passed on the final layout of this pass.
 - Detailed routing bounded to three passes (``DRT_END_ITER = 2``), with the antenna repair
   after it left out while violations remain.
 

@@ -128,7 +128,8 @@ pass never had:
 
 - ``scripts/check_floorplan.tcl`` used an iterator that has no Tcl binding. It now decodes each
   wire (0466448). Run again on this layout: ``FLOORPLAN CHECK PASS``, utilization 53.7%, 16
-  chains of 985 or 986 flops, no signal net above M7.
+  chains of 985 or 986 flops, no signal net above M7. With M6 given as the top signal layer
+  the same decoding counted 1,858 nets above it, so the check can fail.
 - ``scripts/ir_map.py`` counted nodes under two overlapping feed squares twice
   (``ir_second.rst``). Run again on this layout: ``IR PASS``, 1.07% on VDD and 1.24% on VSS.
 
