@@ -878,11 +878,16 @@ utilization of 0.53, as a rectangle with an aspect ratio of at most 1.3. The fir
      -
      - 50,480
 
-A square of that area is 224.7 um on a side. On the site grid we set the core to
-226.80 x 222.75 um (50,520 um2, aspect ratio 1.02, 53.0%), inside a margin of 2.16 um for the
-pins, so the die is 231.12 x 227.07 um. The first placement, with scan flip-flops and repair,
-reached 55.0% (``runs/place_full.rst``). The plan's estimate of 7,700 um2 of cells gave
+A square of that area is 224.7 um on a side. The first floorplan set the core to
+226.80 x 222.75 um (50,520 um2, 53.0%), and the first placement, with scan flip-flops and
+repair, reached 55.0% (``runs/place_full.rst``). The plan's estimate of 7,700 um2 of cells gave
 185 x 180 um, and the cells came out more than twice as large for the reasons in section Size.
+
+At RTL freeze the outline was derived again from the frozen netlist, whose cells and macros take
+25,446 um2 (``runs/rtl_pairing.rst``). At 53% that is a core of 48,011 um2. On the site grid
+(0.054 um sites, 0.27 um rows) we set the core to 219.24 x 218.97 um (4,060 sites by 811 rows,
+48,007 um2, aspect ratio 1.00). With the 2.16 um margin for the pins the die is
+223.56 x 223.29 um, 49,919 um2, under the outline goal of 49,925 um2.
 
 Placement
 ---------
@@ -890,33 +895,38 @@ Placement
 .. code-block:: text
 
                  north edge: wk_* pins (west 60%)          rs_* pins (east 40%)
-   +-----------------------------------------------------------------------------+
-   | pair | work in,   | pair | charge | front | boys | Boys  | boys |   result   |
-   | mem0 | pair setup | mem1 |  mem   |  end  | mem0 | unit  | mem1 |   out      |
-   |  MY  |            |  R0  |   MY   |       |  MY  |       |  R0  |            |
-   |      |            |      |        |       |      |       |      |            |
-   +------+            +------+--------+       +------+       +------+            |
-   |  reg       lane 0     s0 |       | s3   lane 2      contraction,  |  coef    |
-   |  port      lane 1     s1 | xbar  | s4                sequencer    |  mem     |
-   | (west)                s2 |       | s5                             |  R0      |
-   |                                                                   |          |
-   | clk                                                                         |
-   +-----------------------------------------------------------------------------+
+   +--------------------------------------------------------------------------+
+   | pair | work in,   | pair | charge | front | boys |   Boys unit,   | boys |
+   | mem0 | pair setup | mem1 |  mem   |  end  | mem0 |   result out   | mem1 |
+   |  MY  |            |  R0  |   MY   |       |  MY  |                |  R0  |
+   |      |            |      |        |       |      |                |      |
+   +------+            +------+--------+       +------+                +------+
+   |  reg       lane 0     s0 |       | s3   lane 2      contraction,  | coef |
+   |  port      lane 1     s1 | xbar  | s4                sequencer    | mem  |
+   | (west)                s2 |       | s5                             |  R0  |
+   |                                                                   +------+
+   | clk                                                                      |
+   +--------------------------------------------------------------------------+
                  south edge: scan_* pins
 
 * Every macro has its pins on one side face, west in R0. Macros are placed only R0 or MY, so the
   pins face the logic that uses them, and pairs of macros face each other across a shared
   channel.
-* The five 256x128 memories stand flush with the north edge and take 83.6 um of the 226.8 um
-  core width. The remaining 143.2 um form four channels, 30%, 20%, 30% and 20% from the west
-  (43.0, 28.6, 43.0 and 28.6 um). They hold the work input and pair setup, the front end, the
-  Boys unit and the result output, under the ``wk_`` and ``rs_`` pins.
+* The five 256x128 memories stand flush with the north edge and take 83.6 um of the 219.24 um
+  core width. The two outer memories stand flush with the west and east edges with their backs
+  to the edge, so no unit is split across a memory. The remaining 135.6 um form three channels,
+  35%, 25% and 40% from the west (47.5, 33.9 and 54.3 um), by the cell area of the units that
+  they hold: the work input and pair setup (2,950 um2), the charge front end (1,740 um2) and the
+  Boys unit (4,240 um2), under the ``wk_`` and ``rs_`` pins.
+* On the second full pass the east Boys memory stood 28.6 um in from the east edge. The Boys
+  logic filled both sides of it, its wires crossed the memory on M6, and the global route
+  overflowed and the densest router markers lay there (``runs/route_third.rst``).
 * ``u_coef_mem`` stands flush with the east edge just below the north row, R0, so its pins face
-  the contraction logic and the lanes. The result output sits above it, under the ``rs_`` pins.
+  the contraction logic and the lanes.
 * The scratch banks form one cluster on the south edge, centred: two columns of three (84.1 um
   tall), the west column MY and the east column R0, across a crossbar channel of 30 um, so the
   cluster is 46.7 um wide. The lanes sit beside the columns, so every wire of the recursion
-  loop is short and stays on M2 to M6. Between the cluster and the north row 54.6 um remain for
+  loop is short and stays on M2 to M6. Between the cluster and the north row 50.9 um remain for
   the lanes, the sequencer and the contraction logic.
 * Rows between macros are at least 14 um wide, so that they get tap cells, or are removed.
 * The register port sits on the west edge next to its pins.
@@ -1019,13 +1029,15 @@ the southwest corner of the block, with a bump at the centre of each square,
 16 um square pad, and its feed points are the M9 straps of its own net under the pad. Nothing
 else feeds the grid.
 
-* Only pads that lie wholly on the 231.12 x 227.07 um die are used. That leaves four columns
+* Only pads that lie wholly on the 223.56 x 223.29 um die are used. That leaves four columns
   and four rows of centres, at 25, 75, 125 and 175 um, so 16 bumps, eight per net.
-* Every pad must cover at least one M9 strap of its own net wherever it falls, so the pitch of
-  the M9 straps of one net is at most 16 um less the strap width, 14.4 um. The M9 straps are
-  1.6 um wide at a pitch of 10 um per net, VDD and VSS alternating every 5 um, so each VDD pad
-  covers two VDD straps and each VSS pad one VSS strap. ``scripts/bump_sources.tcl`` finds
-  these 24 feed points on the database and writes them into the sign-off configuration.
+* Every pad must cover at least two M9 straps of its own net wherever it falls. The M8 and M9
+  straps are 1.92 um wide with 1.28 um between neighbours of the other net, so each net
+  repeats every 6.4 um, and a strap lies wholly under a 16 um pad wherever its centre is within
+  7.04 um of the pad's centre. That window of 14.08 um holds at least two straps of each net.
+  ``scripts/bump_sources.tcl`` finds the feed points on the database and writes them into the
+  sign-off configuration, and ``scripts/bump_sources_check.py`` compares them with the final
+  grid.
 
 The limit is 3% of 0.7 V per rail at 1.25 times the peak workload's power. Static drop scales
 with current, so the block is held to ``3% / 1.25 = 2.4%`` (16.8 mV) at peak power, which is

@@ -37,11 +37,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core of 226.80 x 222.75 um from (16,763 um2 of cells at the first synthesis + 9,983 um2 of
-# macros) / 0.53, on the site grid, inside a 2.16 um margin that keeps the pins clear of the
-# core straps.
-export DIE_AREA = 0 0 231.12 227.07
-export CORE_AREA = 2.16 2.16 228.96 224.91
+# Core of 219.24 x 218.97 um (48,007 um2, aspect 1.00) from the frozen netlist's 25,446 um2 of
+# cells and macros at 53% starting utilization, on the site grid (4,060 sites of 0.054 um, 811
+# rows of 0.27 um), inside a 2.16 um margin that keeps the pins clear of the core straps. The die
+# of 223.56 x 223.29 um (49,919 um2) stays under the outline goal of 49,925 um2.
+export DIE_AREA = 0 0 223.56 223.29
+export CORE_AREA = 2.16 2.16 221.40 221.13
 export MACRO_PLACEMENT_TCL = $(OEI_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -56,16 +57,15 @@ export PLACE_DENSITY = 0.55
 # Routability rounds took 1,028 of 1,376 placer iterations on the first full placement and moved
 # the worst 0.5% of routing congestion only from 1.06 to 1.04, so they are left out.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OEI_FLOW)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(OEI_FLOW)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(OEI_FLOW)/global_place_finish.tcl
 export POST_RESIZE_TCL = $(OEI_FLOW)/slew_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(OEI_FLOW)/supply_connect.tcl
 export OEI_SCAN_CHAINS = 16
 
 # REPORTS
-# The stage reports time paths from inputs whose clock is chosen by the test mux, which took
-# more than six minutes at the clock tree stage without finishing.
-export SKIP_REPORT_METRICS = 1
+# Each stage writes its reports. On the clock tree database of 0466448 the whole set took under
+# a minute (runs/route_third.rst).
+export SKIP_REPORT_METRICS = 0
 
 # CLOCK TREE
 # The flags are given in full, since CTS_ARGS replaces the stock set. The stock set also repairs
@@ -87,12 +87,10 @@ export SETUP_SLACK_MARGIN = 0
 # about 15,000 scan and macro inputs through a second pass on 160,000 cells.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/supply_connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_finish.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Detailed routing stops after DETAILED_ROUTE_END_ITERATION passes (flow/flow.mk). Its first
-# pass took 48 minutes and each later one about an hour on the first full pass.
-# Antenna repair after detailed routing starts the router again on every violation left, so it
-# is skipped while violations remain. Global routing repairs antennas with diodes before it.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Global routing repairs antennas with diodes, and the routed block is checked and repaired
+# again after detailed routing.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export PRE_FINAL_REPORT_TCL = $(OEI_FLOW)/final_report_setup.tcl

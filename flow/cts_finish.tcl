@@ -107,6 +107,7 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {![info exists ::env(OEI_TRIAL_TREE)] || !$::env(OEI_TRIAL_TREE)} {
   repair_timing_helper
+  source $::env(OEI_FLOW)/scan_hold_cells.tcl
   source $::env(OEI_FLOW)/slew_repair.tcl
 }
 detailed_placement

@@ -27,6 +27,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(OEI_FLOW)/scan_hold_cells.tcl
 set ::oei_keep_parasitics 1
 source $::env(OEI_FLOW)/slew_repair.tcl
 detailed_placement

@@ -8,11 +8,12 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/oei/$(FLOW_VARIANT)
 FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Results repeat only at a fixed thread count, so each stage has its own. Routing gets more.
-# Detailed routing peaked at 44.8 GB on 14 threads, so it gets 12 of the 15 cores and runs
-# alone. DRT_END_ITER bounds its passes.
+# Detailed routing peaked at 48.8 GB on 12 threads on the second full pass and runs alone. It
+# runs the router's stock number of passes, which ends early once no violation is left.
+# DRT_END_ITER bounds the passes of a trial run.
 FLOW_THREADS = 8
 ROUTE_THREADS = 12
-DRT_END_ITER ?= 2
+DRT_END_ITER ?=
 
 # The platform overwrites DONT_USE_CELLS, so the list is given here. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -50,7 +51,7 @@ flow-clock-report:
 	done; grep -E "^(clk at|  |CLOCK)" $(FLOW_LOGS)/clock_report.log; exit $$status
 
 flow-route: flow-cts
-	$(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER) route
+	$(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) route
 
 flow-final: flow-route
 	$(FLOW_MAKE) finish

@@ -40,7 +40,12 @@ proc put_macro {inst x y orientation} {
 
 # NORTH ROW
 # Five 256x128 memories stand on the north edge with their pins facing the logic between them.
-# Pair memory 1 and the charge memory stand back to back, so no row is left between them.
+# Pair memory 1 and the charge memory stand back to back, so no row is left between them. The
+# two outer memories stand flush with the west and east edges, backs outward, so that no unit is
+# split across a memory. On the second full pass Boys memory 1 stood 28.6 um in from the east
+# edge with its pins west; the Boys logic filled both sides of it, and its wires crossed the
+# memory on M6, where global routing overflowed and detailed routing left its densest markers
+# (runs/route_third.rst).
 set pair0 [find_macro fakeram_256x128 pair_mem0]
 set pair1 [find_macro fakeram_256x128 pair_mem1]
 set charge [find_macro fakeram_256x128 charge_mem]
@@ -48,11 +53,12 @@ set boys0 [find_macro fakeram_256x128 boys_mem0]
 set boys1 [find_macro fakeram_256x128 boys_mem1]
 lassign [macro_size $pair0] ram_width ram_height
 
+# The channels take the logic of the units by their share of cell area on the second full pass:
+# work input and pair setup 2,950 um2, charge front end 1,740 um2, Boys unit 4,240 um2.
 set core_width [expr {$core_right - $core_left}]
 set channels [expr {$core_width - 5 * $ram_width}]
-set pair_channel [expr {0.30 * $channels}]        ;# work input and pair setup
-set front_channel [expr {0.20 * $channels}]       ;# charge front end
-set boys_channel [expr {0.30 * $channels}]        ;# Boys unit
+set pair_channel [expr {0.35 * $channels}]        ;# work input and pair setup
+set front_channel [expr {0.25 * $channels}]       ;# charge front end
 set north_y [on_track [expr {$core_top - $ram_height}]]
 
 set x $core_left
@@ -63,11 +69,11 @@ set x [expr {$x + $ram_width}]
 put_macro $charge $x $north_y MY
 set x [expr {$x + $ram_width + $front_channel}]
 put_macro $boys0 $x $north_y MY
-set x [expr {$x + $ram_width + $boys_channel}]
-put_macro $boys1 $x $north_y R0
+# The Boys channel takes the remaining 40%.
+put_macro $boys1 [expr {floor(($core_right - $ram_width) / 0.048 + 1e-6) * 0.048}] $north_y R0
 
 # COEFFICIENT MEMORY
-# East edge, directly below the north row, pins west towards the contraction logic and lanes.
+# East edge, directly below Boys memory 1, pins west towards the contraction logic and lanes.
 set coef [find_macro fakeram7_64x256 coef_mem]
 lassign [macro_size $coef] coef_width coef_height
 put_macro $coef [expr {$core_right - $coef_width}] [on_track [expr {$north_y - $coef_height}]] R0

@@ -53,7 +53,10 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 
 # SIGN-OFF RUN
 # Every step runs even when an earlier one failed, so that one run shows every open item. The
-# flow starts from an empty variant. The verdict SIGNOFF OPEN exits 0 and counts as passed here.
+# flow starts from an empty variant, and the ECO stage repairs its routed block in a variant of
+# its own, which sign-off and the own checks then judge. The verdict SIGNOFF OPEN exits 0 and
+# counts as passed here.
+SIGNOFF_VARIANT = $(ECO_VARIANT)
 SIGNOFF_STEP_LOGS ?= build/signoff/steps
 CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 SIGNOFF_STEPS = signoff-flow signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
@@ -80,15 +83,18 @@ signoff: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 signoff-step-%:
 	mkdir -p $(SIGNOFF_STEP_LOGS); \
 	rm -f $(SIGNOFF_STEP_LOGS)/$*.status; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* 2>&1 | tee $(SIGNOFF_STEP_LOGS)/$*.log; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(if $(filter signoff-flow,$*),,FLOW_VARIANT=$(SIGNOFF_VARIANT)) $* 2>&1 \
+		| tee $(SIGNOFF_STEP_LOGS)/$*.log; \
 	echo $${PIPESTATUS[0]} > $(SIGNOFF_STEP_LOGS)/$*.status
 
 signoff-flow:
 	$(FLOW_MAKE) clean_all
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) clean_all
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
 
 signoff-run:
-	$(SIGNOFF) --record
+	$(SIGNOFF) --record -D variant=$(FLOW_VARIANT)
 
 # OWN CHECKS ON THE FINAL LAYOUT
 $(CLOCK_CHECKS): check-clock-%:

@@ -48,8 +48,14 @@ proc next_drive_strength {master_name} {
 
 set block [ord::get_db_block]
 # An ECO keeps the extracted parasitics of the routed block, so it sets ::oei_keep_parasitics.
+# After global routing, ::oei_parasitics names the global route's estimate.
 proc slew_parasitics {} {
-  if {![info exists ::oei_keep_parasitics]} {
+  if {[info exists ::oei_keep_parasitics]} {
+    return
+  }
+  if {[info exists ::oei_parasitics] && $::oei_parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
     estimate_parasitics -placement
   }
 }

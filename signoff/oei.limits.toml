@@ -65,3 +65,11 @@ load_ff = 10.0
 figure = "dd_lane_cycles_per_charge"
 value = "bench_dd_cycles_per_charge * bench_lanes"
 max = 132.0
+
+# OUTLINE
+# Set at RTL freeze: the frozen netlist's 25,446 um2 of cells and macros at 53% starting
+# utilization is a 48,011 um2 core, and a 2.16 um pin ring around a near-square core makes
+# the die 49,923 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 49925.0

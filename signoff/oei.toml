@@ -75,7 +75,7 @@ mode = "func"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
-# 16 bumps on a 231.12 x 227.07 um die, from scripts/bump_sources.tcl
+# 16 bumps on a 223.56 x 223.29 um die, from scripts/bump_sources.tcl
 sources.VDD = [
   ["M9", 31.960, 17.800],
   ["M9", 31.960, 19.400],
