@@ -5,7 +5,8 @@ Bengbu-OEI design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. Each row gives the case that broke the plan, how the design settles it, the
 test or run that covers it, and whether that coverage has closed it. R13 and R14 came from a
-second review of the plan. Any later change to the architecture is reviewed the same way and
+second review of the plan, and R15 to R24 from a review of the floorplan of RTL freeze (the
+smaller outline and the east Boys memory at the east edge). Any later change to the architecture is reviewed the same way and
 added here.
 
 The named cases are in ``tests/cases`` and are run by the top-level testbench
@@ -191,3 +192,85 @@ otherwise, and the reason is given.
        engine and a request in the first cycles after the reset, each answered, performed at
        most once, and flagged when aborted.
      - closed by test
+   * - R15
+     - The north channels are split 35%, 25% and 40%, which the plan called a split by cell area.
+       By area it would be 33%, 19.5% and 47.5%. Confined to its 54.3 um channel, the Boys unit
+       would fill 93% of it (4,240 of 4,558 um2).
+     - serious
+     - The plan now states the split as chosen and that every north unit spills below the row.
+       The units are not confined to their channels. Whether the Boys channel routes is judged
+       on the routed layout.
+     - ``runs/route_third.rst``: global route overflow and router markers in the Boys channel.
+     - open
+   * - R16
+     - The north band holds 8,930 um2 of logic on 11,394 um2, 78%, against 27% in the rest of
+       the core. The Boys unit spills about 46 um below the row, and under the east Boys memory
+       the coefficient memory closes that band from x = 186 um.
+     - moderate
+     - None in the plan. The placer spreads the units at a density of 0.55 over the whole core,
+       and the routed layout shows whether the band is too dense.
+     - ``runs/route_third.rst``: marker map of the third pass.
+     - open
+   * - R17
+     - The plan's clock distances came from the old die. Every north memory's clock pin is at
+       its north end, 234 to 420 um from ``clk``, and the northeast flops are 437 um away. MX or
+       R180 would keep the pin face and bring each memory's clock pin 83 um closer.
+     - moderate
+     - The distances are corrected. The orientations stay R0 and MY, since the memories are not
+       the latest sinks (the pair setup branch is). Mirroring them is left to the clock tree
+       work.
+     - ``scripts/clock_report.tcl`` at SS, TT and FF on the routed tree.
+     - open
+   * - R18
+     - No pad lies within 40 um of the east and north edges, so the east Boys memory and the
+       coefficient memory, 8 mW of the 24 mW single-port floor, are 90 to 110 um from their
+       nearest pads, and the plan gives no drop figure there.
+     - moderate
+     - The IR map and sign-off's IR check read the whole grid fed only at the bumps, at the
+       macros' floor power.
+     - ``signoff run`` (ir) and ``scripts/ir_map.py`` on the final layout.
+     - open
+   * - R19
+     - The output row of the budget table left out the 5% OCV on the launch clock, 17.5 ps, so
+       the register to output budget is 187.1 ps, not 204.6.
+     - minor
+     - The table is corrected, and the input row credits 0.95 times the capture insertion.
+     - ``signoff run`` (slack, ports) in both modes at SS and FF.
+     - closed by run when slack passes
+   * - R20
+     - 155 of the 407 north pins (99 ``wk_`` and 56 ``rs_``) stand over flush memories, so each
+       needs a jog in the 2.16 um ring or an M6 crossing over the memory.
+     - minor
+     - None. The pin regions keep their spans, and the jogs are judged on the routed layout.
+     - ``runs/route_third.rst``: router markers along the north edge.
+     - open
+   * - R21
+     - With 34 scan pins at 6.1 um on the south edge, 8 stand in front of the scratch cluster,
+       which is flush with the south edge.
+     - minor
+     - None. Scan ports are static in function and slow in shift, and the jog is judged on the
+       routed layout.
+     - ``runs/route_third.rst``: router markers along the south edge.
+     - open
+   * - R22
+     - The plan gave no macro halo, so the floorplan check had no figure to hold the keep-outs
+       to.
+     - minor
+     - The plan states the 2 um halo on every side, which ``flow/config.mk`` sets.
+     - ``scripts/check_floorplan.tcl`` (keep-outs) in CI.
+     - closed by run
+   * - R23
+     - The IR limit of 2.4% equals 3% at 1.25 times only if sign-off's activity is the peak
+       workload, and the plan did not say that it is.
+     - minor
+     - The plan states that sign-off takes the testbench's ``+test=workload`` activity, which is
+       the peak workload.
+     - ``signoff run`` (power, ir).
+     - closed by run
+   * - R24
+     - The scratch cluster was given as 84.1 um tall, but three banks of 28.0 um are 84.0 um,
+       and the banks stand on the 48 nm track grid.
+     - minor
+     - The plan gives 84.06 um, three banks at a pitch of 28.032 um.
+     - ``flow/macro_place.tcl`` log of the floorplan stage.
+     - closed by run

@@ -2,139 +2,629 @@
 Bengbu-OEI integration notes
 =================================
 
-The engine is one flat hard block, ``oei``, placed 64 times on the die. It is a rectangle of
-231.12 x 227.07 um (a core of 226.80 x 222.75 um inside a 2.16 um margin for the pins), routes
-its signals on M1 to M7 and uses M8 and M9 for its power grid only, so no chip signal can
-cross it. The ports and registers are specified in *Bengbu-OEI interface*, and the targets in
-*Bengbu-OEI specification*, section Targets.
+The engine is one flat hard block, ``oei``, placed 64 times on the die. It routes its signals on
+M1 to M7 and uses M8 and M9 for its power grid only, and its abstract blocks every layer over the
+outline, so no chip wire may cross it. Power comes only from bumps above the block. The ports and
+registers are specified in *Bengbu-OEI interface*, and the targets in *Bengbu-OEI
+specification*, section Targets.
 
-Pins and sides
-==============
+The block is not signed off yet. The figures below come from the routed layout of commit d0bcbe7
+and name the run that measured them. The final layout has a smaller outline, and every place
+where its figures will go is marked *final run* in the tables.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 10 30
+   :widths: 28 36 36
 
-   * - Side
-     - Ports
+   * - Item
+     - Layout of d0bcbe7
+     - Final layout
+   * - outline (um)
+     - 231.12 x 227.07
+     - 223.56 x 223.29
+   * - pin ring inside the outline
+     - 2.16 um
+     - *final run*
+   * - signal layers, grid layers
+     - M1 to M7, M8 and M9
+     - M1 to M7, M8 and M9
+
+Pins
+====
+
+Every signal pin is a single shape on the outline edge, on M5 along the north and south edges
+and on M4 along the west edge. The east edge has no pins. The table below is generated from the
+committed abstract ``handoff/oei.lef`` by ``scripts/handoff_pin_table.py``, which rewrites it in
+place (``python3 scripts/handoff_pin_table.py --update doc/integration.rst``). Positions are the
+pin centres along the edge, x on the north and south edges and y on the west edge, measured from
+the southwest corner. The pin placer keeps each port in its stretch but does not keep the bits
+of a bus in order, so the LEF gives the place of each bit. This table is from the d0bcbe7 layout
+and must be regenerated from the final abstract (*final run*).
+
+.. pin table: scripts/handoff_pin_table.py
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 12 8 10 18 18
+
+   * - Edge
+     - Port
+     - Direction
      - Pins
-     - Faces
-   * - north, west 60%
-     - ``wk_valid``, ``wk_ready``, ``wk_kind``, ``wk_data``
-     - 260
-     - cluster router, work input
-   * - north, east 40%
-     - ``rs_valid``, ``rs_ready``, ``rs_last``, ``rs_tag``, ``rs_data``
-     - 147
-     - cluster router, results
-   * - west
-     - ``rp_*``, with ``reg_clk`` and ``reg_rst_n`` south of them
-     - 85
-     - register bus
-   * - south
-     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 34
-     - test controller
-   * - southwest corner
-     - ``clk``, ``rst_n``
+     - Layer
+     - From (um)
+     - To (um)
+   * - north
+     - ``wk_data[255:0]``
+     - input
+     - 256
+     - M5
+     - 36.108
+     - 60.780
+   * - north
+     - ``wk_kind[1:0]``
+     - input
      - 2
-     - clock tap shared by four engines, core reset
+     - M5
+     - 40.236
+     - 60.972
+   * - north
+     - ``wk_valid``
+     - input
+     - 1
+     - M5
+     - 41.292
+     - 
+   * - north
+     - ``wk_ready``
+     - output
+     - 1
+     - M5
+     - 60.876
+     - 
+   * - north
+     - ``rs_data[127:0]``
+     - output
+     - 128
+     - M5
+     - 139.692
+     - 153.708
+   * - north
+     - ``rs_last``
+     - output
+     - 1
+     - M5
+     - 151.884
+     - 
+   * - north
+     - ``rs_ready``
+     - input
+     - 1
+     - M5
+     - 151.980
+     - 
+   * - north
+     - ``rs_tag[15:0]``
+     - output
+     - 16
+     - M5
+     - 152.076
+     - 153.516
+   * - north
+     - ``rs_valid``
+     - output
+     - 1
+     - M5
+     - 153.612
+     - 
+   * - west
+     - ``clk``
+     - input
+     - 1
+     - M4
+     - 7.884
+     - 
+   * - west
+     - ``rst_n``
+     - input
+     - 1
+     - M4
+     - 7.980
+     - 
+   * - west
+     - ``reg_clk``
+     - input
+     - 1
+     - M4
+     - 49.836
+     - 
+   * - west
+     - ``reg_rst_n``
+     - input
+     - 1
+     - M4
+     - 49.932
+     - 
+   * - west
+     - ``rp_ack``
+     - output
+     - 1
+     - M4
+     - 129.132
+     - 
+   * - west
+     - ``rp_wdata[31:0]``
+     - input
+     - 32
+     - M4
+     - 129.228
+     - 137.004
+   * - west
+     - ``rp_rdata[31:0]``
+     - output
+     - 32
+     - M4
+     - 129.324
+     - 136.716
+   * - west
+     - ``rp_addr[15:0]``
+     - input
+     - 16
+     - M4
+     - 129.708
+     - 136.908
+   * - west
+     - ``rp_req``
+     - input
+     - 1
+     - M4
+     - 131.532
+     - 
+   * - west
+     - ``rp_write``
+     - input
+     - 1
+     - M4
+     - 134.700
+     - 
+   * - south
+     - ``scan_in[15:0]``
+     - input
+     - 16
+     - M5
+     - 12.012
+     - 200.076
+   * - south
+     - ``scan_en``
+     - input
+     - 1
+     - M5
+     - 12.108
+     - 
+   * - south
+     - ``scan_out[15:0]``
+     - output
+     - 16
+     - M5
+     - 38.700
+     - 134.124
+   * - south
+     - ``scan_mode``
+     - input
+     - 1
+     - M5
+     - 211.596
+     - 
 
-The north ports are timed with 480 ps of input and output delay against ``clk`` at the pin,
-so the router side has 480 ps in each direction for its own clock-to-output or setup and the
-wire. Every north output comes straight from a flip-flop, and no input reaches an output in
-the same cycle. The register port has 5 ns each way against ``reg_clk``.
+.. end of pin table
+
+The side of each port group follows *Bengbu-OEI specification*, section Pins. The supply nets
+have no pins on the edges. Their pins are the M9 straps, described under Power and bumps.
 
 Clocks
 ======
 
-``clk`` enters at the southwest corner pin, where the chip's clock tree taps four engines. Inside
-the block the insertion delay is at most 350 ps and the skew at most 80 ps at every corner,
-over every flip-flop and macro clock pin, so that the four engines on a tap and their
-neighbours see the same clock. The chip tree balances its taps against that insertion delay.
+``clk`` enters on the west edge near the southwest corner, where the chip tree taps four
+engines. The chip tree must end at that pin, and the block's own tree takes the clock from there
+to every flip-flop and macro. The specification allows at most 350 ps of insertion delay and
+80 ps of skew at every corner, over every flip-flop and macro clock pin. The measured figures are
+late arrivals with the 5% derate of the SDC, from ``scripts/clock_report.tcl`` on the extracted
+layout.
 
-``reg_clk`` is a 100 MHz clock asynchronous to ``clk``. The chip declares the two clocks
-asynchronous. Their only crossing is inside the register port, through two-stage
-synchronizers with held data, and it requires ``clk`` to run more than four times as fast as
-``reg_clk`` in functional mode. In scan shift ``clk`` runs at 100 MHz and clocks every
-flip-flop of the block, including the register port, so ``reg_clk`` may be stopped.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
 
-Reset sequencing
-================
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Earliest (ps)
+     - Mean arrival (ps)
+     - Final layout
+   * - SS
+     - 461.0
+     - 145.8
+     - 315.2
+     - 334.3
+     - *final run*
+   * - TT
+     - 392.4
+     - 141.7
+     - 250.7
+     - 274.4
+     - *final run*
+   * - FF
+     - 359.9
+     - 142.2
+     - 217.7
+     - 244.8
+     - *final run*
 
-``rst_n`` and ``reg_rst_n`` are asynchronous, active-low pins. Each is synchronized to its own
-clock inside the block and applied synchronously, so both clocks must run while a reset is
-asserted.
+Insertion, skew and earliest arrival are from ``runs/signoff_second.rst``. On that layout the
+tree misses both targets at every corner. The mean arrival is the average clock arrival over the
+registers, without a driver on the clock pin, as each Liberty model states in its header
+(``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
 
-* At power-up, hold both resets low for at least 40 ns (four ``reg_clk`` periods) with both
-  clocks running, then release them in either order.
-* Load the Boys table through the register port (2,048 word writes) before the first GROUP.
-  No reset clears the table, so a later reset does not require a reload.
-* Either reset may be pulsed alone during traffic, with the same 40 ns minimum. A core reset
-  loses the results not yet sent, and a pending register access is answered with the abort
-  bit in STATUS. The interface notes give the full effect of each reset.
+``reg_clk`` enters on the west edge at about 50 um. It is a 100 MHz clock asynchronous to
+``clk``, and the chip declares the two clocks asynchronous. Its mean arrival is 197.4 ps at SS,
+166.0 ps at TT and 145.0 ps at FF. The only crossing between the two clocks is inside the
+register port, and it requires ``clk`` to run more than four times as fast as ``reg_clk`` in
+functional mode. The pin loads in the SS model are 2.6 fF on ``clk`` and 42.3 fF on ``reg_clk``,
+which its driver in the chip must be sized for. In scan shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the
+register port, so ``reg_clk`` may be stopped.
+
+Port timing
+===========
+
+Every budget counts from the mean clock arrival at the registers, not from the clock pin. A
+router flop on the other side of a north port must therefore be clocked at the block's mean
+arrival, which the chip tree reaches by balancing its taps against it. In a top that times the
+block from its Liberty model, the budgets become port delays against the clock at the block pin,
+moved by the mean arrival ``A`` from the model header:
+
+* input delay ``A + budget`` (max) and ``A`` (min),
+* output delay ``budget - A`` (max) and ``-A`` (min),
+* clocks propagated. With ideal clocks the timer removes the model's clock tree path from the
+  clocked arcs, and every port slack moves by about the insertion delay.
+
+The table gives the worst port slack of each group in functional mode, from the Liberty models
+in a top of one instance set up as above, and from the flat layout with its SPEF and the
+functional SDC (``runs/handoff_readback.rst``). Setup is worst at SS and hold at FF, and the
+record gives every corner. The scan ports carry no data in functional mode and keep half of the
+core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 10 10 10 10 16
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Setup SS, model (ps)
+     - Setup SS, flat (ps)
+     - Hold FF, model (ps)
+     - Hold FF, flat (ps)
+     - Final layout
+   * - ``wk_valid``, ``wk_kind``, ``wk_data``
+     - ``clk``
+     - 0.48
+     - 152.3
+     - 84.7
+     - 17.4
+     - -16.9
+     - *final run*
+   * - ``rs_ready``
+     - ``clk``
+     - 0.48
+     - 99.2
+     - 24.8
+     - 48.2
+     - 13.6
+     - *final run*
+   * - ``wk_ready``, ``rs_valid``, ``rs_last``, ``rs_tag``, ``rs_data``
+     - ``clk``
+     - 0.48
+     - 185.1
+     - 204.4
+     - 63.7
+     - 43.0
+     - *final run*
+   * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``
+     - ``reg_clk``
+     - 5.0
+     - 4430.2
+     - 4359.6
+     - 66.8
+     - 41.5
+     - *final run*
+   * - ``rp_ack``, ``rp_rdata``
+     - ``reg_clk``
+     - 5.0
+     - 4596.4
+     - 4612.3
+     - 135.1
+     - 109.7
+     - *final run*
+   * - ``scan_in``
+     - ``clk``
+     - 0.533
+     - 202.3
+     - 135.4
+     - 6.3
+     - -26.9
+     - *final run*
+   * - ``scan_out``
+     - ``clk``
+     - 0.533
+     - 204.7
+     - 204.0
+     - 93.3
+     - 68.9
+     - *final run*
+
+Every group meets its budget from the models at every corner. The models read hold 19 to
+101 ps better than the flat layout and input setup 23 to 74 ps better, because the timer sets
+the SDC's derates aside while it writes a model and keeps only the latest arrival on each
+clocked output arc. On the d0bcbe7 layout the flat layout misses hold at FF on the work input
+and the scan inputs, which the models do not show. The top must therefore apply its own OCV to
+the block's arcs and keep about 100 ps of hold margin at its ports.
+``rst_n`` and ``reg_rst_n`` have no budget. Each enters a two-flop synchronizer, and the block
+bounds the skew between the first stages by one core period.
+
+Resets
+======
+
+Both reset pins are asynchronous and active low. Each is synchronized to its own clock inside the
+block and then applied synchronously, so both clocks must run while a reset is asserted. The full
+effect of each reset, alone and during an access, is given in *Bengbu-OEI interface*, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 40 ns
+     - clears the core control state, the work input and the result port. A pair-block not yet
+       sent is lost, and a pending register access is answered with the abort bit in STATUS.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 40 ns
+     - clears the register port. A held request is answered with abort and not forwarded.
+
+* At power-up, hold both resets low for at least 40 ns with both clocks running, then release
+  them in either order.
+* Load the Boys table through the register port (2,048 word writes) before the first GROUP. No
+  reset clears the table, so a later reset needs no reload.
+* Either reset may be pulsed alone during traffic, with the same minimum. No work beat transfers
+  at the first three ``clk`` edges after ``rst_n`` rises.
 * In scan mode the reset synchronizers are bypassed, and the tester holds both resets high.
+
+Register port
+=============
+
+The west port is a four-phase handshake on ``reg_clk``: the host raises ``rp_req`` with
+``rp_write``, ``rp_addr`` and ``rp_wdata`` and holds them, the block raises ``rp_ack`` (with
+``rp_rdata`` valid for a read), the host drops ``rp_req``, and the block drops ``rp_ack``. The
+next access starts only after ``rp_ack`` is low. Local registers answer in one to two
+``reg_clk`` cycles, and core registers and the table take about six. The register map, the table
+window and every case where requests meet are in *Bengbu-OEI interface*, sections Register port
+to Where requests meet.
 
 Scan
 ====
 
-The block has full scan on 16 chains, stitched by the flow after global placement, from
-``scan_in[i]`` to ``scan_out[i]``. The chains differ in length by at most one flip-flop (986 or
-987 on the first placement), and each ends on a flip-flop with a synchronous core reset.
-``scan_mode`` is held at 1 for the whole test and ``scan_en`` at 1 while shifting, and both are
-0 in functional mode. Shift runs on ``clk`` at 100 MHz, and the test clock mux moves the
-register port domain onto ``clk``, so the chains need no lockup latches and are balanced in
-length. The clock gates take ``scan_en`` as their test enable.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Input
+     - Function
+     - Shift
+     - Functional
+   * - ``scan_mode``
+     - test mode, static
+     - 1
+     - 0
+   * - ``scan_en``
+     - shift enable
+     - 1
+     - 0
+   * - ``clk``
+     - every scan flip-flop
+     - 100 MHz
+     - 937.5 MHz
+   * - ``reg_clk``
+     - register port in functional mode
+     - may be stopped
+     - 100 MHz
+   * - ``rst_n``, ``reg_rst_n``
+     - resets
+     - held high
+     - as above
+
+The block has full scan on 16 chains, stitched by the flow after placement, from ``scan_in[i]``
+to ``scan_out[i]``. On the d0bcbe7 layout the chains hold 15,771 flip-flops, 985 or 986 a chain,
+and the shift simulation of ``scripts/scan_shift_check.py`` passes through every chain
+(``runs/signoff_second.rst``). Final chain lengths: *final run*. In shift mode the test clock mux
+moves the register port onto ``clk``, so the chains need no lockup latches. Each chain ends on a
+flip-flop with a synchronous core reset. The clock gates take ``scan_en`` as their test enable.
+Sign-off times the two modes, functional and shift. Capture cycles in scan mode are not timed.
 
 Power and bumps
 ===============
 
 VDD and VSS are 0.7 V and enter only from bumps over the block. The bumps form a 50 um
-checkerboard whose origin is the block's southwest corner, with a 16 um pad at the centre of
-each square, ``(25 + 50i, 25 + 50j)`` um, VDD where i + j is even and VSS where it is odd. The
-die's bump grid must line up with this pattern at every placement of the block. A pad that would
-reach past the block edge is not used, which leaves the centres at x and y of 25, 75, 125 and
-175 um, so 16 bumps, eight per net. The bumps centred at x = 225 um or y = 225 um of a block
-overhang its 231.12 x 227.07 um outline and feed nothing in it. Under each VDD pad lie two M9
-VDD straps and under each VSS pad one M9 VSS strap, so the grid has 24 feed points. The block
-has no power pins on its edges, and its LEF abstract shows the VDD and VSS pins as M9 shapes
-under the pads.
+checkerboard whose origin is the block's southwest corner, with a 16 um pad centred at
+``(25 + 50i, 25 + 50j)`` um, VDD where i + j is even and VSS where it is odd. The die's bump
+grid must line up with this pattern at every placement of the block. Only pads that lie wholly
+on the outline feed the block. On both outlines that leaves centres at 25, 75, 125 and 175 um in
+x and y, so 16 bumps, eight per net. The abstract shows the supplies only as VDD and VSS pins on
+the M9 straps, 35 of VDD and 36 of VSS on the d0bcbe7 layout, and every pad covers two or three
+straps of its own net.
 
-The static IR drop is at most 3% of 0.7 V per rail at 1.25 times the peak workload's power,
-measured from the bumps. The drop in the package and the chip's bump connection is outside
-that figure and must be budgeted at the chip level. The IR map at the bump positions gives the
-current of each bump for the package model.
+The specification limits the static drop to 3% of 0.7 V (21 mV) per rail at 1.25 times the peak
+workload's power, measured from the bumps. The block is flat, so that budget is wholly its own.
+The drop in the package and in the bump connection is not part of it and must be budgeted at
+the chip level on top. The peak workload is the sustained (d|d) run of the testbench
+(``+test=workload``). Its power is taken over the window of the run in which the workload runs,
+with every macro at no less than 4 mW (single port) or 1.5 mW (two ports).
+
+The current of each bump and the worst drop near it come from ``scripts/ir_map.py --scale 1.25
+--limit-pct 3.0`` (``make ir-map-peak``) on the d0bcbe7 layout (``runs/ir_peak_trial.rst``).
+These are estimates, since the macros have abstract views with typical power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 20 26 26
+
+   * - Bump centre (um)
+     - Net
+     - Current (mA)
+     - Worst drop nearest it (mV)
+     - Final layout
+   * - 25, 25
+     - VDD
+     - 10.48
+     - 7.71
+     - *final run*
+   * - 75, 25
+     - VSS
+     - 25.29
+     - 16.04
+     - *final run*
+   * - 125, 25
+     - VDD
+     - 38.50
+     - 19.48
+     - *final run*
+   * - 175, 25
+     - VSS
+     - 26.68
+     - 18.52
+     - *final run*
+   * - 25, 75
+     - VSS
+     - 10.09
+     - 6.59
+     - *final run*
+   * - 75, 75
+     - VDD
+     - 23.73
+     - 17.28
+     - *final run*
+   * - 125, 75
+     - VSS
+     - 38.94
+     - 17.24
+     - *final run*
+   * - 175, 75
+     - VDD
+     - 30.37
+     - 20.10
+     - *final run*
+   * - 25, 125
+     - VDD
+     - 11.16
+     - 6.43
+     - *final run*
+   * - 75, 125
+     - VSS
+     - 16.31
+     - 9.30
+     - *final run*
+   * - 125, 125
+     - VDD
+     - 21.38
+     - 13.60
+     - *final run*
+   * - 175, 125
+     - VSS
+     - 25.41
+     - 19.15
+     - *final run*
+   * - 25, 175
+     - VSS
+     - 13.65
+     - 7.82
+     - *final run*
+   * - 75, 175
+     - VDD
+     - 21.83
+     - 10.24
+     - *final run*
+   * - 125, 175
+     - VSS
+     - 25.81
+     - 10.53
+     - *final run*
+   * - 175, 175
+     - VDD
+     - 24.72
+     - 17.74
+     - *final run*
+
+At 1.25 times peak the block draws 127.5 mW, so each rail carries 182.2 mA. The worst drop is
+20.1 mV (2.87%) on VDD and 19.2 mV (2.74%) on VSS, on the scratch register files of the south
+cluster, so the block uses nearly all of its 21 mV. The bumps at (125, 25) and (125, 75) carry
+the most current. Sign-off counts each macro's floor on top of its own Liberty power instead,
+which gives 126.9 mW at peak, and its own solver then reads 3.00% on VDD at 1.0 times peak,
+which is over the limit (``runs/ir_peak_trial.rst``).
 
 Hand-off views
 ==============
 
-Every view is built by ``make handoff`` from the repository into ``build/flow/handoff``, with a manifest of sizes and commands.
+``make handoff`` builds every view from the final database into ``build/flow/handoff``, with a
+manifest of sizes and commands. ``make handoff-views`` writes them again from an existing
+database. ``make handoff-readback`` reads them back beside the platform and writes
+``build/flow/handoff_readback/readback.txt``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 50 22
 
    * - View
      - Content
-   * - GDS (``oei.gds``)
-     - full layout of ``oei``
-   * - LEF abstract (``oei.lef``)
-     - outline, signal pins, every M9 strap as a VDD or VSS pin, every layer blocked over the
+     - Written by
+   * - ``oei.gds``
+     - full layout. The SRAM and register file cells are empty, since the kit ships no layout
+       for them
+     - copy of the flow's GDS
+   * - ``oei.lef``
+     - outline, signal pins, VDD and VSS pins on every M9 strap, every layer blocked over the
        outline
-   * - Liberty (``oei_SS.lib``, ``oei_TT.lib``, ``oei_FF.lib``)
-     - one timing model per sign-off corner, each written with only its corner loaded and
-       from the functional SDC without the port driver
-   * - netlists (``oei.v``, ``oei_lvs.v``)
-     - final Verilog netlist with scan chains, without and with physical cells and supplies
-   * - SPEF (``oei.spef``)
-     - parasitics of the final layout. The kit's extraction rules hold one RC model, so one
-       file serves every corner
-   * - SDC (``oei_func.sdc``, ``oei_shift.sdc``)
+     - ``scripts/handoff_views.tcl``
+   * - ``oei_SS.lib``, ``oei_TT.lib``, ``oei_FF.lib``
+     - timing model of one corner each, written with only that corner loaded, from the extracted
+       layout and the functional SDC without the port driver
+     - ``scripts/handoff_timing.tcl``
+   * - ``oei.v``, ``oei_lvs.v``
+     - final netlist with scan chains, without and with physical cells and supplies
+     - ``scripts/handoff_views.tcl``
+   * - ``oei_synth.v``
+     - synthesized netlist, before scan and placement
+     - copy of the flow's netlist
+   * - ``oei.spef``
+     - parasitics of the final layout. The kit's extraction rules hold one RC model, so this one
+       file serves SS, TT and FF
+     - ``scripts/handoff_spef.tcl``
+   * - ``oei_func.sdc``, ``oei_shift.sdc``
      - constraints of mode ``func`` and mode ``shift``
+     - copies of ``constraints/``
    * - IR map
-     - static drop and current at each bump position at the peak workload
-       (``scripts/ir_map.py``)
+     - current of each bump and worst drop at 1.25 times peak power
+     - ``make ir-map-peak``
 
-The SRAM macros of the kit come with a typical-corner timing model only (TT, 0.7 V, 25 C), so
-every figure that depends on macro timing at SS or FF, and hence the Liberty models, is an
-estimate on that model.
+The abstract and the three models are also committed in ``handoff/``, each with a header that
+names its generator. ``make handoff-commit`` copies the built ones there, and sign-off compares
+the committed copies with the views of the build folder (``[[rebuilt]]`` in
+``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed copies are from
+the d0bcbe7 layout until the final run replaces them.
+
+The kit's SRAM and register file models are typical only (TT, 0.7 V, 25 C), so every figure that
+depends on macro timing at SS or FF, and hence each Liberty model, is an estimate on that model.

@@ -915,20 +915,23 @@ Placement
 * The five 256x128 memories stand flush with the north edge and take 83.6 um of the 219.24 um
   core width. The two outer memories stand flush with the west and east edges with their backs
   to the edge, so no unit is split across a memory. The remaining 135.6 um form three channels,
-  35%, 25% and 40% from the west (47.5, 33.9 and 54.3 um), by the cell area of the units that
-  they hold: the work input and pair setup (2,950 um2), the charge front end (1,740 um2) and the
-  Boys unit (4,240 um2), under the ``wk_`` and ``rs_`` pins.
+  35%, 25% and 40% from the west (47.5, 33.9 and 54.3 um), for the work input and pair setup
+  (2,950 um2 of cells), the charge front end (1,740 um2) and the Boys unit (4,240 um2), under
+  the ``wk_`` and ``rs_`` pins. The split is not in proportion to the areas, which would give
+  33%, 19.5% and 47.5%. No unit fits in its channel at the placement density of 0.55, so each
+  spills below the row, the Boys unit by about 46 um.
 * On the second full pass the east Boys memory stood 28.6 um in from the east edge. The Boys
   logic filled both sides of it, its wires crossed the memory on M6, and the global route
   overflowed and the densest router markers lay there (``runs/route_third.rst``).
 * ``u_coef_mem`` stands flush with the east edge just below the north row, R0, so its pins face
   the contraction logic and the lanes.
-* The scratch banks form one cluster on the south edge, centred: two columns of three (84.1 um
-  tall), the west column MY and the east column R0, across a crossbar channel of 30 um, so the
+* The scratch banks form one cluster on the south edge, centred: two columns of three, stacked
+  on the 48 nm track grid at 28.032 um and so 84.06 um tall, the west column MY and the east column R0, across a crossbar channel of 30 um, so the
   cluster is 46.7 um wide. The lanes sit beside the columns, so every wire of the recursion
   loop is short and stays on M2 to M6. Between the cluster and the north row 50.9 um remain for
   the lanes, the sequencer and the contraction logic.
-* Rows between macros are at least 14 um wide, so that they get tap cells, or are removed.
+* Every macro has a halo of 2 um on each side in which no row and no cell is placed. Rows
+  between macros are at least 14 um wide, so that they get tap cells, or are removed.
 * The register port sits on the west edge next to its pins.
 
 Pins
@@ -973,20 +976,58 @@ The densest stretch, the ``wk_`` pins, needs one pin every 0.51 um, about ten tr
 Clock tree
 ==========
 
-``clk`` enters at the southwest corner, where the chip's tree taps four engines. The north row
-stands 141 to 225 um above the pin and reaches 200 um east, so its clock pins lie up to about
-400 um of Manhattan distance away. The first tree is the tree builder's own over all sinks,
-with the clock wire model set to M5 and a double-width, double-spacing rule on its upper
-levels. Below an own trunk the builder balances each branch alone and leaves gated branches
-unbalanced, and the trunk alone would cost about 113 ps at SS (estimate). A trunk is therefore
-tried only if a trial tree shows that insertion needs it. SRAM clock pins are balanced with the
-flip-flops, and they may be clocked early on purpose to save hold buffers on their inputs.
+``clk`` enters at the southwest corner, where the chip's tree taps four engines. The clock pins
+of the north memories lie at their north ends, about 221 um above the die's south edge, so they
+are 234 to 420 um of Manhattan distance from ``clk``, and the flops in the northeast corner
+437 um. The tree is built as follows (``flow/cts_setup.tcl``, ``flow/cts_finish.tcl``):
 
-The first trial tree on the placed design missed both targets by far, with 1,669 ps of
-insertion and 926 ps of skew at SS (``runs/cts_trial.rst``, which gives the causes). The second,
-with the macro clock pins on the register tree, no repair buffers on the port wire, a BUFx16f
-at the clock pin and larger tree buffers, reads 540 ps and 133 ps at SS
-(``runs/cts_trial2.rst``). The tree is open.
+* A BUFx16f at the pin drives the trunk, and one repeater half way to the box of the remaining
+  sinks feeds the tree builder's root.
+* The four clock gates with 64 sinks or more become ICGx4 in SLVT at the centre of their sinks.
+  Each is fed from the pin by its own BUFx16f and a repeater half way.
+* The tree builder builds the rest with BUFx8 to BUFx16f, clusters of at most 20 sinks within
+  50 um, and the clock wire model of M5. Nets above the leaves get double spacing on M4 to M7.
+* The macro clock pins leave the net before the tree and join the nearest leaf after it.
+
+The first trial tree missed both targets by far, with 1,669 ps of insertion and 926 ps of skew
+at SS (``runs/cts_trial.rst``, which gives the causes). The tree above reads 402 ps and 89 ps at
+SS with placement parasitics on the floorplan of RTL freeze (``runs/route_third.rst``). It
+relies on two behaviours of the tree builder that are not documented (it builds no tree on a
+net that a timing buffer drives, and it takes the trees below the first load of the port net
+as children of the first tree that it builds), and the builder put three delay buffers, 82 ps
+at SS, ahead of the pair setup gate, which is the latest branch. The tree is open.
+
+The insertion budget at SS for the farthest gated branch, on which the design is to be built,
+is as follows. The measured column is the latest path of the tree above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stage
+     - Budget (ps)
+     - Measured (ps)
+   * - pin buffer, BUFx16f
+     - 25
+     - 20
+   * - trunk to the gate, one repeater per 150 um of M5
+     - 80
+     - 50, after 82 of builder delay buffers
+   * - clock gate, ICGx4
+     - 45
+     - 48
+   * - four buffer levels below the gate, about 30 each
+     - 120
+     - 161 in five levels
+   * - leaf wire, at most 25 um from the leaf buffer
+     - 20
+     - 1
+   * - margin for routed parasitics
+     - 60
+     -
+   * - total
+     - 350
+     - 362
 
 Insertion delay at most 350 ps and skew at most 80 ps hold at every corner, over every
 flip-flop and macro clock pin of ``clk``, to match the neighbouring engines on the same tap.
@@ -1002,10 +1043,12 @@ The project's own script measures both. The margins follow from the 1,066.6 ps p
      - 954.6
    * - same, less 5% OCV on 350 ps of unshared clock at launch and capture (35 ps)
      - 919.6
-   * - register to north output pin: period - 480 output delay - 32 - 350 insertion
-     - 204.6
-   * - north input pin to register: period - 480 input delay - 32 (plus the capture insertion)
-     - 554.6
+   * - register to north output pin: period - 480 output delay - 32 - 350 insertion, less
+       5% OCV on the launch clock (17.5 ps)
+     - 187.1
+   * - north input pin to register: period - 480 input delay - 32, plus the capture insertion
+       less 5% OCV
+     - 554.6 + 0.95 insertion
 
 Every ``rs_*`` output and ``wk_ready`` is therefore driven straight from a flip-flop placed
 near its pin, and no input reaches an output without a register. An input pin at 0 ns of
@@ -1042,9 +1085,12 @@ else feeds the grid.
 The limit is 3% of 0.7 V per rail at 1.25 times the peak workload's power. Static drop scales
 with current, so the block is held to ``3% / 1.25 = 2.4%`` (16.8 mV) at peak power, which is
 21 mV at 1.25 times. The block is flat, so the whole budget is its own. The peak workload is
-(d|d) pairs on full charge blocks with every lane and macro busy. Each macro is counted at no
+(d|d) pairs on full charge blocks with every lane and macro busy. Sign-off takes its activity
+from the testbench's ``+test=workload`` run, which is that workload. Each macro is counted at no
 less than 4 mW (single-port) or 1.5 mW (two-port), which puts a floor of 33 mW on the 12
-macros: six single-port at 24 mW and six register files at 9 mW.
+macros: six single-port at 24 mW and six register files at 9 mW. No bump centre lies within
+40 um of the east and north edges, so the east Boys memory and the coefficient memory draw
+their current from pads up to 110 um away. The IR map reads the drop there.
 
 Throughput
 ==========

@@ -2,14 +2,15 @@
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 HANDOFF_LOGS ?= $(FLOW_LOGS)/handoff
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,oei.lef oei.v oei_lvs.v oei.spef oei.gds oei_func.sdc oei_shift.sdc \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,oei.lef oei.v oei_lvs.v oei_synth.v oei.spef oei.gds oei_func.sdc oei_shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),oei_$(corner).lib))
 HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -exit -no_splash -threads 1
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-commit handoff-readback
 
 handoff: flow-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-views
@@ -37,6 +38,10 @@ $(HANDOFF_DIR)/oei.gds: $(HANDOFF_GDS)
 	cp $< $@
 	echo "VIEW $(@F) cp $<" > $(HANDOFF_LOGS)/gds.log
 
+$(HANDOFF_DIR)/oei_synth.v: $(HANDOFF_SYNTH)
+	cp $< $@
+	echo "VIEW $(@F) cp $<" > $(HANDOFF_LOGS)/synth.log
+
 $(HANDOFF_DIR)/oei_%.sdc: constraints/oei_%.sdc
 	cp $< $@
 	echo "VIEW $(@F) cp $<" > $(HANDOFF_LOGS)/sdc_$*.log
@@ -51,6 +56,22 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	[ $$(grep -c . $@.part) -eq $$(( $(words $(HANDOFF_VIEWS)) + 2 )) ] || { echo "manifest misses a view"; exit 1; }
 	mv $@.part $@
 
+# The abstract and the timing models are committed in handoff/, and sign-off compares them with
+# the views built here. GDS, netlists and SPEF stay in the build folder.
+handoff-commit:
+	test -s $(HANDOFF_DIR)/manifest.txt
+	mkdir -p handoff
+	cp $(HANDOFF_DIR)/oei.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/oei_$(corner).lib) handoff/
+
+# The views read back beside the platform: abstract and models in OpenROAD, one corner a
+# session, and the GDS in KLayout. The port slack of the models is set beside that of the flat
+# layout.
+HANDOFF_READBACK ?= $(FLOW_WORK)/handoff_readback
+
+handoff-readback:
+	$(PYTHON) scripts/handoff_readback.py --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) --spef $(HANDOFF_DIR)/oei.spef \
+		--out $(HANDOFF_READBACK)
+
 # SIGN-OFF RUN
 # Every step runs even when an earlier one failed, so that one run shows every open item. The
 # flow starts from an empty variant, and the ECO stage repairs its routed block in a variant of
@@ -59,12 +80,13 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 SIGNOFF_VARIANT = $(ECO_VARIANT)
 SIGNOFF_STEP_LOGS ?= build/signoff/steps
 CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
-SIGNOFF_STEPS = signoff-flow signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
-	check-floorplan check-pace check-bump-sources ir-map handoff-views
+# The hand-off views are built ahead of the sign-off run, which compares them with handoff/.
+SIGNOFF_STEPS = signoff-flow handoff-views signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
+	check-floorplan check-pace check-bump-sources ir-map ir-map-peak
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-flow signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift check-floorplan \
-	check-pace check-bump-sources ir-map
+	check-pace check-bump-sources ir-map ir-map-peak
 .NOTPARALLEL: signoff
 
 signoff: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
@@ -123,3 +145,9 @@ check-bump-sources:
 # The power of each instance comes from the sign-off run's workload table when it exists.
 ir-map:
 	$(PYTHON) scripts/ir_map.py --odb $(FINAL_ODB) --out $(FLOW_WORK)/irmap
+
+# IR AT 1.25 TIMES PEAK
+# The specification's limit of 3% holds at 1.25 times the peak workload's power.
+.PHONY: ir-map-peak
+ir-map-peak:
+	$(PYTHON) scripts/ir_map.py --odb $(FINAL_ODB) --scale 1.25 --limit-pct 3.0 --out $(FLOW_WORK)/irmap_peak

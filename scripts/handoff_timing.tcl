@@ -76,4 +76,27 @@ set path $folder/$model
 if {![file isfile $path] || [file size $path] == 0 || [file mtime $path] < $started} {
   error "write_timing_model wrote nothing to $path"
 }
+
+# HEADER
+# The port budgets count from the mean clock arrival at the registers, which the model does not
+# hold. The header gives it, so that the top can place its own port delays.
+set arrivals {}
+foreach clock {clk reg_clk} {
+  set mean [mean_clock_arrival $clock]
+  if {$mean <= 0} {
+    error "no propagated arrival of $clock at the registers"
+  }
+  lappend arrivals [format "%s %.1f ps" $clock $mean]
+  puts [format "MEAN ARRIVAL %s %.1f" $clock $mean]
+}
+set stream [open $path]
+set text [read $stream]
+close $stream
+set stream [open $path w]
+puts $stream "/* Timing model of oei at $corner, written by scripts/handoff_timing.tcl from the routed database"
+puts $stream "   and its SPEF (make handoff). The copy in handoff/ is refreshed by make handoff-commit. Do not"
+puts $stream "   edit it by hand. Port budgets count from the mean clock arrival at the registers:"
+puts $stream "   [join $arrivals {, }]. */"
+puts -nonewline $stream $text
+close $stream
 puts "VIEW $model handoff_timing.tcl: write_timing_model -library_name oei_$corner (corner $corner alone, oei_func.sdc without set_driving_cell)"

@@ -19,15 +19,19 @@ read_db $odb
 set block [ord::get_db_block]
 
 # SUPPLY PINS
-# The grid has no pin shapes of its own, so the abstract would show the supplies as slivers on
-# the die edge. Every M9 strap becomes a pin shape of its net, which is where the bumps land.
-# This is done in memory only and never written back to the database.
+# The flow leaves the supply pins as slivers where the M8 and M9 straps meet the die edge, which
+# a top could take for edge connections. They are removed, and every M9 strap becomes a pin shape
+# of its net instead, which is where the bumps land. This is done in memory only and never
+# written back to the database.
 set straps 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]
   if {$net eq "NULL" || $bterm eq "NULL"} {
     error "no $name net or port"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -50,6 +54,14 @@ puts "abstract: $straps M9 straps as supply pins"
 # Every layer that the block uses, M9 included, is blocked whole over the outline. The top
 # reaches the grid through the bumps above the block and routes no signal across it.
 write_abstract_lef -bloat_occupied_layers $folder/oei.lef
+set stream [open $folder/oei.lef]
+set text [read $stream]
+close $stream
+set stream [open $folder/oei.lef w]
+puts $stream "# Abstract of oei, written by scripts/handoff_views.tcl from the routed database (make handoff)."
+puts $stream "# The copy in handoff/ is refreshed by make handoff-commit. Do not edit it by hand."
+puts -nonewline $stream $text
+close $stream
 view oei.lef "write_abstract_lef -bloat_occupied_layers"
 
 # NETLISTS

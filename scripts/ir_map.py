@@ -42,6 +42,10 @@ def arguments():
                         help="instance power table of the sign-off power check (instance, cell, internal, switching, leakage, total in W)")
     parser.add_argument("--toggle", type=float, default=float(os.environ.get("IR_TOGGLE", "0.2")),
                         help="toggles per clk cycle of every non-clock pin, where no power table is given")
+    parser.add_argument("--scale", type=float, default=float(os.environ.get("IR_SCALE", "1.0")),
+                        help="factor on the power of every instance, applied after the macro floors")
+    parser.add_argument("--limit-pct", type=float, default=None,
+                        help="drop limit in percent of the supply, instead of the limits file's ir_drop_pct")
     parser.add_argument("--sources", default=os.environ.get("IR_SOURCES", str(ROOT / "signoff/oei.toml")))
     parser.add_argument("--limits", default=os.environ.get("IR_LIMITS", str(ROOT / "signoff/oei.limits.toml")))
     parser.add_argument("--sdc", default=os.environ.get("IR_SDC", str(ROOT / "constraints/oei_func.sdc")))
@@ -61,10 +65,16 @@ def check_inputs(args):
         raise Failure(f"the constraints {args.sdc} do not exist")
     if not 0 < args.toggle <= 2:
         raise Failure(f"a toggle rate of {args.toggle} per cycle is out of range")
+    if not 0 < args.scale <= 4:
+        raise Failure(f"a power scale of {args.scale} is out of range")
 
-    limit = tomllib.loads(Path(args.limits).read_text()).get("limits", {}).get("ir_drop_pct")
-    if not isinstance(limit, (int, float)):
-        raise Failure(f"{args.limits} gives no [limits] ir_drop_pct")
+    limit = args.limit_pct
+    if limit is None:
+        limit = tomllib.loads(Path(args.limits).read_text()).get("limits", {}).get("ir_drop_pct")
+        if not isinstance(limit, (int, float)):
+            raise Failure(f"{args.limits} gives no [limits] ir_drop_pct")
+    elif not 0 < limit <= 10:
+        raise Failure(f"a limit of {limit}% is out of range")
 
     sources = tomllib.loads(Path(args.sources).read_text()).get("power", {}).get("sources", {})
     feeds = []
@@ -296,7 +306,7 @@ def main():
         # Analysis
         platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
         env = dict(os.environ, PLATFORM_DIR=platform, IR_ODB=args.odb, IR_OUT=str(out), IR_FEEDS=str(out / "feeds.txt"),
-                   IR_SDC=args.sdc, IR_TOGGLE=str(args.toggle))
+                   IR_SDC=args.sdc, IR_TOGGLE=str(args.toggle), IR_SCALE=repr(args.scale))
         for key, value in (("IR_SPEF", args.spef), ("IR_POWER", args.power)):
             env.pop(key, None)
             if value:
@@ -336,6 +346,8 @@ def main():
             reasons.append(f"the power table does not fit the database ({missing} cells missing, {extra} names unknown)")
     die = tuple(float(value) for value in re.search(r"^DIE (\S+) (\S+)$", log, re.M).groups())
     power = float(re.search(r"^POWER (\S+)$", log, re.M)[1])
+    if abs(float(re.search(r"^SCALE (\S+)$", log, re.M)[1]) - args.scale) > 1e-9:
+        reasons.append("the analysis ran at another power scale than was asked for")
     sizes = {(net, float(x), float(y)): float(size) for net, _, x, y, size in re.findall(r"^FEED (\S+) (\S+) (\S+) (\S+) (\S+)$", log, re.M)}
     for net, centre in all_bumps(*die):
         if (net, centre) not in bumps:
@@ -387,11 +399,13 @@ def main():
     raised = sum(float(row["used_mw"]) - float(row["own_mw"]) for row in macros)
     activity = (f"power table {args.power} (macro floors applied)" if args.power else
                 f"ESTIMATE: every non-clock pin toggles {args.toggle:g} per clk cycle at TT, clocks ungated")
+    lifted = sum(float(row["used_mw"]) > float(row["own_mw"]) for row in macros)
     lines = [
         f"database   {args.odb}",
         f"activity   {activity}",
-        f"power      {power * 1e3:.1f} mW, of which {raised:.1f} mW raise {sum(float(r['used_mw']) > float(r['own_mw']) for r in macros)}"
-        f" of {len(macros)} macros to their floors",
+        f"power      {power * 1e3:.1f} mW, {args.scale:g} times {power / args.scale * 1e3:.1f} mW, of which {raised:.1f} mW"
+        f" raise {lifted} of {len(macros)} macros to their floors",
+        "estimate   the macros have abstract views with typical power only",
         f"limit      {limit_pct:g}% of {SUPPLY:g} V = {limit_mv:.1f} mV on each rail",
         "",
         "net   bump (um)     points  current mA  worst mV  worst %  at (um)",

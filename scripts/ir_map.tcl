@@ -1,6 +1,10 @@
 set platform $::env(PLATFORM_DIR)
 set out $::env(IR_OUT)
 set supply 0.7
+set scale 1.0
+if {[info exists ::env(IR_SCALE)]} {
+  set scale $::env(IR_SCALE)
+}
 
 # LIBRARIES AND DESIGN
 # With a power table only the macro Liberty is read, because the solver adds the timer's own
@@ -115,11 +119,11 @@ if {$table ne ""} {
     }
     set power $watts($name)
     unset watts($name)
-    set total [expr {$total + $power}]
+    set total [expr {$total + $power * $scale}]
     if {[dict exists $floors [[$inst getMaster] getName]]} {
       set own($name) $power
     } elseif {$power > 0} {
-      set_pdnsim_inst_power -inst [$inst getName] -power $power
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * $scale}]
     }
   }
   puts "TABLE MISSING $missing"
@@ -136,16 +140,21 @@ if {$table ne ""} {
   # full rate, which stands for the peak workload with every unit busy.
   set_power_activity -global -activity $::env(IR_TOGGLE) -duty 0.5
   puts "ACTIVITY estimate $::env(IR_TOGGLE)"
+  # Beyond a scale of 1 each cell gets the rest of its scaled power on top of the timer's own.
   foreach inst [sta::network_leaf_instances] {
-    set total [expr {$total + [lindex [sta::instance_power $inst $scene] 3]}]
+    set power [lindex [sta::instance_power $inst $scene] 3]
+    set total [expr {$total + $power * $scale}]
+    if {$scale != 1.0 && $power > 0 && ![dict exists $floors [get_property $inst ref_name]]} {
+      set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$power * ($scale - 1.0)}]
+    }
   }
 }
 
 # MACRO FLOORS
 # The solver adds a set power to the timer's own, so a macro is given only what its own
-# Liberty power lacks.
+# Liberty power lacks. The floor applies before the scale.
 set macros [open $out/macros.tsv w]
-puts $macros "instance\tmaster\town_mw\tfloor_mw\tused_mw"
+puts $macros "instance\tmaster\town_mw\tfloor_mw\tused_mw\tscaled_mw"
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $floors $master]} {
@@ -158,14 +167,16 @@ foreach inst [$block getInsts] {
   set timer [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
   set power [expr {[info exists own($name)] ? $own($name) : $timer}]
   set used [expr {max($power, [dict get $floors $master])}]
-  if {$used > $timer} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$used - $timer}]
+  set scaled [expr {$used * $scale}]
+  if {$scaled > $timer} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scaled - $timer}]
   }
-  set total [expr {$total + $used - $power}]
-  puts $macros [format "%s\t%s\t%.3f\t%.3f\t%.3f" $name $master [expr {$power * 1e3}] \
-    [expr {[dict get $floors $master] * 1e3}] [expr {$used * 1e3}]]
+  set total [expr {$total + ($used - $power) * $scale}]
+  puts $macros [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name $master [expr {$power * 1e3}] \
+    [expr {[dict get $floors $master] * 1e3}] [expr {$used * 1e3}] [expr {$scaled * 1e3}]]
 }
 close $macros
+puts [format "SCALE %g" $scale]
 puts [format "POWER %.6f" $total]
 
 # ANALYSIS

@@ -70,6 +70,10 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # POWER
 [power]
 mode = "func"
+# Power is counted over the (d|d) workload only. The run before it resets the block and loads the
+# Boys table, and the whole run averaged 82.2 mW against 126.9 mW in the workload on d0bcbe7.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 # Each macro must count at no less than 4 mW (single port) or 1.5 mW (two ports, the register
 # files). The floor is added on top of the macro's Liberty power, which can only overstate it.
 macro_mw.fakeram_256x128 = 4.0
@@ -466,3 +470,13 @@ reason = "the work input drops a BLOCK with no open group itself and passes only
 module = "oei_reg_core"
 text = ["default: begin"]
 reason = "the 3-bit state register takes only its five named codes, since reset and every transition load one of them"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models in handoff/ are refreshed by make handoff-commit.
+[[rebuilt]]
+committed = "handoff/oei.lef"
+built = "build/flow/handoff/oei.lef"
+
+[[rebuilt]]
+committed = "handoff/oei_*.lib"
+built = "build/flow/handoff/oei_*.lib"

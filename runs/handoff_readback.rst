@@ -1,0 +1,143 @@
+Hand-off views read back, d0bcbe7 layout
+=========================================
+
+We built the hand-off views from a copy of the routed database of d0bcbe7 in a build folder of
+our own and read each of them back as the chip team would. The commands were::
+
+    make handoff-views FLOW_WORK=/var/cache/oei-handoff/flow
+    make handoff-commit FLOW_WORK=/var/cache/oei-handoff/flow
+    make handoff-readback FLOW_WORK=/var/cache/oei-handoff/flow
+
+``make handoff-views`` wrote the eleven views in about four minutes, three OpenROAD sessions at a
+time. Below their new header the models came out equal, byte for byte, to the ones that
+``make signoff`` wrote on the same layout, and so did the abstract before the change below. ``scripts/handoff_readback.py`` loads the
+abstract and one model at a time into OpenROAD beside the platform's technology and cell LEF, in
+a top (``oei_tile``) that instantiates ``oei`` once with every pin on a port of its own name. It
+times the ports there, and once more in a flat session of the database and its SPEF with the
+functional SDC (``scripts/handoff_flat_ports.tcl``). Then it opens the GDS with the KLayout
+Python module.
+
+Supply slivers in the abstract
+------------------------------
+
+The first read-back failed on the supply pins::
+
+    problem: VDD has 175 shapes, 70 of them off M9 or not POWER
+    problem: VSS has 178 shapes, 70 of them off M9 or not GROUND
+
+Besides the M9 straps, the abstract carried the pins that the flow leaves on the supply ports,
+0.04 um slivers where the M8 straps meet the west and east edges and the M9 straps meet the north
+and south edges. A top could take them for edge connections of the grid. ``handoff_views.tcl``
+now removes those pins in memory before it turns each M9 strap into a pin shape, so VDD and VSS
+are pins on M9 only, under the bumps. The abstract shrank from 98,174 to 87,309 bytes.
+
+Port timing from the models
+---------------------------
+
+The top first timed the models with ideal clocks, and every port group read about one insertion
+delay away from the flat layout (work input setup -120.0 ps and router output hold -118.5 ps at
+SS, against +84.7 ps and +113.4 ps flat). With ideal clocks the timer takes the model's clock
+tree path out of the clocked arcs. With the clocks propagated, output setup read within 38 ps
+of the flat layout.
+
+The register port still read up to 211 ps off, because the top put the same BUFx2 driver on the
+clock pins as on the data inputs. ``reg_clk`` has 42.3 fF of pin load in the model, and the
+driver delayed the clock at the pin by far more than at ``clk`` (2.6 fF). The models are written
+without a driver on the clock pins, so the top now drives only the data inputs.
+
+Every budget counts from the mean clock arrival at the registers, which a model does not carry.
+``handoff_timing.tcl`` now measures it in the same session (``mean_clock_arrival``) and writes it
+into the model header, and the top moves each port delay by it.
+
+================  =========  =========  ===========
+corner            SS         TT         FF
+================  =========  =========  ===========
+mean ``clk``      334.3 ps   274.4 ps   244.8 ps
+mean ``reg_clk``  197.4 ps   166.0 ps   145.0 ps
+================  =========  =========  ===========
+
+The final read-back gives these worst slacks (ps) in mode ``func``. The last two columns are the
+model less the flat slack, over the ports of the group::
+
+    corner group             clock    budget ns ports    setup     hold  flat setup  flat hold   setup vs flat    hold vs flat
+    SS     work input        clk           0.48   259    152.3     72.8        84.7       23.8      +55 to +68      +49 to +57
+    SS     rs_ready          clk           0.48     1     99.2    117.0        24.8       72.9      +74 to +74      +44 to +44
+    SS     router outputs    clk           0.48   147    185.1    153.7       204.4      113.4      -28 to -16     +37 to +101
+    SS     register inputs   reg_clk          5    50   4430.2    118.2      4359.6       79.7      +53 to +73      +38 to +53
+    SS     register outputs  reg_clk          5    33   4596.4    255.0      4612.3      207.6      -21 to -16      +47 to +55
+    SS     scan inputs       clk         0.5333    16    202.3     26.8       135.4      -18.5      +53 to +67      +45 to +56
+    SS     scan outputs      clk         0.5333    16    204.7    181.5       204.0      137.2       -28 to +1      +30 to +49
+    TT     work input        clk           0.48   259    245.6     37.5       193.0       -0.6      +42 to +53      +38 to +43
+    TT     rs_ready          clk           0.48     1    217.0     72.7       162.4       36.0      +55 to +55      +37 to +37
+    TT     router outputs    clk           0.48   147    281.6     97.0       293.3       67.7      -19 to -11      +26 to +81
+    TT     register inputs   reg_clk          5    50   4584.7     87.3      4546.3       57.2      +31 to +48      +30 to +42
+    TT     register outputs  reg_clk          5    33   4712.6    180.6      4721.2      147.1       -13 to -9      +33 to +40
+    TT     scan inputs       clk         0.5333    16    263.9     15.5       212.4      -20.5      +41 to +51      +36 to +43
+    TT     scan outputs      clk         0.5333    16    286.0    125.8       284.7       93.1       -18 to +1      +25 to +37
+    FF     work input        clk           0.48   259    295.1     17.4       249.0      -16.9      +37 to +46      +34 to +38
+    FF     rs_ready          clk           0.48     1    280.0     48.2       235.8       13.6      +44 to +44      +35 to +35
+    FF     router outputs    clk           0.48   147    309.7     63.7       318.5       43.0       -15 to -9      +19 to +71
+    FF     register inputs   reg_clk          5    50   4667.0     66.8      4636.7       41.5      +23 to +38      +25 to +36
+    FF     register outputs  reg_clk          5    33   4772.9    135.1      4779.3      109.7        -9 to -6      +25 to +30
+    FF     scan inputs       clk         0.5333    16    298.3      6.3       254.1      -26.9      +36 to +44      +33 to +39
+    FF     scan outputs      clk         0.5333    16    324.2     93.3       324.1       68.9       -14 to +0      +19 to +30
+    READBACK PASS
+
+Every port group meets its budget from the models at every corner. The models read hold 19 to
+101 ps better than the flat layout and input setup 23 to 74 ps better, because
+``write_timing_model`` sets the SDC's derates aside while it builds the model and keeps only the
+latest arrival on each clocked output arc. So the models hide the hold misses that the flat
+sessions show on the work input (-16.9 ps at FF, -0.6 ps at TT) and the scan inputs (-26.9 ps at
+FF). Sign-off lists hold at FF as open on this layout. A top that times the block from its models must apply its own OCV to them and
+keep about 100 ps of hold margin at the block's ports. ``rst_n`` and ``reg_rst_n`` have no
+budget and are left out.
+
+Abstract and GDS
+----------------
+
+==================================  ==================================================================
+item                                read back
+==================================  ==================================================================
+outline                             231.12 x 227.07 um, class BLOCK, equal to the GDS bounding box
+north edge                          407 signal pins on M5, 36.1 to 153.7 um
+south edge                          34 signal pins on M5, 12.0 to 211.6 um
+west edge                           87 signal pins on M4, 7.9 to 137.0 um
+pin sides                           every port in the stretch of the specification, section Pins
+supplies                            35 VDD and 36 VSS pins, all M9 straps 1.92 um wide
+bumps                               each of the 16 pads covers 2 or 3 straps of its own net
+obstructions                        whole outline on M1 to M9 and the six threshold-voltage layers
+GDS top cell                        ``oei``, the only top cell
+GDS labels                          530 of 530 pins labelled on their own layer and inside their shape
+empty GDS cells                     ``fakeram_256x128``, ``fakeram7_64x256``, ``fakeregfile_64x64``
+==================================  ==================================================================
+
+The SRAM and register file cells are empty in the GDS, since the kit ships no layout for them.
+The chip team must merge their layouts, or treat them as black boxes.
+
+Committed copies
+----------------
+
+``make handoff-commit`` copied the abstract and the three models into ``handoff/``, and
+``signoff/oei.toml`` names them under ``[[rebuilt]]``. On a scratch copy of the tree with these
+views in ``build/flow/handoff``, ``signoff run signoff/oei.toml --only rebuilt`` passed
+(``4 of 4 items passed``).
+
+Seen to fail
+------------
+
+- The read-back on a copy of the views whose abstract has ``clk`` 1 um higher, at 8.88 um, ended
+  ``READBACK FAIL: 2 problems`` with exit 1. It found ``clk`` outside the 3 to 8 um of the
+  specification, and its GDS label outside the pin shape.
+- ``signoff run --only rebuilt`` on a scratch copy whose committed ``oei_SS.lib`` has one clock
+  tree value changed from 424.14 to 445.00 ps, and whose abstract has one pin moved, failed
+  (``1 entries differ ... 445.00000 against 424.14011``, ``handoff/oei.lef: differs``).
+
+What was not read
+-----------------
+
+- The netlists (``oei.v``, ``oei_lvs.v``, ``oei_synth.v``) and the SDC copies were not loaded.
+- The SPEF was read only by the flat sessions, which is no check of its own.
+- The models were timed in mode ``func`` only, since they are written from the functional SDC.
+- No top was routed to the abstract, so pin access under the obstructions was not tried.
+- Everything here is on the d0bcbe7 layout. The final layout, with its 223.56 x 223.29 um
+  outline, must be built and read back again, and ``make handoff-commit`` run on it.
