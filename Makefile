@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF := signoff run signoff/oei.toml -j $(THREADS)
 
-.PHONY: all cases bench mutants ci signoff early handoff clean
+.PHONY: all cases bench mutants proofs ci signoff early handoff clean
 
 all: handoff
 
@@ -18,6 +18,12 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# MUTANT PROOFS AND THE RECIPROCAL CHECK
+# They take about an hour, so they run outside CI.
+proofs:
+	$(MAKE) -C tests/formal prove fail-check
+	$(MAKE) -C tests/recip check JOBS=4
 
 # PHYSICAL FLOW
 include flow/flow.mk

@@ -633,57 +633,100 @@ mode ``shift`` the synchronizers are bypassed and the tester holds both resets i
 Where requests meet
 ===================
 
+Wherever two requests can meet on one address or resource, the table gives the outcome or says
+that the order is free. The last column names the run of the top-level testbench
+(``tb/oei_tb.sv``) that checks the outcome.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 17 27 38 18
 
    * - Resource
      - Requests that can meet
      - Outcome
+     - Bench run
+   * - pair memory row
+     - two descriptor writes
+     - the later write wins
+     - ``groups``
    * - pair memory row
      - descriptor write and pair setup read of the same row
      - the write waits until the latest group's descriptors are all read, so the group uses
        the descriptor written before its GROUP
+     - ``groups``, ``mixed``
    * - pair or charge memory
      - write from the work port and read by pair setup or the front end in one cycle
      - the read goes first, and the beat waits
+     - ``workload``, ``mixed``, ``groups``
    * - charge memory half
      - host filling and lanes consuming
      - never the same half, because a BLOCK waits until its half is free
+     - ``workload``, ``mixed``
    * - work commands
      - GROUP or BLOCK before the last charge beat of a block
      - counts one error and is dropped
+     - ``groups``
    * - work commands
-     - GROUP while an earlier GROUP or BLOCK is not yet taken by the sequencer
+     - GROUP while an earlier GROUP or BLOCK is not yet taken by the sequencer, or while the
+       descriptors of the previous group are not all read
      - waits
+     - ``groups``, ``mixed``, ``edges``
+   * - work port and result port
+     - work beats while ``rs_ready`` stays low
+     - the lanes stop once the result buffer holds a finished pair-block, and the work port
+       holds ``wk_ready`` low once the engine has no room for its next beat. No beat or result
+       is lost, and the results keep their order
+     - ``backpressure``
    * - Boys table row
      - table write from the register port and a Boys unit read
      - the Boys unit's reads go first and the table access takes a free cycle, so each read
        sees the old or the new row of each memory. Load the table while BUSY reads 0, or the
-       results of charges computed meanwhile are undefined
+       results of charges computed meanwhile are undefined. A row written again with the
+       values it holds changes no result
+     - ``regport``
+   * - Boys table word
+     - register read of a word that has been written but not committed
+     - the read returns the memory, which still holds the old value
+     - ``regport``
    * - table staging entry
      - two writes to one word index
      - the later write wins
+     - ``regport``
    * - STATUS abort
      - a write of 1 and a new abort
      - cannot meet, because one state machine does both
+     - ``reset_reg``
    * - counter
      - register read and a counting event in one cycle
      - the read returns the value before or after the event, never a mix
+     - ``backpressure``
    * - result port
      - results of several pairs and blocks
      - fixed order, see Results
+     - every run
+   * - work port and result port
+     - core reset and a beat in transfer
+     - a work beat accepted but not yet acted on is lost, and so is a pair-block partly sent.
+       No result of work sent before the reset comes out after it
+     - ``reset_core``
    * - register port
      - core reset and a pending core access
      - answered normally if performed before the reset, otherwise answered with abort and not
        performed
+     - ``reset_core``
    * - register port
      - ``reg_rst_n`` and a held ``rp_req``
      - answered with abort and not forwarded. It may have been performed before the reset,
        never twice
+     - ``reset_reg``
    * - register port
      - core reset and a new access
      - waits until the core is out of reset and has seen the crossing request low
+     - ``reset_core``
+   * - both resets
+     - ``rst_n`` and ``reg_rst_n`` in either order, during traffic and a register access
+     - each reset acts as it does alone
+     - ``reset_both``
 
 Scan
 ====

@@ -25,3 +25,4 @@ cts_t2,trial clock tree (no repair),-0.036,,-0.078,,,,cts_trial4.rst
 cts_t3,trial clock tree (no repair),-0.045,,-0.106,,,,cts_trial4.rst
 cts_pass3,clock tree and repair (stopped before detailed routing),0.010,0.000,0.004,0,,,cts_trial4.rst
 ci_s3,CI (function checks and flow through global placement),,,,,,,ci_s3.rst
+mutants_third,mutant proofs and request-meeting cases (function),,,,,,,mutants_third.rst

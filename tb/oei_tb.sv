@@ -131,6 +131,7 @@ module oei_tb;
   int result_index;
   int result_limit;
   int ready_mode;                          // 0 always ready, 1 random with long stalls
+  logic ready_hold;                        // rs_ready held low
   longint last_result_cycle;
   real last_result_time;
   logic rs_held;
@@ -149,6 +150,7 @@ module oei_tb;
 
   // REGISTER HOST STATE
   logic traffic_request;                   // table accesses run beside the work stream
+  logic poll_request;                      // counter reads run beside the work stream
   real req_rise_time;
   real ack_seen_time;
   int ack_wait_cycles;
@@ -331,10 +333,36 @@ module oei_tb;
   // between the charge beats of the dropped block and of the first block, and reserved and
   // unknown commands at the end. The GROUP and BLOCK commands inside a block are legal ones,
   // so they would open a group or start a block if the engine took them.
-  task automatic build_stream(input logic with_errors, input logic lead_pairs);
+  // With rewrite set, every pair row is first filled with random descriptors, which the case
+  // then overwrites, and right after the last GROUP the rows of that group are overwritten
+  // again. Neither may change a result.
+  task automatic build_stream(input logic with_errors, input logic lead_pairs, input logic rewrite = 1'b0);
     logic mid_block_done;
+    int last_group;
+    int pointer;
+    int group_pointer;
     stream_count = 0;
     mid_block_done = 1'b0;
+    last_group = -1;
+    pointer = 0;
+    group_pointer = 0;
+    if (rewrite) begin
+      for (int i = 0; i < beat_count; i++) begin
+        if (work_beats[i][257:256] == KIND_PAIR) begin
+          pointer = (pointer + 1) % 256;
+        end else if (work_beats[i][257:256] == KIND_COMMAND && work_beats[i][3:0] == CMD_PAIRS) begin
+          pointer = int'(work_beats[i][15:8]);
+        end else if (work_beats[i][257:256] == KIND_COMMAND && work_beats[i][3:0] == CMD_GROUP) begin
+          last_group = i;
+          group_pointer = pointer;
+        end
+      end
+      stream_add(pairs_command(0));
+      for (int row = 0; row < 256; row++) begin
+        stream_add({4'h0, random_wide(main_random)});
+      end
+      stream_add(pairs_command(0));
+    end
     if (lead_pairs) begin
       stream_add(pairs_command(0));
     end
@@ -354,6 +382,13 @@ module oei_tb;
     end
     for (int i = 0; i < beat_count; i++) begin
       stream_add(work_beats[i]);
+      if (i == last_group) begin
+        stream_add(pairs_command(int'(work_beats[i][15:8])));
+        for (int slot = 0; slot < int'(work_beats[i][18:16]); slot++) begin
+          stream_add({4'h0, random_wide(main_random)});
+        end
+        stream_add(pairs_command(group_pointer));
+      end
       if (with_errors && !mid_block_done && work_beats[i][257:256] == KIND_CHARGES && i + 1 < beat_count
           && work_beats[i + 1][257:256] == KIND_CHARGES) begin
         stream_add(reserved_beat());
@@ -554,7 +589,7 @@ module oei_tb;
         point_count++;
       end
     end
-    note($sformatf("case %s: %0d table points to load", case_name, point_count));
+    note($sformatf("case %s: %0d beats in the stream, %0d table points to load", case_name, stream_count, point_count));
   endtask
 
   // WORK DRIVER
@@ -619,7 +654,9 @@ module oei_tb;
 
   // RESULT MONITOR
   always @(negedge clk) begin
-    if (ready_mode == 0) begin
+    if (ready_hold) begin
+      rs_ready <= 1'b0;
+    end else if (ready_mode == 0) begin
       rs_ready <= 1'b1;
     end else begin
       rs_ready <= ready_next();
@@ -889,10 +926,10 @@ module oei_tb;
   endtask
 
   // Table accesses while the Boys unit reads its memories, for as long as a stream runs.
-  // Points that the stream never reaches get fresh rows, points that it reaches are only read,
-  // so every result stays exact. Each read must return the row as last committed. The loop is
-  // a process of its own and shares the register host with the test only while the test
-  // waits for results.
+  // Points that the stream never reaches get fresh rows. Points that it reaches are read, or
+  // written again with the values they hold, so every result stays exact. Each read must
+  // return the row as last committed. The loop is a process of its own and shares the
+  // register host with the test only while the test waits for results.
   initial begin
     traffic_request = 1'b0;
     forever begin
@@ -909,11 +946,24 @@ module oei_tb;
     int half;
     int reads;
     int commits;
+    int rewrites;
     start = $realtime;
     reads = 0;
     commits = 0;
+    rewrites = 0;
     while (work_index < work_end || result_index < result_limit) begin
       point = pick(0, 255);
+      if (pick(0, 1) == 1) begin
+        for (int tries = 0; tries < 8 && !point_used[point]; tries++) begin
+          point = int'(points[pick(0, point_count - 1)]);
+        end
+      end
+      if (point_used[point] && pick(0, 2) != 0) begin
+        for (int w = 0; w < 8; w++) begin
+          table_write(point, w, table_shadow[8 * point + w]);
+        end
+        rewrites++;
+      end
       if (point_used[point]) begin
         for (int w = 0; w < 8; w++) begin
           reg_read(table_address(point, w), data);
@@ -943,7 +993,8 @@ module oei_tb;
         finish_run();
       end
     end
-    note($sformatf("%0d table reads and %0d row commits while the engine worked", reads, commits));
+    note($sformatf("%0d table reads, %0d row commits and %0d rewrites of points in use while the engine worked",
+                   reads, commits, rewrites));
   endtask
 
   // COUNTERS
@@ -1000,28 +1051,76 @@ module oei_tb;
     end
   endtask
 
+  // Reads of BEATS_OUT while results flow. A read must return a count between the beats seen
+  // before rp_req rose and those seen when rp_ack came, and never less than the read before.
+  logic [31:0] poll_baseline;
+
+  initial begin
+    poll_request = 1'b0;
+    forever begin
+      wait (poll_request);
+      poll_counters(LIMIT_NS);
+      poll_request = 1'b0;
+    end
+  end
+
+  task automatic poll_counters(input real limit_ns);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] low;
+    logic [31:0] high;
+    real start;
+    int polls;
+    start = $realtime;
+    previous = 32'h0;
+    polls = 0;
+    while (work_index < work_end || result_index < result_limit) begin
+      low = 32'(result_index);
+      reg_read(ADDR_BEATS_OUT, value);
+      high = 32'(result_index);
+      value = value - poll_baseline;
+      polls++;
+      if (value < low || value > high) begin
+        report_error($sformatf("BEATS_OUT read %0d beats, outside the %0d to %0d seen around the read", value, low, high));
+      end
+      if (value < previous) begin
+        report_error($sformatf("BEATS_OUT read %0d beats after %0d", value, previous));
+      end
+      previous = value;
+      if ($realtime - start > limit_ns) begin
+        report_error("counter reads outlast the stream");
+        finish_run();
+      end
+    end
+    note($sformatf("%0d reads of BEATS_OUT while results flowed", polls));
+  endtask
+
   // CASE RUNS
 
   // Send a stream that build_stream has made, check every result beat and the counters.
-  task automatic run_stream(input int gap_percent, input real limit_ns, input logic table_traffic = 1'b0);
+  task automatic run_stream(input int gap_percent, input real limit_ns, input logic table_traffic = 1'b0,
+                            input logic counter_polls = 1'b0);
     counters_t baseline;
     read_counters(baseline);
+    poll_baseline = baseline.beats;
     expect_results();
     start_work(gap_percent);
     traffic_request = table_traffic;
+    poll_request = counter_polls;
     wait_work_sent(limit_ns);
     wait_results(limit_ns);
-    wait (!traffic_request);
+    wait (!traffic_request && !poll_request);
     wait_idle(limit_ns);
     check_counters(baseline, case_name);
   endtask
 
   task automatic run_case(input string name, input logic with_errors, input logic lead_pairs,
-                          input int gap_percent, input real limit_ns);
+                          input int gap_percent, input real limit_ns, input logic rewrite = 1'b0,
+                          input logic counter_polls = 1'b0);
     load_case(name);
-    build_stream(with_errors, lead_pairs);
+    build_stream(with_errors, lead_pairs, rewrite);
     load_points(1'b0);
-    run_stream(gap_percent, limit_ns);
+    run_stream(gap_percent, limit_ns, 1'b0, counter_polls);
   endtask
 
   // RESETS
@@ -1423,18 +1522,49 @@ module oei_tb;
     wait_results(LIMIT_NS);
   endtask
 
+  // Random back-pressure, one long hold of rs_ready and counter reads while results flow
   task automatic test_backpressure();
     string name;
     if (!$value$plusargs("case=%s", name)) begin
       name = "groups";
     end
     ready_mode = 1;
-    run_case(name, 1'b0, 1'b0, 30, LIMIT_NS);
+    fork
+      run_case(name, 1'b0, 1'b0, 30, LIMIT_NS, 1'b0, 1'b1);
+      hold_results();
+    join
+  endtask
+
+  // Hold rs_ready low from the second result beat until the work port has refused a waiting
+  // beat for HOLD_STALL cycles in a row. Every beat and result must come through afterwards.
+  localparam int HOLD_STALL = 2000;
+
+  task automatic hold_results();
+    int stalled;
+    int first_beat;
+    longint start;
+    wait (result_index >= 2);
+    @(negedge clk);
+    ready_hold = 1'b1;
+    first_beat = work_index;
+    start = core_cycle;
+    stalled = 0;
+    while (stalled < HOLD_STALL && work_index < work_end) begin
+      @(posedge clk);
+      stalled = (wk_valid && !wk_ready) ? stalled + 1 : 0;
+    end
+    note($sformatf("results held for %0d cycles at beat %0d, the work port took %0d beats meanwhile",
+                   core_cycle - start, result_index, work_index - first_beat));
+    if (stalled < HOLD_STALL) begin
+      report_error("the work port did not stall while results were held");
+    end
+    @(negedge clk);
+    ready_hold = 1'b0;
   endtask
 
   task automatic test_groups();
     ready_mode = 1;
-    run_case("groups", 1'b1, 1'b0, 10, LIMIT_NS);
+    run_case("groups", 1'b1, 1'b0, 10, LIMIT_NS, 1'b1);
   endtask
 
   task automatic test_regport();
@@ -1563,12 +1693,16 @@ module oei_tb;
 
   task automatic test_reset_core();
     logic [31:0] status;
+    logic [31:0] data;
     real fall;
+    real release_time;
     real limit;
     int steps;
     int cut;
 
-    // A long core reset shows live in STATUS, and reads of the port's own registers go on.
+    // A long core reset shows live in STATUS, and reads of the port's own registers go on. A
+    // table read raised during the reset waits for its end and is then answered normally.
+    write_known_point();
     rst_n = 1'b0;
     repeat (40) @(posedge reg_clk);
     read_status(status);
@@ -1576,15 +1710,29 @@ module oei_tb;
       report_error("STATUS does not show the core in reset");
     end
     reg_expect(ADDR_ID, ID_VALUE, "ID during core reset");
-    @(negedge clk);
-    rst_n = 1'b1;
+    release_time = 0.0;
+    fork
+      reg_read(table_address(KNOWN_POINT, 2), data);
+      begin
+        repeat (20) @(posedge reg_clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    if (release_time == 0.0 || ack_seen_time < release_time) begin
+      report_error("table read raised during a core reset was answered before the reset ended");
+    end
+    if (data !== table_shadow[8 * KNOWN_POINT + 2]) begin
+      report_error($sformatf("table read raised during a core reset returned %h", data));
+    end
     repeat (20) @(posedge reg_clk);
     read_status(status);
     if (status !== 32'h0) begin
-      report_error($sformatf("STATUS reads %h after an idle core reset", status));
+      report_error($sformatf("STATUS reads %h after a core reset with a table read waiting", status));
     end
 
-    // Every offset of a register transfer
+    // Every offset of a register transfer, as long as a table write takes
     write_known_point();
     steps = transfer_cycles * int'(REG_PERIOD / clk_period) + 12;
     note($sformatf("core reset sweep over %0d offsets, transfer %0d reg_clk cycles", steps, transfer_cycles));
@@ -1762,6 +1910,7 @@ module oei_tb;
     result_index = 0;
     result_limit = 0;
     ready_mode = 0;
+    ready_hold = 1'b0;
     stall_left = 0;
     rs_held = 1'b0;
     rs_held_beat = '0;

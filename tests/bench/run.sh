@@ -17,7 +17,7 @@ if [ $# -gt 0 ]; then
 else
   set -- "+test=workload" "+test=mixed" "+test=edges" "+test=backpressure +seed=1" \
     "+test=groups" "+test=regport" "+test=reset_core +seed=1" "+test=reset_reg +seed=1" \
-    "+test=reset_both +seed=1" "+test=reset_both +seed=2" "+test=backpressure +seed=2 +case=mixed" \
+    "+test=reset_both +seed=1" "+test=reset_both +seed=2" "+test=backpressure +seed=2 +case=groups" \
     "+test=mixed +seed=3"
 fi
 
