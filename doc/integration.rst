@@ -9,8 +9,9 @@ registers are specified in *Bengbu-OEI interface*, and the targets in *Bengbu-OE
 specification*, section Targets.
 
 The block is not signed off yet. The figures below come from the routed layout of commit d0bcbe7
-and name the run that measured them. The final layout has a smaller outline, and every place
-where its figures will go is marked *final run* in the tables.
+and, in the last column of each table, from the third pass on the outline of RTL freeze (flow of
+commit 0bb7e67 with its ECO stage, ``runs/signoff_third.rst``). Each names the run that measured
+it. Neither layout is signed off, and the figures will change with the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -18,13 +19,13 @@ where its figures will go is marked *final run* in the tables.
 
    * - Item
      - Layout of d0bcbe7
-     - Final layout
+     - Third pass (0bb7e67)
    * - outline (um)
      - 231.12 x 227.07
      - 223.56 x 223.29
    * - pin ring inside the outline
      - 2.16 um
-     - *final run*
+     - 2.16 um
    * - signal layers, grid layers
      - M1 to M7, M8 and M9
      - M1 to M7, M8 and M9
@@ -38,8 +39,8 @@ committed abstract ``handoff/oei.lef`` by ``scripts/handoff_pin_table.py``, whic
 place (``python3 scripts/handoff_pin_table.py --update doc/integration.rst``). Positions are the
 pin centres along the edge, x on the north and south edges and y on the west edge, measured from
 the southwest corner. The pin placer keeps each port in its stretch but does not keep the bits
-of a bus in order, so the LEF gives the place of each bit. This table is from the d0bcbe7 layout
-and must be regenerated from the final abstract (*final run*).
+of a bus in order, so the LEF gives the place of each bit. This table is from the abstract of the
+third pass.
 
 .. pin table: scripts/handoff_pin_table.py
 
@@ -59,63 +60,63 @@ and must be regenerated from the final abstract (*final run*).
      - input
      - 256
      - M5
-     - 36.108
-     - 60.780
-   * - north
-     - ``wk_kind[1:0]``
-     - input
-     - 2
-     - M5
-     - 40.236
-     - 60.972
+     - 36.588
+     - 69.996
    * - north
      - ``wk_valid``
      - input
      - 1
      - M5
-     - 41.292
+     - 57.132
      - 
+   * - north
+     - ``wk_kind[1:0]``
+     - input
+     - 2
+     - M5
+     - 57.420
+     - 58.572
    * - north
      - ``wk_ready``
      - output
      - 1
      - M5
-     - 60.876
+     - 65.100
      - 
    * - north
      - ``rs_data[127:0]``
      - output
      - 128
      - M5
-     - 139.692
-     - 153.708
+     - 135.180
+     - 149.196
    * - north
      - ``rs_last``
      - output
      - 1
      - M5
-     - 151.884
+     - 147.372
      - 
    * - north
      - ``rs_ready``
      - input
      - 1
      - M5
-     - 151.980
+     - 147.468
      - 
    * - north
      - ``rs_tag[15:0]``
      - output
      - 16
      - M5
-     - 152.076
-     - 153.516
+     - 147.564
+     - 149.004
    * - north
      - ``rs_valid``
      - output
      - 1
      - M5
-     - 153.612
+     - 149.100
      - 
    * - west
      - ``clk``
@@ -150,70 +151,70 @@ and must be regenerated from the final abstract (*final run*).
      - output
      - 1
      - M4
-     - 129.132
+     - 125.388
      - 
    * - west
      - ``rp_wdata[31:0]``
      - input
      - 32
      - M4
-     - 129.228
-     - 137.004
+     - 125.484
+     - 133.260
    * - west
      - ``rp_rdata[31:0]``
      - output
      - 32
      - M4
-     - 129.324
-     - 136.716
+     - 125.580
+     - 132.972
    * - west
      - ``rp_addr[15:0]``
      - input
      - 16
      - M4
-     - 129.708
-     - 136.908
+     - 125.964
+     - 133.164
    * - west
      - ``rp_req``
      - input
      - 1
      - M4
-     - 131.532
+     - 127.788
      - 
    * - west
      - ``rp_write``
      - input
      - 1
      - M4
-     - 134.700
-     - 
-   * - south
-     - ``scan_in[15:0]``
-     - input
-     - 16
-     - M5
-     - 12.012
-     - 200.076
-   * - south
-     - ``scan_en``
-     - input
-     - 1
-     - M5
-     - 12.108
+     - 130.956
      - 
    * - south
      - ``scan_out[15:0]``
      - output
      - 16
      - M5
-     - 38.700
-     - 134.124
+     - 12.012
+     - 13.452
+   * - south
+     - ``scan_en``
+     - input
+     - 1
+     - M5
+     - 13.548
+     - 
+   * - south
+     - ``scan_in[15:0]``
+     - input
+     - 16
+     - M5
+     - 13.644
+     - 15.084
    * - south
      - ``scan_mode``
      - input
      - 1
      - M5
-     - 211.596
+     - 185.484
      - 
 
 .. end of pin table
@@ -240,25 +241,25 @@ layout.
      - Skew (ps)
      - Earliest (ps)
      - Mean arrival (ps)
-     - Final layout
+     - Third pass: insertion / skew / mean arrival (ps)
    * - SS
      - 461.0
      - 145.8
      - 315.2
      - 334.3
-     - *final run*
+     - 379.2 / 94.5 / 278.6
    * - TT
      - 392.4
      - 141.7
      - 250.7
      - 274.4
-     - *final run*
+     - 312.4 / 89.1 / 227.0
    * - FF
      - 359.9
      - 142.2
      - 217.7
      - 244.8
-     - *final run*
+     - 280.3 / 90.3 / 201.2
 
 Insertion, skew and earliest arrival are from ``runs/signoff_second.rst``. On that layout the
 tree misses both targets at every corner. The mean arrival is the average clock arrival over the
@@ -304,7 +305,7 @@ core period.
      - Setup SS, flat (ps)
      - Hold FF, model (ps)
      - Hold FF, flat (ps)
-     - Final layout
+     - Third pass, flat: setup SS / hold FF (ps)
    * - ``wk_valid``, ``wk_kind``, ``wk_data``
      - ``clk``
      - 0.48
@@ -312,7 +313,7 @@ core period.
      - 84.7
      - 17.4
      - -16.9
-     - *final run*
+     - 85.4 / 6.1
    * - ``rs_ready``
      - ``clk``
      - 0.48
@@ -320,7 +321,7 @@ core period.
      - 24.8
      - 48.2
      - 13.6
-     - *final run*
+     - -3.6 / 47.5
    * - ``wk_ready``, ``rs_valid``, ``rs_last``, ``rs_tag``, ``rs_data``
      - ``clk``
      - 0.48
@@ -328,7 +329,7 @@ core period.
      - 204.4
      - 63.7
      - 43.0
-     - *final run*
+     - 280.3 / 50.4
    * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``
      - ``reg_clk``
      - 5.0
@@ -336,7 +337,7 @@ core period.
      - 4359.6
      - 66.8
      - 41.5
-     - *final run*
+     - 4463.8 / 13.7
    * - ``rp_ack``, ``rp_rdata``
      - ``reg_clk``
      - 5.0
@@ -344,7 +345,7 @@ core period.
      - 4612.3
      - 135.1
      - 109.7
-     - *final run*
+     - 4808.2 / 52.7
    * - ``scan_in``
      - ``clk``
      - 0.533
@@ -352,7 +353,7 @@ core period.
      - 135.4
      - 6.3
      - -26.9
-     - *final run*
+     - 75.8 / 14.5
    * - ``scan_out``
      - ``clk``
      - 0.533
@@ -360,7 +361,7 @@ core period.
      - 204.0
      - 93.3
      - 68.9
-     - *final run*
+     - 152.6 / 64.5
 
 Every group meets its budget from the models at every corner. The models read hold 19 to
 101 ps better than the flat layout and input setup 23 to 74 ps better, because the timer sets
@@ -451,7 +452,7 @@ Scan
 The block has full scan on 16 chains, stitched by the flow after placement, from ``scan_in[i]``
 to ``scan_out[i]``. On the d0bcbe7 layout the chains hold 15,771 flip-flops, 985 or 986 a chain,
 and the shift simulation of ``scripts/scan_shift_check.py`` passes through every chain
-(``runs/signoff_second.rst``). Final chain lengths: *final run*. In shift mode the test clock mux
+(``runs/signoff_second.rst``). On the third pass (0bb7e67) the chains hold 15,752 flip-flops, 984 or 985 a chain, cut from the final placement, and the shift simulation passes (``runs/signoff_third.rst``). In shift mode the test clock mux
 moves the register port onto ``clk``, so the chains need no lockup latches. Each chain ends on a
 flip-flop with a synchronous core reset. The clock gates take ``scan_en`` as their test enable.
 Sign-off times the two modes, functional and shift. Capture cycles in scan mode are not timed.
@@ -476,8 +477,10 @@ the chip level on top. The peak workload is the sustained (d|d) run of the testb
 with every macro at no less than 4 mW (single port) or 1.5 mW (two ports).
 
 The current of each bump and the worst drop near it come from ``scripts/ir_map.py --scale 1.25
---limit-pct 3.0`` (``make ir-map-peak``) on the d0bcbe7 layout (``runs/ir_peak_trial.rst``).
-These are estimates, since the macros have abstract views with typical power only.
+--limit-pct 3.0`` (``make ir-map-peak``) on the d0bcbe7 layout (``runs/ir_peak_trial.rst``) and
+on the layout of the third pass (``runs/signoff_third.rst``), where the east column of scratch
+register files drops 28.8 mV on VDD and 27.0 mV on VSS, over the 21 mV limit. These are
+estimates, since the macros have abstract views with typical power only.
 
 .. list-table::
    :header-rows: 1
@@ -487,87 +490,87 @@ These are estimates, since the macros have abstract views with typical power onl
      - Net
      - Current (mA)
      - Worst drop nearest it (mV)
-     - Final layout
+     - Third pass: current (mA) / worst drop (mV)
    * - 25, 25
      - VDD
      - 10.48
      - 7.71
-     - *final run*
+     - 13.76 / 10.43
    * - 75, 25
      - VSS
      - 25.29
      - 16.04
-     - *final run*
+     - 29.90 / 15.29
    * - 125, 25
      - VDD
      - 38.50
      - 19.48
-     - *final run*
+     - 37.81 / 28.62
    * - 175, 25
      - VSS
      - 26.68
      - 18.52
-     - *final run*
+     - 24.56 / 27.05
    * - 25, 75
      - VSS
      - 10.09
      - 6.59
-     - *final run*
+     - 10.84 / 7.17
    * - 75, 75
      - VDD
      - 23.73
      - 17.28
-     - *final run*
+     - 24.90 / 19.25
    * - 125, 75
      - VSS
      - 38.94
      - 17.24
-     - *final run*
+     - 37.16 / 26.27
    * - 175, 75
      - VDD
      - 30.37
      - 20.10
-     - *final run*
+     - 28.05 / 28.76
    * - 25, 125
      - VDD
      - 11.16
      - 6.43
-     - *final run*
+     - 10.64 / 5.94
    * - 75, 125
      - VSS
      - 16.31
      - 9.30
-     - *final run*
+     - 16.22 / 10.20
    * - 125, 125
      - VDD
      - 21.38
      - 13.60
-     - *final run*
+     - 19.50 / 12.92
    * - 175, 125
      - VSS
      - 25.41
      - 19.15
-     - *final run*
+     - 23.66 / 13.76
    * - 25, 175
      - VSS
      - 13.65
      - 7.82
-     - *final run*
+     - 12.72 / 6.56
    * - 75, 175
      - VDD
      - 21.83
      - 10.24
-     - *final run*
+     - 20.64 / 7.55
    * - 125, 175
      - VSS
      - 25.81
      - 10.53
-     - *final run*
+     - 25.03 / 12.15
    * - 175, 175
      - VDD
      - 24.72
      - 17.74
-     - *final run*
+     - 24.78 / 10.17
 
 At 1.25 times peak the block draws 127.5 mW, so each rail carries 182.2 mA. The worst drop is
 20.1 mV (2.87%) on VDD and 19.2 mV (2.74%) on VSS, on the scratch register files of the south
@@ -624,7 +627,7 @@ The abstract and the three models are also committed in ``handoff/``, each with 
 names its generator. ``make handoff-commit`` copies the built ones there, and sign-off compares
 the committed copies with the views of the build folder (``[[rebuilt]]`` in
 ``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed copies are from
-the d0bcbe7 layout until the final run replaces them.
+the layout of the third pass.
 
 The kit's SRAM and register file models are typical only (TT, 0.7 V, 25 C), so every figure that
 depends on macro timing at SS or FF, and hence each Liberty model, is an estimate on that model.

@@ -923,8 +923,9 @@ Placement
 * On the second full pass the east Boys memory stood 28.6 um in from the east edge. The Boys
   logic filled both sides of it, its wires crossed the memory on M6, and the global route
   overflowed and the densest router markers lay there (``runs/route_third.rst``).
-* ``u_coef_mem`` stands flush with the east edge just below the north row, R0, so its pins face
-  the contraction logic and the lanes.
+* ``u_coef_mem`` stands flush with the east edge 2 um below the east Boys memory, R0, so its pins
+  face the contraction logic and the lanes. Abutting the memory above, it left the only router
+  marker of the third pass.
 * The scratch banks form one cluster on the south edge, centred: two columns of three, stacked
   on the 48 nm track grid at 28.032 um and so 84.06 um tall, the west column MY and the east column R0, across a crossbar channel of 30 um, so the
   cluster is 46.7 um wide. The lanes sit beside the columns, so every wire of the recursion

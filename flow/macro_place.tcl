@@ -70,13 +70,15 @@ put_macro $charge $x $north_y MY
 set x [expr {$x + $ram_width + $front_channel}]
 put_macro $boys0 $x $north_y MY
 # The Boys channel takes the remaining 40%.
-put_macro $boys1 [expr {floor(($core_right - $ram_width) / 0.048 + 1e-6) * 0.048}] $north_y R0
+put_macro $boys1 [expr {$core_right - $ram_width}] $north_y R0
 
 # COEFFICIENT MEMORY
-# East edge, directly below Boys memory 1, pins west towards the contraction logic and lanes.
+# East edge, below Boys memory 1, pins west towards the contraction logic and lanes. Abutting
+# Boys memory 1, it left the only router violation of the third pass, an M4 spacing marker
+# between the memory's lowest pin and this memory's blockage, so a 2 um gap stays between them.
 set coef [find_macro fakeram7_64x256 coef_mem]
 lassign [macro_size $coef] coef_width coef_height
-put_macro $coef [expr {$core_right - $coef_width}] [on_track [expr {$north_y - $coef_height}]] R0
+put_macro $coef [expr {$core_right - $coef_width}] [on_track [expr {$north_y - 2.0 - $coef_height}]] R0
 
 # SCRATCH CLUSTER
 # Two columns of three banks on the south edge of the lower middle, the west column mirrored,

@@ -6,6 +6,10 @@
 # the flop or port buffer ahead of it.
 set block [ord::get_db_block]
 set hold_cells_moved 0
+# A cell already this close to its scan input stays, so that an ECO touches no more nets than it
+# must. On the routed block of 0bb7e67 the ECO moved 383 cells, although only 6 of the 418 on
+# scan paths stood more than 5 um from their scan input.
+set near [expr {5 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
   if {$scan_input eq "NULL"} {
@@ -31,8 +35,11 @@ foreach inst [$block getInsts] {
     if {$loads != 1} {
       break
     }
-    $cell setLocation $x $y
-    incr hold_cells_moved
+    lassign [$cell getLocation] cell_x cell_y
+    if {abs($cell_x - $x) + abs($cell_y - $y) > $near} {
+      $cell setLocation $x $y
+      incr hold_cells_moved
+    }
     set net [[$cell findITerm A] getNet]
   }
 }

@@ -122,7 +122,9 @@ proc reset_on_input {inst} {
 
 # Flops that take requests from the register port are left out too. The core can leave reset
 # before the register port has been reset, and until then they take whatever the port sends.
-set request_takers {*u_reg_port* u_boys/memory_*}
+# The Boys table's read pipe is one of them: chain 10 of the third pass ended on tb_read[1], and
+# its scan output was unknown in the reset check with the register port reset last.
+set request_takers {*u_reg_port* u_boys/memory_* u_boys/tb_*}
 
 set terminals {}
 foreach group $ordered {
@@ -253,7 +255,16 @@ for {set c 0} {$c < $chain_count} {incr c} {
       }
     }
   }
-  $scan_out connect $source
+  # A chain's last flop can also feed logic, and the port buffering left scan_out[3] of the
+  # third pass on such a net without a buffer, so each scan output gets its own buffer here.
+  set port_net [odb::dbNet_create $block "scan_out_port_$c"]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_buffer_$c"]
+  [$port_buffer findITerm A] connect $source
+  [$port_buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 3 * $dbu}]
+  $port_buffer setPlacementStatus PLACED
 
   puts $report "chain $c length [llength $chain]"
   foreach inst $chain {
