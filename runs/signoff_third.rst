@@ -11,7 +11,10 @@ The flow itself ran stage by stage in the working build folder, not from a clean
 The run ended ``SIGNOFF FAIL``. Four checks failed: ``ir``, which had no pending row, and
 ``rtl``, ``drc`` and ``lvs``, which now pass but still had rows in the pending list
 (``nothing fails under the pending row oei:lvs: remove the row``). The list was rewritten
-from this run.
+from this run, and ``signoff run signoff/oei.toml -j 12 -D variant=eco`` on the same layout with
+the new list ended::
+
+    SIGNOFF OPEN oei (not signed off): 25 passed; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
 
 Results
 -------
