@@ -29,3 +29,4 @@ mutants_third,mutant proofs and request-meeting cases (function),,,,,,,mutants_t
 route_third,detailed route (flow of 0bb7e67),-0.0107,-0.0240,-0.0331,0,1,27042,route_third.rst
 eco_third,ECO stage on the routed block,-0.0024,-0.0033,-0.0127,0,1,,route_third.rst
 signoff_third,sign-off run on the ECO variant,-0.0036,-0.0057,-0.0125,,0,26890,signoff_third.rst
+ci_s4,CI (function checks and flow through global placement),,,,,,,ci_s4.rst
