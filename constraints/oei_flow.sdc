@@ -17,6 +17,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# SLEW MARGIN
+# Sign-off holds every pin to the library's 320 ps. The flow's repairs aim at 260 ps, since
+# routed wires come out longer than global routing estimates them: on the third pass, nets that
+# the repair after global routing had left with no violation had 147 pins over 320 ps at SS.
+set_max_transition 260 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # TEST INPUTS

@@ -72,6 +72,64 @@ foreach entry $::macro_clock_pins {
 
 source $::env(OEI_FLOW)/scan_restitch.tcl
 
+# LONG LEAF WIRES
+# The builder's leaf clusters span up to 50 um, and on the third pass 14 flop clock pins at the
+# far ends of leaf wires were over sign-off's 60 ps at TT (82 ps), the same pins that led the
+# placement estimate at TT after the tree's repairs (85.6 ps, scripts/clock_report.tcl).
+# Clusters of 30 um cured the flops but raised the skew at TT from 83.4 to 89.5 ps on the same
+# placement. Here the clock pins whose slew is over 60 ps at the slow corner get a buffer of
+# their own at their centre, one per leaf net, once after the tree and again after the repairs,
+# which move cells. A trial of the first round on the third pass's placement split the leaves of
+# two macros and took the worst pin at TT from 85.6 to 75.5 ps (runs/cts_leaf_trial.rst).
+set ::clock_tree_built 1
+source $::env(OEI_FLOW_SDC)
+proc split_long_leaves {round} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set clock_sinks [sta::all_registers -clock_pins]
+  foreach entry $::macro_clock_pins {
+    set iterm [lindex $entry 0]
+    lappend clock_sinks [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set far_sinks [dict create]
+  foreach pin $clock_sinks {
+    if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= 60.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict lappend far_sinks [$net getName] $pin
+    }
+  }
+  set splits 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net_name pins} $far_sinks {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -load_pins $pins \
+      -buffer_name clk_leaf_split_${round}_$splits -net_name clk_leaf_split_net_${round}_$splits \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    # insert_buffer numbers the net name that it is given, so the net is found from a load.
+    set split_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $split_net setSigType CLOCK
+    puts "cts: $count far clock pins of $net_name on [$split_net getName]"
+    incr splits
+  }
+  puts "cts: $splits leaf nets split for clock pin slew, round $round"
+  return $splits
+}
+split_long_leaves 1
+
 # UPPER LEVELS
 # Nets that drive tree buffers get double spacing, to cut their coupling. The leaf nets keep the
 # default rule so that they reach the flops without detours. Double width broke the deck's rule
@@ -111,6 +169,9 @@ if {![info exists ::env(OEI_TRIAL_TREE)] || !$::env(OEI_TRIAL_TREE)} {
   source $::env(OEI_FLOW)/slew_repair.tcl
 }
 detailed_placement
+if {[split_long_leaves 2] > 0} {
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -26,10 +26,14 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-source $::env(OEI_FLOW)/scan_hold_cells.tcl
+# Slew and load with the routed wires, both corners and then the slow corner alone, ahead of
+# hold repair, so that hold is judged on the final drivers.
+repair_design -verbose
 set ::oei_keep_parasitics 1
 source $::env(OEI_FLOW)/slew_repair.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(OEI_FLOW)/hold_shift.tcl
+source $::env(OEI_FLOW)/scan_hold_cells.tcl
 detailed_placement
 check_placement -verbose
 

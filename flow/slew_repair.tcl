@@ -2,10 +2,10 @@
 # repair_design judges slew at one corner only, and it leaves a net alone when the driver's
 # input is tied off, which hierarchical synthesis leaves behind at module edges. Drivers that
 # break the limit at the slow corner are moved up to the next drive strength here, up to three
-# times. A driver that has no larger size gets a BUFx8 at the centre of its loads.
+# times. A driver that has no larger size gets one buffer for each group of its loads.
 proc slow_slew_drivers {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner slow
+  report_check_types -max_slew -violators -scenes slow
   set text [sta::redirect_string_end]
   set drivers {}
   foreach line [split $text "\n"] {
@@ -44,6 +44,58 @@ proc next_drive_strength {master_name} {
     }
   }
   return ""
+}
+
+# LOAD GROUPS
+# One buffer at the centre of all loads left the Boys unit's select lines of 23 to 33 loads, spread
+# over 50 um, at up to 420 ps after routing on the third pass. The loads are split in halves across
+# the longer side of their box until a group has at most 8 loads within 30 um (half perimeter),
+# and each group gets a BUFx4f at its centre.
+proc slew_load_groups {loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend points [list $x $y $load]
+  }
+  set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= 8 && $width + $height <= 30 * $dbu || [llength $points] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap p [lrange $points 0 [expr {$half - 1}]] {lindex $p 2}]
+  set second [lmap p [lrange $points $half end] {lindex $p 2}]
+  return [concat [slew_load_groups $first] [slew_load_groups $second]]
+}
+
+proc slew_buffer_group {net loads} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set index 0
+  while {[$block findInst slew_buffer_$index] ne "NULL" || [$block findNet slew_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] slew_buffer_$index]
+  set branch [odb::dbNet_create $block slew_net_$index]
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
 }
 
 set block [ord::get_db_block]
@@ -89,34 +141,18 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       set loads {}
-      set sum_x 0
-      set sum_y 0
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
           lappend loads $load
-          lassign [$load getAvgXY] found x y
-          incr sum_x $x
-          incr sum_y $y
         }
       }
       if {[llength $loads] == 0} {
         continue
       }
-      set index 0
-      while {[$block findInst slew_buffer_$index] ne "NULL" || [$block findNet slew_net_$index] ne "NULL"} {
-        incr index
+      foreach group [slew_load_groups $loads] {
+        slew_buffer_group $net $group
+        incr resized
       }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] slew_buffer_$index]
-      set branch [odb::dbNet_create $block slew_net_$index]
-      foreach load $loads {
-        $load disconnect
-        $load connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-      $buffer setPlacementStatus PLACED
-      incr resized
     }
   }
   puts "slew repair at the slow corner, round $round: [llength $drivers] drivers over the limit, $resized upsized or buffered"

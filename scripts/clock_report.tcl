@@ -3,6 +3,9 @@
 # mix their clock latencies. CLOCK_SPEF replaces the placement estimate once the block is routed.
 set limit_insertion 350.0
 set limit_skew 80.0
+# The sign-off limit on clock pin slew holds at TT. Slew is shown at every corner and not judged
+# here, since sign-off's clocks check judges it.
+set limit_slew 60.0
 set corner $::env(CLOCK_CORNER)
 set platform $::env(PLATFORM_DIR)
 set root [file normalize [file dirname [info script]]/..]
@@ -67,12 +70,23 @@ set macros 0
 set early ""
 set late ""
 set spread {flop {} macro {}}
+set slow_pins 0
+set slow_list {}
+set worst_slew {0 ""}
 foreach pin [lsort -unique $pins] {
   set time [clock_arrival $pin]
   if {$time eq ""} {
     continue
   }
   incr count
+  set slew [get_property $pin slew_max]
+  if {$slew > $limit_slew} {
+    incr slow_pins
+    lappend slow_list [list $slew [sta::get_full_name $pin]]
+  }
+  if {$slew > [lindex $worst_slew 0]} {
+    set worst_slew [list $slew [sta::get_full_name $pin]]
+  }
   set name [sta::get_full_name $pin]
   set kind flop
   if {[[ [sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -101,6 +115,11 @@ foreach kind {flop macro} {
     puts [format "  %-6s   %7.1f to %7.1f ps, median %7.1f ps" $kind [lindex $times 0] [lindex $times end] \
       [lindex $times [expr {[llength $times] / 2}]]]
   }
+}
+puts [format "  slew     %7.1f ps worst, at %s; %d pins over %.0f ps" [lindex $worst_slew 0] [lindex $worst_slew 1] \
+  $slow_pins $limit_slew]
+foreach entry [lrange [lsort -real -decreasing -index 0 $slow_list] 0 19] {
+  puts [format "    %7.1f ps  %s" {*}$entry]
 }
 set verdict [expr {[lindex $late 0] <= $limit_insertion && $skew <= $limit_skew ? "PASS" : "FAIL"}]
 puts [format "CLOCK %s %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
