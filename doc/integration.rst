@@ -287,6 +287,11 @@ moved by the mean arrival ``A`` from the model header:
 * output delay ``budget - A`` (max) and ``-A`` (min),
 * clocks propagated. With ideal clocks the timer removes the model's clock tree path from the
   clocked arcs, and every port slack moves by about the insertion delay.
+* the block's clock crossing rules between ``clk`` and ``reg_clk`` (one core period,
+  ``set_max_delay 1066.6 -ignore_clock_latency`` each way, no hold check across), as in
+  ``constraints/oei_func.sdc``. A Liberty model carries no exception: without them the top times
+  ``scan_in[11]``, whose chain starts on a register of the ``reg_clk`` domain, between the two
+  clocks' nearest edges, 5 ps apart, and reads about -866 ps.
 
 The table gives the worst port slack of each group in functional mode, from the Liberty models
 in a top of one instance set up as above, and from the flat layout with its SPEF and the

@@ -79,8 +79,7 @@ source $::env(OEI_FLOW)/scan_restitch.tcl
 # Clusters of 30 um cured the flops but raised the skew at TT from 83.4 to 89.5 ps on the same
 # placement. Here the clock pins whose slew is over 60 ps at the slow corner get a buffer of
 # their own at their centre, one per leaf net, once after the tree and again after the repairs,
-# which move cells. A trial of the first round on the third pass's placement split the leaves of
-# two macros and took the worst pin at TT from 85.6 to 75.5 ps (runs/cts_leaf_trial.rst).
+# which move cells (runs/cts_leaf_trial.rst).
 set ::clock_tree_built 1
 source $::env(OEI_FLOW_SDC)
 proc split_long_leaves {round} {
@@ -116,12 +115,39 @@ proc split_long_leaves {round} {
       incr sum_y $y
     }
     set count [llength $pins]
-    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -load_pins $pins \
-      -buffer_name clk_leaf_split_${round}_$splits -net_name clk_leaf_split_net_${round}_$splits \
-      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-    # insert_buffer numbers the net name that it is given, so the net is found from a load.
-    set split_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    $split_net setSigType CLOCK
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set leaf_driver [[$block findNet $net_name] getFirstOutput]
+    set leaf_buffer [expr {$leaf_driver eq "NULL" ? "NULL" : [$leaf_driver getInst]}]
+    if {$leaf_buffer ne "NULL" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      # A sibling of the leaf buffer, on the same parent net and of the same size, takes the far
+      # pins, so that they keep the depth of the rest of the leaf. A buffer behind the leaf made
+      # them about 30 ps later in a trial (runs/cts_leaf_trial.rst).
+      set index 0
+      while {[$block findInst clk_leaf_split_$index] ne "NULL" || [$block findNet clk_leaf_split_net_$index] ne "NULL"} {
+        incr index
+      }
+      set parent [[$leaf_buffer findITerm A] getNet]
+      set sibling [odb::dbInst_create $block [$leaf_buffer getMaster] clk_leaf_split_$index]
+      set split_net [odb::dbNet_create $block clk_leaf_split_net_$index]
+      $split_net setSigType CLOCK
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      [$sibling findITerm A] connect $parent
+      [$sibling findITerm Y] connect $split_net
+      $sibling setLocation $x $y
+      $sibling setPlacementStatus PLACED
+    } else {
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -load_pins $pins \
+        -buffer_name clk_leaf_split_${round}_$splits -net_name clk_leaf_split_net_${round}_$splits \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      # insert_buffer numbers the net name that it is given, so the net is found from a load.
+      set split_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      $split_net setSigType CLOCK
+    }
     puts "cts: $count far clock pins of $net_name on [$split_net getName]"
     incr splits
   }

@@ -34,12 +34,19 @@ clusters of at most 30 um                   74.0 ps     3            331.9 ps   
 ==========================================  ==========  ===========  ============  =========
 
 Clusters of 30 um cured the flops but left the macro pins and raised the skew by 6 ps, so the
-cluster size stays. ``flow/cts_finish.tcl`` instead gives the clock pins whose slew is over a
+cluster size stays.
+
+The split trial read at SS shows its cost: the two split macro pins became the latest sinks,
+``u_scratch_mem[5]/wclk`` at 409.9 ps against 401.9 ps for the latest sink before, and the skew
+at SS rose from 88.8 to 96.8 ps, since a buffer behind the leaf adds its own delay to the pins
+that were already the latest of their leaf. The flow therefore gives the far pins a sibling of
+the leaf buffer, of the same size and on the same parent net, which keeps their depth; a buffer
+behind the leaf remains only where the leaf is driven by something else than a buffer. ``flow/cts_finish.tcl`` instead gives the clock pins whose slew is over a
 bound at the slow corner a BUFx8 of their own at their centre, one per leaf net. In the trial
 the bound was 70 ps, and it split the leaves of the pair memory 0 and of scratch bank 5
 (``cts: 2 leaf nets split for clock pin slew``), whose pins then left the list; the worst pin was
 then ``u_loader.packet[227]`` at 75.5 ps, while the three ``u_loader`` pins stood at 62.6 ps
 before any repair. Those pins reach their worst only after the tree's repairs move cells, which
 the trial leaves out. The flow therefore runs the split twice, after the tree and after the
-repairs, with a bound of 60 ps at the slow corner. That setting was not tried before the next
-full pass, which decides it.
+repairs, with a bound of 60 ps at the slow corner. Neither that bound nor the sibling was
+tried before the next full pass, which decides them.

@@ -237,6 +237,7 @@ def main():
                    "less the flat layout's slack at the same ports (worst and best port of each group)",
                    f"{'corner':<7}{'group':<18}{'clock':<8}{'budget ns':>10}{'ports':>6}{'setup':>9}{'hold':>9}"
                    f"{'flat setup':>12}{'flat hold':>11}{'setup vs flat':>16}{'hold vs flat':>16}"]
+        notes = []
         for corner in CORNERS:
             text = texts[corner]
             arrival = re.search(r"^ARRIVAL clk (\S+) reg_clk (\S+)$", text, re.M)
@@ -248,9 +249,21 @@ def main():
                 named |= set(members)
                 setup = worst(value[1] for value in members.values())
                 hold = worst(value[2] for value in members.values())
-                untimed = [name for name, value in members.items() if value[1] is None or value[2] is None]
+                # A side that the block's own constraints leave untimed on the flat layout, such as
+                # hold across the clock crossing, may be missing from the model too. Any other gap fails.
+                untimed, excused = [], []
+                for name, value in members.items():
+                    for index in (1, 2):
+                        if value[index] is not None:
+                            continue
+                        if flat and name in flat and flat[name][index] is None:
+                            excused.append(f"{name} {'setup' if index == 1 else 'hold'}")
+                        else:
+                            untimed.append(name)
                 if not members or untimed:
-                    problems.append(f"{corner} {label}: {len(untimed)} of {len(members)} ports without setup or hold slack")
+                    problems.append(f"{corner} {label}: {len(set(untimed))} of {len(members)} ports without setup or hold slack")
+                if excused:
+                    notes.append(f"{corner} {label}: untimed in the model and on the flat layout alike: {', '.join(excused)}")
                 for side, value in (("setup", setup), ("hold", hold)):
                     if value is not None and value < 0:
                         problems.append(f"{corner} {label}: {side} slack {value:.1f} ps")
@@ -264,6 +277,7 @@ def main():
                               f"{show(flat_worst[0]):>12}{show(flat_worst[1]):>11}{spans[0]:>16}{spans[1]:>16}")
             others = sorted(set(found) - named)
             report.append(f"{corner:<7}mean arrival clk {arrival[1]} ps, reg_clk {arrival[2]} ps; not budgeted: {', '.join(others)}")
+        report += [f"note: {note}" for note in notes]
         if not flats:
             report.append("no database and SPEF given, so the flat layout was not compared")
     except Failure as failure:

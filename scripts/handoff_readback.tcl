@@ -101,6 +101,14 @@ set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# A timing model carries no exception, so the top repeats the block's clock crossing rules
+# (constraints/oei_func.sdc, CLOCK CROSSINGS). Without them the top timed scan_in[11], whose
+# chain starts on a register of the reg_clk domain, from clk to reg_clk within the 5 ps between
+# their nearest edges, and read -865.5 ps at SS on the third pass against +75.8 ps flat.
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # The models were written without a driver on the clock pins, so only the data inputs get one.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
