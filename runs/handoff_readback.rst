@@ -141,3 +141,34 @@ What was not read
 - No top was routed to the abstract, so pin access under the obstructions was not tried.
 - Everything here is on the d0bcbe7 layout. The final layout, with its 223.56 x 223.29 um
   outline, must be built and read back again, and ``make handoff-commit`` run on it.
+
+Scan input arc on the third pass
+--------------------------------
+
+On the views of the third pass the read-back failed only on the scan inputs: -865.5 ps of setup
+at SS from the models against +75.8 ps on the flat layout (runs/signoff_third.rst). The path in
+the read-back's report runs from ``scan_in[11]`` (input port clocked by ``clk``) into the block's
+model, captured by ``reg_clk``: the chain of ``scan_in[11]`` starts on a register of the
+register port. ``constraints/oei_func.sdc`` bounds every path between the two clocks by one core
+period (``set_max_delay 1066.6 -ignore_clock_latency``) and drops hold across them, but a Liberty
+model carries no exception, and the read-back's top had none. It timed the path between the
+nearest edges of the two clocks, 79,995.0 and 80,000.0 ps::
+
+    79995.01 79995.01   clock clk (rise edge)
+     811.90 80806.91 ^ input external delay
+    80000.00 80000.00   clock reg_clk (rise edge)
+            -865.53   slack (VIOLATED)
+
+``scripts/handoff_readback.tcl`` now gives the top the block's crossing rules, as a chip team's
+top must (doc/integration.rst, Port timing). ``scripts/handoff_readback.py`` accepts a port side
+that is untimed in the model only where the flat layout leaves the same side untimed, and lists
+it as a note; any other gap still fails. Read back on the same views with
+``make FLOW_VARIANT=eco handoff-readback``::
+
+    SS     scan inputs       clk         0.5333    16    176.7     74.0        75.8       34.8     +57 to +152      +32 to +46
+    TT     scan inputs       clk         0.5333    16    249.4     56.7       176.8       24.0     +43 to +114      +29 to +39
+    FF     scan inputs       clk         0.5333    16    290.0     43.9       228.0       14.5      +33 to +95      +27 to +35
+    note: SS scan inputs: untimed in the model and on the flat layout alike: scan_in[11] hold
+    READBACK PASS
+
+The other groups read as before. The read-back of the next full pass's views is in its record.
