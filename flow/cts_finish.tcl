@@ -107,6 +107,18 @@ proc split_long_leaves {round} {
   set splits 0
   set dbu [$block getDbUnitsPerMicron]
   dict for {net_name pins} $far_sinks {
+    # A leaf whose every pin is slow has its buffer at their centre already, and a sibling there
+    # would change nothing.
+    set loads 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $pins] >= $loads} {
+      puts "cts: all $loads clock pins of $net_name are slow, left as they are"
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
