@@ -48,5 +48,24 @@ the bound was 70 ps, and it split the leaves of the pair memory 0 and of scratch
 then ``u_loader.packet[227]`` at 75.5 ps, while the three ``u_loader`` pins stood at 62.6 ps
 before any repair. Those pins reach their worst only after the tree's repairs move cells, which
 the trial leaves out. The flow therefore runs the split twice, after the tree and after the
-repairs, with a bound of 60 ps at the slow corner. Neither that bound nor the sibling was
-tried before the next full pass, which decides them.
+repairs.
+
+A third trial ran both rounds with sibling buffers and a bound of 60 ps at SS on the same
+placement (still no repair between the rounds, as in every trial tree). The first round split
+four leaves (36 pins, among them both macros), and the second moved all 23 pins of one new
+sibling to yet another sibling, which changed nothing; such a leaf is now left alone. Read at
+SS and TT:
+
+==========================================  ==========  ===========  ============  =========
+trial                                       worst slew  pins > 60    insertion     skew
+==========================================  ==========  ===========  ============  =========
+SS: sibling buffers, bound 60 ps at SS      88.7 ps     22           401.9 ps      88.8 ps
+TT: sibling buffers, bound 60 ps at SS      77.7 ps     3            330.2 ps      83.4 ps
+==========================================  ==========  ===========  ============  =========
+
+The siblings kept insertion and skew where they were at both corners, and the macro pins left
+the list. The three ``u_loader`` pins at 77.7 ps at TT were among the 23 of the sibling leaf; on
+them the slew at TT was 0.88 times that at SS (77.7 against 88.7 ps), so a bound of 60 ps at SS
+flagged every pin of that leaf and none could be singled out. The flow's bound is therefore
+68 ps at SS, which is 60 ps at TT on these wires. That bound was not tried before the next full
+pass, which decides it.
