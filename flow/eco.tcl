@@ -26,9 +26,9 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-# Slew and load with the routed wires, both corners and then the slow corner alone, ahead of
-# hold repair, so that hold is judged on the final drivers.
-repair_design -verbose
+# Slew at the slow corner with the routed wires, ahead of hold repair, so that hold is judged on
+# the final drivers. repair_design is not run here: on the fourth pass it stopped the ECO with
+# RSZ-0074 (no tree from the global routes for a net of the routed block).
 set ::oei_keep_parasitics 1
 source $::env(OEI_FLOW)/slew_repair.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

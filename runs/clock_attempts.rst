@@ -1,0 +1,71 @@
+Clock insertion and skew: the attempts so far
+=============================================
+
+The specification bounds the core clock's insertion delay by 350 ps and its skew by 80 ps over
+every flop and macro clock pin, at SS, TT and FF on the routed tree. Every attempt below was
+judged by ``scripts/clock_report.tcl``, one corner a session. This record lists what each
+attempt changed, why, and what it gave; the figures of each come from the record named.
+
+=====  ===============================================  ==========================  ===============  ============
+ no.   change and reason                                record                      insertion SS     skew SS
+=====  ===============================================  ==========================  ===============  ============
+ 1     stock builder over every sink                    cts_trial.rst               1,668.7 ps       926.4 ps
+ 2     macro clock pins hung on the flop tree's leaves  cts_trial2.rst              539.8 ps         133.0 ps
+       (the builder balanced them on a tree of their
+       own); one BUFx16f at the clk pin in place of the
+       port's modelled BUFx2 (130 to 170 ps of wire
+       from the corner); no clock net repair after the
+       tree (three buffers on the port wire)
+ 3     the four gates of 64 sinks or more as ICGx4 at   cts_trial3.rst              452.1 ps         130.8 ps
+       the centre of their sinks (the ICGx1 drove the
+       wire to its branch root); SLVT tree cells; leaf
+       clusters of 20 sinks within 50 um
+ 4     the large gates fed from the pin through a       cts_trial4.rst,             379.2 ps         94.5 ps
+       driver and a repeater of their own, one trunk    signoff_third.rst
+       repeater half way to the registers (the builder  (routed, SPEF)
+       had made the large gates sinks of the small
+       gates' tree, 264 um north and back)
+ 5     leaf clusters of at most 30 um, for clock pin    cts_leaf_trial.rst          (TT) 331.9 ps    (TT) 89.5 ps
+       slew                                             (trial tree)
+ 6     every clock net listed to the builder            below (trial tree)          424.7 ps         167.1 ps
+       (``-clk_nets``), so that its result no longer
+       rests on how it treats timing buffers and the
+       first load of the port net
+=====  ===============================================  ==========================  ===============  ============
+
+Attempts 1 to 4 each cut insertion and skew, and the flow keeps all of their changes. Attempt 5
+traded skew for slew and was not kept; the flow splits far pins onto sibling leaf buffers
+instead (cts_leaf_trial.rst), which left insertion and skew unchanged in its trial.
+
+Attempt 6: the builder given the list
+-------------------------------------
+
+A trial tree in a variant of its own on the third pass's placement: the setup hook of the flow
+ran unchanged (macro pins held back, large gates moved, input buffer, trunk repeater and gate
+feeds), then listed every net that drives a flop or clock gate clock pin, except the four feed
+nets of the large gates, 42 nets in all, with ``-clk_nets``. The builder built a tree on each
+net alone. Read with placement parasitics::
+
+    clk at SS: 15669 sinks (18 macro pins)
+      latest     424.7 ps  u_sequencer/u_lanes/u_loader.packet[111]$_DFFE_PP_/CLK
+      earliest   257.6 ps  u_charge_front/current_px[25]$_DFFE_PP_/CLK
+      flop       257.6 to   424.7 ps, median   346.2 ps
+      macro      347.0 to   424.1 ps, median   368.7 ps
+    CLOCK SS FAIL: insertion 424.7 ps (limit 350), skew 167.1 ps (limit 80)
+    CLOCK TT FAIL: insertion 338.6 ps (limit 350), skew 139.1 ps (limit 80)
+
+With the list, nothing balances one net's tree against another's: the charge front end's gated
+tree, two levels below its gate, reached its flops 167 ps before the register tree's deepest
+leaf. Balancing them would need a delay at the root of every early tree, measured after the
+tree and before repair, which the flow does not have. The attempt was not taken into the flow.
+
+What limits the figures
+-----------------------
+
+On the third pass the spread at SS ran from the result words behind their small gates (earliest,
+about 313 ps with placement parasitics) to the pair setup unit behind its large gate (latest,
+about 402 ps), and the builder put two delay buffers of about 20 ps each ahead of the large
+gates' feeds and of the register tree to balance them against the gated branches. On sign-off's
+worst setup path of that pass, the clock at SS reached the root of the register tree
+(``clkbuf_regs_0_clk``) 129.6 ps after the clk pin, 39.4 ps of it in those two delay buffers,
+and the leaf of ``rs_data[91]`` 273.8 ps after the pin.
