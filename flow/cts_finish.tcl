@@ -132,7 +132,16 @@ proc split_long_leaves {round} {
     set y [expr {$sum_y / $count}]
     set leaf_driver [[$block findNet $net_name] getFirstOutput]
     set leaf_buffer [expr {$leaf_driver eq "NULL" ? "NULL" : [$leaf_driver getInst]}]
-    if {$leaf_buffer ne "NULL" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    # Only a true leaf, whose loads are all sinks, gets a sibling. On the fourth pass a flop that
+    # the builder had hung on a net of the third level got a sibling fed from the second, and came
+    # first of all sinks, 243.3 ps at SS against a median of 324.7 ps (runs/signoff_fourth.rst).
+    set true_leaf 1
+    foreach load [[$block findNet $net_name] getITerms] {
+      if {[$load isInputSignal] && ([is_tree_buffer [$load getInst]] || [string match ICG* [[[$load getInst] getMaster] getName]])} {
+        set true_leaf 0
+      }
+    }
+    if {$true_leaf && $leaf_buffer ne "NULL" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
       # A sibling of the leaf buffer, on the same parent net and of the same size, takes the far
       # pins, so that they keep the depth of the rest of the leaf. A buffer behind the leaf made
       # them about 30 ps later in a trial (runs/cts_leaf_trial.rst).
