@@ -200,8 +200,10 @@ otherwise, and the reason is given.
      - The plan now states the split as chosen and that every north unit spills below the row.
        The units are not confined to their channels. Whether the Boys channel routes is judged
        on the routed layout.
-     - ``runs/route_third.rst``: global route overflow and router markers in the Boys channel.
-     - open
+     - ``runs/route_third.rst`` and ``runs/route_fourth.rst``: global routing without overflow on
+       both passes; detailed routing ended with one marker, at the coefficient memory's corner
+       and not in the Boys channel, on the third pass, and with none on the fourth.
+     - closed by run
    * - R16
      - The north band holds 8,930 um2 of logic on 11,394 um2, 78%, against 27% in the rest of
        the core. The Boys unit spills about 46 um below the row, and under the east Boys memory
@@ -209,8 +211,9 @@ otherwise, and the reason is given.
      - moderate
      - None in the plan. The placer spreads the units at a density of 0.55 over the whole core,
        and the routed layout shows whether the band is too dense.
-     - ``runs/route_third.rst``: marker map of the third pass.
-     - open
+     - ``runs/route_fourth.rst``: the fourth pass routed without overflow and with no router
+       marker left, on this floorplan.
+     - closed by run
    * - R17
      - The plan's clock distances came from the old die. Every north memory's clock pin is at
        its north end, 234 to 420 um from ``clk``, and the northeast flops are 437 um away. MX or
@@ -242,16 +245,16 @@ otherwise, and the reason is given.
        needs a jog in the 2.16 um ring or an M6 crossing over the memory.
      - minor
      - None. The pin regions keep their spans, and the jogs are judged on the routed layout.
-     - ``runs/route_third.rst``: router markers along the north edge.
-     - open
+     - ``runs/route_fourth.rst``: no router marker left, the north edge included.
+     - closed by run
    * - R21
      - With 34 scan pins at 6.1 um on the south edge, 8 stand in front of the scratch cluster,
        which is flush with the south edge.
      - minor
      - None. Scan ports are static in function and slow in shift, and the jog is judged on the
        routed layout.
-     - ``runs/route_third.rst``: router markers along the south edge.
-     - open
+     - ``runs/route_fourth.rst``: no router marker left, the south edge included.
+     - closed by run
    * - R22
      - The plan gave no macro halo, so the floorplan check had no figure to hold the keep-outs
        to.

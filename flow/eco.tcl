@@ -53,6 +53,67 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# NEIGHBOURS
+# A cell that the ECO put or moved beside an unchanged one can take the access to that cell's
+# pins. On the fourth pass the ECO's detailed route stopped with DRT-1231 on the scan enable pin
+# of an unchanged flop in the Boys unit. The signal nets of every cell within 1 um of a changed
+# cell, in its row or the rows next to it, are routed again too. Clock nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set bucket_size [expr {5 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+}
+proc eco_neighbours {inst buckets bucket_size reach} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set found {}
+  for {set i [expr {$x0 / $bucket_size - 1}]} {$i <= $x1 / $bucket_size} {incr i} {
+    for {set j [expr {$y0 / $bucket_size - 1}]} {$j <= $y1 / $bucket_size} {incr j} {
+      if {![dict exists $buckets "$i,$j"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$i,$j"] {
+        set b [$other getBBox]
+        if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+          lappend found $other
+        }
+      }
+    }
+  }
+  return $found
+}
+proc eco_unroute_around {inst buckets bucket_size reach changed_name} {
+  upvar $changed_name changed
+  foreach other [eco_neighbours $inst $buckets $bucket_size $reach] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend moved_cells $inst
+  }
+}
+set touched [dict size $changed]
+foreach inst $moved_cells {
+  eco_unroute_around $inst $buckets $bucket_size $reach changed
+}
+puts "eco: [llength $moved_cells] cells new, moved or resized; [expr {[dict size $changed] - $touched}] nets of their neighbours added"
+
 set unrouted 0
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -65,7 +126,44 @@ puts "eco: [dict size $changed] nets touched, $unrouted of them unrouted"
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# Should the router still find a pin without access (DRT-1231), the nets around that cell lose
+# their wires too, keeping their guides, and the router runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The error's text names only the message, so the pin is read from this stage's log.
+  set text $message
+  set log_path ""
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  }
+  if {$log_path ne "" && [file exists $log_path]} {
+    set stream [open $log_path]
+    set text "$message\n[read $stream]"
+    close $stream
+  }
+  set blocked_name ""
+  foreach {line name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
+    set blocked_name $name
+  }
+  if {$attempt >= 3 || $blocked_name eq ""} {
+    error $message
+  }
+  set blocked [$block findInst $blocked_name]
+  if {$blocked eq "NULL"} {
+    error $message
+  }
+  set around [dict create]
+  eco_unroute_around $blocked $buckets $bucket_size [expr {3 * $reach}] around
+  dict for {name net} $around {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: detailed route attempt $attempt stopped at $blocked_name; [dict size $around] nets around it unrouted"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
