@@ -57,10 +57,11 @@ foreach inst [$block getInsts] {
 # NEIGHBOURS
 # A cell that the ECO put or moved beside an unchanged one can take the access to that cell's
 # pins. On the fourth pass the ECO's detailed route stopped with DRT-1231 on the scan enable pin
-# of an unchanged flop in the Boys unit. The signal nets of every cell within 1 um of a changed
-# cell, in its row or the rows next to it, are routed again too. Clock nets keep their wires.
+# of a flop in the Boys unit. The signal nets of every cell within 0.5 um of a changed cell in
+# its own row are routed again too (1 um and the rows next to it took 12,780 more nets on the
+# fourth pass). Clock nets keep their wires.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
+set reach [expr {round(0.5 * $dbu)}]
 set bucket_size [expr {5 * $dbu}]
 set buckets [dict create]
 foreach inst [$block getInsts] {
@@ -71,8 +72,8 @@ proc eco_neighbours {inst buckets bucket_size reach} {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
+  set y0 [expr {[$box yMin] + 1}]
+  set y1 [expr {[$box yMax] - 1}]
   set found {}
   for {set i [expr {$x0 / $bucket_size - 1}]} {$i <= $x1 / $bucket_size} {incr i} {
     for {set j [expr {$y0 / $bucket_size - 1}]} {$j <= $y1 / $bucket_size} {incr j} {
@@ -126,8 +127,10 @@ puts "eco: [dict size $changed] nets touched, $unrouted of them unrouted"
 global_route -end_incremental
 
 # ROUTE AND FILL
-# Should the router still find a pin without access (DRT-1231), the nets around that cell lose
-# their wires too, keeping their guides, and the router runs again, at most three times.
+# Should the router find a pin without access (DRT-1231), the cell of that pin moves two sites
+# along its row and is legalized, the nets of every cell that moved and the signal nets around
+# it lose their wires, and the router runs again, at most three times. On the fourth pass the
+# same pin stopped the router again after only the nets around it had been rerouted.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
     break
@@ -154,7 +157,30 @@ for {set attempt 1} {1} {incr attempt} {
   if {$blocked eq "NULL"} {
     error $message
   }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$blocked getLocation] x y
+  $blocked setPlacementStatus PLACED
+  $blocked setLocation [expr {$x + 2 * $site_width}] $y
+  detailed_placement
   set around [dict create]
+  set shifted 0
+  foreach inst [$block getInsts] {
+    if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set around [$net getName] $net
+      }
+    }
+  }
   eco_unroute_around $blocked $buckets $bucket_size [expr {3 * $reach}] around
   dict for {name net} $around {
     set wire [$net getWire]
@@ -162,7 +188,8 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: detailed route attempt $attempt stopped at $blocked_name; [dict size $around] nets around it unrouted"
+  global_route -end_incremental
+  puts "eco: detailed route attempt $attempt stopped at $blocked_name; it moved two sites, $shifted cells moved, [dict size $around] nets unrouted"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
