@@ -1,0 +1,30 @@
+Fourth pass: ECO and sign-off
+=============================
+
+The flow of this pass through routing is in runs/route_fourth.rst. This record covers the ECO
+stage and the sign-off run on its result.
+
+ECO stage
+---------
+
+The ECO stage repairs the routed block in a variant of its own (``flow/eco.tcl``). It ran three
+times on the same routed block in the clone of runs/route_fourth.rst.
+
+1. With ``repair_design`` after the setup repair (commit cc2a22e). Setup repair mended all 57
+   endpoints (-101.2 ps to +0.4 ps, 13 cells resized). ``repair_design`` then stopped the stage::
+
+       [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place15889/Y' and net 'net15888' ...
+
+   ``repair_design`` was taken out; the slow-corner slew repair stays (b7585fc).
+2. Without it (b7585fc). The slew repair found 128 drivers over the limit and upsized or
+   buffered 342 times, the hold repair stopped with RSZ-0064 after 16 cells, and the hold shift
+   put 7 delay cells on the launch side of rs_data paths (-14.4 ps the worst before). The
+   detailed route of the 1,148 touched nets then stopped 7 minutes into its first pass::
+
+       [ERROR DRT-1231] Pin u_boys/packet\[1\]\[12\]$_DFFE_PP_/SE does not have access point
+
+   This is a flop of the Boys unit beside the cells that the slew repair had put in. A version
+   that also rerouted the signal nets of every cell within 1 um of a changed one (12,780 more
+   nets) and, on the error, the nets around that flop, stopped at the same pin twice (a85abca).
+3. With the flop moved two sites along its row and legalized before the router runs again, and
+   the neighbours' nets limited to the same row within 0.5 um (4fb70c6).
