@@ -2,7 +2,7 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**The block is not signed off.** The third pass built the flow of commit 0bb7e67 to GDS on the outline set at RTL freeze (223.56 x 223.29 um), repaired it in the ECO stage, and the whole sign-off run judged it in both modes at SS, TT and FF. Detailed routing converged to one marker, DRC, LVS and the rtl check pass, and timing misses by 3.6 ps of setup and 12.5 ps of hold on six endpoints. Static IR drop at the workload's peak power is 4.3% against 2.4%, and the clock tree is over its skew target. The layout is from the working build folder, stage by stage, not from a clean-clone `make signoff`. Open items are listed in `signoff/pending` and below.
+**The block is not signed off.** The last complete sign-off run is the third pass's (commit 0bb7e67 with its ECO stage, runs/signoff_third.rst): routing converged to one marker, DRC, LVS and the rtl check passed, timing missed by 3.6 ps of setup and 12.5 ps of hold on six endpoints, static IR drop at the workload's peak power was 4.3% against 2.4%, and the clock tree was over its skew target. The fourth pass, from a clean clone, carries a new power grid (the own map on the third pass's block fell from 3.29% to 1.28%, runs/ir_grid_trial.rst), slew and hold fixes and a split of far clock pins. It routed without overflow and to 0 router violations (runs/route_fourth.rst); its ECO stage stopped twice and was fixed (runs/signoff_fourth.rst), and its sign-off run is recorded there when done. Open items are listed in `signoff/pending` and below.
 
 ![third pass, routed and repaired](runs/layout_third_pass.png)
 
@@ -84,13 +84,12 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- Static IR drop at the workload's peak power is 4.28% on VDD and 4.06% on VSS against 2.4% (estimate), worst at the east column of scratch register files. Until the third pass sign-off averaged power over the whole bench run, which hid it. The grid above M6 needs more straps there (runs/signoff_third.rst, runs/ir_peak_trial.rst).
-- Clock tree: skew 89 to 95 ps against 80 at every corner and insertion 379 ps at SS against 350, between the pair setup branch and the result words. The tree still relies on two undocumented behaviours of the tree builder, which also put 82 ps of delay buffers ahead of the latest branch (doc/spec.rst, section Clock tree).
-- Timing: -3.6 ps of setup at SS and -12.5 ps of hold at FF on six endpoints into rs_data, whose leaf comes late while the result words come early. Hold repair stops there with RSZ-0064.
-- Slew: 147 pins over 320 ps at SS, most in the Boys unit, and 14 clock pins over 60 ps at TT.
-- Routing: one M4 spacing marker where the coefficient memory abutted the east Boys memory.
-- Fixed after the third pass and not yet through a full pass: a 2 um gap under the east Boys memory (the routing marker), the east Boys memory flush with the core edge (the floorplan check's 0.01 um channel), the Boys table's read pipe left out of the chain ends (the reset X check), a buffer on every scan output (scan_out[3]), and scan hold cells left in place by the ECO when within 5 um.
-- The layout of the third pass is not from a clean-clone `make signoff`. The timing models of the third pass read -866 ps of setup on the scan inputs at SS, against +76 ps on the flat layout, for a cause not yet found.
+- Static IR drop at the workload's peak power was 4.28% on VDD and 4.06% on VSS against 2.4% on the third pass (estimate), inside the scratch register files, whose M4 supply pins met one or two M5 straps each. The grid now has macro grids over every macro and M5 every 2.7 um, M7 every 10.8 um; on the third pass's block the own map fell from 3.29% to 1.28% (runs/ir_grid_trial.rst). Sign-off has not yet read the new grid.
+- Clock tree: insertion 373.5 ps at SS against 350 and skew 130.2 ps at SS, 115.3 at TT, 109.6 at FF against 80 on the fourth pass's routed tree before its ECO (runs/route_fourth.rst). The split of far clock pins cleared clock pin slew at TT (58.0 ps worst, none over 60), but gave one flop on a third-level net a sibling fed from the second level, which became the earliest sink; the split now touches only true leaves, not yet through a full pass. Six attempts at the tree and what each gave are in runs/clock_attempts.rst. The tree still relies on two undocumented behaviours of the tree builder; listing every net to the builder (`-clk_nets`) gave 167 ps of skew unbalanced.
+- Timing on the third pass: -3.6 ps of setup at SS and -12.5 ps of hold at FF on six endpoints into rs_data. The ECO now moves hold delay off the paths that setup-critical paths share (runs/hold_shift_trial.rst). The fourth pass's routed block read -101.2 ps of setup before its ECO, in the FMA of lane 1, for a cause not found; the ECO's setup repair mended it.
+- Slew on the third pass: 147 pins over 320 ps at SS, most on the Boys unit's select lines. The flow now aims at 260 ps and splits far loads into groups; the fourth pass's routed block still had 210 pins over 320 ps before its ECO.
+- The ECO stage stopped on the fourth pass, first in `repair_design` (RSZ-0074), then in the router on a pin that the new cells had left without access (DRT-1231). Both are fixed in `flow/eco.tcl`, and the run with the fixes routes as this is written (runs/signoff_fourth.rst).
+- The timing models' scan input arc (-866 ps on the third pass) came from the read-back top missing the block's clock crossing rules; with them the read-back passes on the third pass's views (runs/handoff_readback.rst).
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs, although the throughput goal is met.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
