@@ -30,3 +30,10 @@ route_third,detailed route (flow of 0bb7e67),-0.0107,-0.0240,-0.0331,0,1,27042,r
 eco_third,ECO stage on the routed block,-0.0024,-0.0033,-0.0127,0,1,,route_third.rst
 signoff_third,sign-off run on the ECO variant,-0.0036,-0.0057,-0.0125,,0,26890,signoff_third.rst
 ci_s4,CI (function checks and flow through global placement),,,,,,,ci_s4.rst
+ir_grid_trial,power grid rebuilt on the third pass's routed block (IR only),,,,,,,ir_grid_trial.rst
+hold_shift_trial,hold shift on the third pass's final block (no routing),,,0.0016,,,,hold_shift_trial.rst
+cts_leaf_trial,trial clock trees with far pins split (no repair),,,,,,,cts_leaf_trial.rst
+ci_s5,CI (function checks and flow through global placement),,,,,,,ci_s5.rst
+route_fourth,clean-clone flow of cc2a22e through routing and final report,-0.1012,-1.5095,-0.0215,0,0,,route_fourth.rst
+eco_fourth,ECO stage on the fourth pass's routed block (three runs; none routed),,,,,8002,,signoff_fourth.rst
+signoff_fourth,sign-off run on the routed block without ECO (variant base),-0.1012,-1.335,-0.0215,,0,27041,signoff_fourth.rst

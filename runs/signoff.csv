@@ -3,17 +3,17 @@ oei,bench_dd_cycles_per_charge,37.32
 oei,bench_lanes,3
 oei,bench_workload_end_ns,184745
 oei,bench_workload_start_ns,108362
-oei,cell_area_um2,16907.1
+oei,cell_area_um2,17058.3
 oei,core_area_um2,48007
 oei,dd_lane_cycles_per_charge,111.96
 oei,die_area_um2,49918.7
-oei,excepted_endpoints,3504
+oei,excepted_endpoints,3524
 oei,exceptions,12
-oei,hold_slack_ns,-0.012461
+oei,hold_slack_ns,-0.021501
 oei,max_delays_ns,1.0666
 oei,period_ns,1.0666
-oei,power_mw,125.71
-oei,setup_slack_ns,-0.003642
+oei,power_mw,126.021
+oei,setup_slack_ns,-0.101186
 oei,synth_cells,127819
 oei,timed_endpoints,67064
-oei,wire_length_um,876638
+oei,wire_length_um,899000

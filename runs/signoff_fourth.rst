@@ -58,3 +58,79 @@ Since the ECO gave no routed block, the steps after the flow ran on variant ``ba
 and finished block of runs/route_fourth.rst, in the same clone, with ``SIGNOFF_VARIANT=base``.
 The rebuilt views were copied into the clone's ``handoff/`` between the views step and the
 sign-off run, and committed from there.
+
+The step table, as ``make signoff`` prints it (the first two rows are the flow and its ECO in the
+clone; the ECO row is the third run)::
+
+    step               result last line of build/signoff/steps/STEP.log
+    signoff-flow       FAIL   Error: eco.tcl, 31 RSZ-0074
+    flow-eco           FAIL       elapsed time = 00:00:00, memory = 39636.23 (MB).
+    handoff-views      PASS   oei_synth.v          16350603  cp .../base/1_2_yosys.v
+    signoff-run        PASS   SIGNOFF OPEN oei (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
+    check-clock-SS     FAIL   CLOCK SS FAIL: insertion 373.5 ps (limit 350), skew 130.2 ps (limit 80)
+    check-clock-TT     FAIL   CLOCK TT FAIL: insertion 309.8 ps (limit 350), skew 115.3 ps (limit 80)
+    check-clock-FF     FAIL   CLOCK FF FAIL: insertion 279.4 ps (limit 350), skew 109.6 ps (limit 80)
+    check-slvt         PASS   SLVT share 23.1% of 126140 cells, ceiling 28%
+    check-reset-x      PASS   RESET X CHECK PASS on .../base/6_final.v
+    check-scan-shift   PASS   SCAN SHIFT CHECK PASS: 16 chains, 15752 flops on build/checks/scan_shift/base/6_final.v
+    check-floorplan    PASS   FLOORPLAN CHECK PASS
+    check-pace         FAIL   PACE FAIL
+    check-bump-sources PASS   BUMP SOURCES PASS: 360 feed points in signoff/oei.toml match the grid of .../base/6_final.odb
+    ir-map             PASS   IR PASS
+    ir-map-peak        PASS   IR PASS
+
+Sign-off
+--------
+
+``signoff run signoff/oei.toml --record -D variant=base -j 11`` ended::
+
+    SIGNOFF OPEN oei (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+against ``25 passed; open: routing, ir, slack, clocks, electrical`` on the third pass. Every
+check passed but these two, under the pending list of commit 6c0bbd3:
+
+- routing: 0 router violations, 0 opens, 0 shorts, no net above M7.
+- drc (on the windows that the command draws) and lvs: pass; rtl: every register paired and
+  proved; rebuilt: the committed views equal the rebuilt ones.
+- clocks: 13 of 13 items, clock pin slew at TT among them (82 ps on 14 pins before).
+- ir: 1.7406% on VDD at ``u_scratch_mem[0]`` and 1.7721% on VSS at ``u_scratch_mem[3]``, against
+  2.4%, at 126.0 mW of workload power (estimate; 79.8 mW of it in the macros at their floors).
+  The third pass read 4.28% and 4.06%.
+- slack (open): setup -101.2 ps at SS on 44 endpoints (1.335 ns in all), the worst from
+  ``g_lane[1].u_fma/product_q2[36]`` to ``magnitude_q3[8]``; hold -21.5 ps at FF on 72 endpoints,
+  the worst from ``u_sequencer/mem_ce`` into the coefficient memory's ``ce_in``, -8.6 ps at SS
+  and -7.9 ps at TT on one and four scan inputs. This block had no ECO.
+- electrical (open): slew over 320 ps on 210 pins at SS, 84 at TT and 67 at FF, and one pin over
+  its capacitance (23.83 fF against 23.04 at SS), all in ``u_boys/u_engine``: the select lines
+  that the flow's repairs had left at no violation at global routing (runs/route_fourth.rst).
+
+Own checks on the same layout
+-----------------------------
+
+- Clock tree, routed, with the SPEF: insertion 373.5 / 309.8 / 279.4 ps and skew 130.2 / 115.3 /
+  109.6 ps at SS / TT / FF (limits 350 and 80); worst clock pin slew 58.0 ps at TT. The earliest
+  sink is ``u_reg_port.u_req_sync.stage1`` (runs/route_fourth.rst).
+- SLVT 23.1% of 126,140 cells. Reset X check, scan shift through all 16 chains (15,752 flops),
+  floorplan check, bump feed points: pass.
+- Lane pace (R7): 301 missed (d|d) body starts, as before; a listed miss.
+- IR map of ``scripts/ir_map.py`` with this run's power table, fed only at the 16 bumps
+  (estimates): 1.27% on VDD and 1.29% on VSS at 1.0 times (limit 2.4%), and at 1.25 times the
+  workload's power (126.4 mW) 1.59% on VDD and 1.62% on VSS against the specification's 3%
+  (``IR PASS``), the worst at scratch banks 0 and 3. The bumps at (125, 25) carry the most,
+  32.8 mA on VDD at 1.0 times.
+
+.. image:: ir_map_fourth_peak.png
+
+The map at 1.25 times the workload's power, from ``make ir-map-peak``.
+
+What was not run or not checked
+-------------------------------
+
+- No ECO variant exists for this pass, so its setup repair (+0.4 ps), slew repair and hold shift
+  are not in the signed layout. The hand-off views are those of variant ``base``, and
+  ``make handoff-readback`` was not run on them.
+- DRC ran on 106 of 529 windows, as the command draws them. LVS traced metal and vias to cell
+  pins; ASAP7 has no LVS deck.
+- The run is not one uninterrupted ``make signoff``: the flow ran under it, the ECO step was
+  run again by hand after each fix, and the steps after the flow ran one by one on variant
+  ``base``, as listed above.
