@@ -231,8 +231,11 @@ otherwise, and the reason is given.
      - moderate
      - The IR map and sign-off's IR check read the whole grid fed only at the bumps, at the
        macros' floor power.
-     - ``signoff run`` (ir) and ``scripts/ir_map.py`` on the final layout.
-     - open
+     - ``signoff run`` (ir) and ``scripts/ir_map.py`` on the final layout: on the fourth pass,
+       with the macro grids, 1.74% and 1.77% at the workload's power against 2.4%, and 1.59%
+       and 1.62% at 1.25 times against 3% (``runs/signoff_fourth.rst``), worst at the scratch
+       banks; the coefficient memory and the east Boys memory are not the worst points.
+     - closed by run
    * - R19
      - The output row of the budget table left out the 5% OCV on the launch clock, 17.5 ps, so
        the register to output budget is 187.1 ps, not 204.6.
