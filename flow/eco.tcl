@@ -34,7 +34,25 @@ source $::env(OEI_FLOW)/slew_repair.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(OEI_FLOW)/hold_shift.tcl
 source $::env(OEI_FLOW)/scan_hold_cells.tcl
+
+# LEGALIZATION
+# Only new and resized cells move: every other placed cell is locked around the legalizer. On the
+# fourth pass an unlocked legalization moved 1,023 cells for 16 hold buffers, some dozens of
+# delay cells and 345 slew repairs, and the router then stopped with DRT-1231 on the scan enable
+# pin of a flop that had moved in the Boys unit.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CHANGED NETS
@@ -113,6 +131,11 @@ set touched [dict size $changed]
 foreach inst $moved_cells {
   eco_unroute_around $inst $buckets $bucket_size $reach changed
 }
+set stream [open $::env(RESULTS_DIR)/5_eco_moved.txt w]
+foreach inst $moved_cells {
+  puts $stream [$inst getName]
+}
+close $stream
 puts "eco: [llength $moved_cells] cells new, moved or resized; [expr {[dict size $changed] - $touched}] nets of their neighbours added"
 
 set unrouted 0
@@ -127,73 +150,9 @@ puts "eco: [dict size $changed] nets touched, $unrouted of them unrouted"
 global_route -end_incremental
 
 # ROUTE AND FILL
-# Should the router find a pin without access (DRT-1231), the cell of that pin moves two sites
-# along its row and is legalized, the nets of every cell that moved and the signal nets around
-# it lose their wires, and the router runs again, at most three times. On the fourth pass the
-# same pin stopped the router again after only the nets around it had been rerouted.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  # The error's text names only the message, so the pin is read from this stage's log.
-  set text $message
-  set log_path ""
-  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
-    set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  }
-  if {$log_path ne "" && [file exists $log_path]} {
-    set stream [open $log_path]
-    set text "$message\n[read $stream]"
-    close $stream
-  }
-  set blocked_name ""
-  foreach {line name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
-    set blocked_name $name
-  }
-  if {$attempt >= 3 || $blocked_name eq ""} {
-    error $message
-  }
-  set blocked [$block findInst $blocked_name]
-  if {$blocked eq "NULL"} {
-    error $message
-  }
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
-  global_route -start_incremental
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  lassign [$blocked getLocation] x y
-  $blocked setPlacementStatus PLACED
-  $blocked setLocation [expr {$x + 2 * $site_width}] $y
-  detailed_placement
-  set around [dict create]
-  set shifted 0
-  foreach inst [$block getInsts] {
-    if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
-      continue
-    }
-    incr shifted
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set around [$net getName] $net
-      }
-    }
-  }
-  eco_unroute_around $blocked $buckets $bucket_size [expr {3 * $reach}] around
-  dict for {name net} $around {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  puts "eco: detailed route attempt $attempt stopped at $blocked_name; it moved two sites, $shifted cells moved, [dict size $around] nets unrouted"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The block as globally routed is saved, so that should the router find a pin without access
+# (DRT-1231), flow/eco_route.tcl starts again from it in a session of its own: a second
+# detailed_route in the session that failed restarted from 58,538 violations on the fourth pass.
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco_grt.sdc
+source $::env(OEI_FLOW)/eco_finish.tcl

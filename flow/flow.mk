@@ -61,6 +61,9 @@ flow-final: flow-route
 # stage then takes to the final report and the GDS. Sign-off reads it with -D variant=eco.
 ECO_FROM = base
 ECO_VARIANT = eco
+# A pin without access (DRT-1231) sends the ECO's detailed route to flow/eco_route.tcl, in a new
+# session each time, at most this many times.
+ECO_ROUTE_ATTEMPTS = 1 2 3
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/oei/$(ECO_FROM)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)
 
@@ -73,6 +76,13 @@ flow-eco:
 	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/5_0_eco_in.spef
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/clock_period.txt $(ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+		[ -s $(ECO_RESULTS)/5_route.odb ] && break; \
+		[ -s $(ECO_RESULTS)/5_3_eco_grt.odb ] && [ $$(cat $(ECO_RESULTS)/5_eco_blocked.txt 2>/dev/null | grep -c .) -ge $$attempt ] \
+			|| { echo "eco: no routed block and no new pin without access"; exit 1; }; \
+		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt run; \
+	done
 	test -s $(ECO_RESULTS)/5_route.odb
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
