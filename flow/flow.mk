@@ -75,7 +75,13 @@ flow-eco:
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_0_eco_in.sdc
 	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/5_0_eco_in.spef
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/clock_period.txt $(ECO_RESULTS)/
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+		|| echo "eco: the ECO session failed; a pin without access sends it to flow/eco_route.tcl"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-route
+
+# Detailed route again from the ECO's global route, as often as a new pin without access stops it.
+.PHONY: flow-eco-route
+flow-eco-route:
 	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 		[ -s $(ECO_RESULTS)/5_route.odb ] && break; \
 		[ -s $(ECO_RESULTS)/5_3_eco_grt.odb ] && [ $$(cat $(ECO_RESULTS)/5_eco_blocked.txt 2>/dev/null | grep -c .) -ge $$attempt ] \
