@@ -37,3 +37,4 @@ ci_s5,CI (function checks and flow through global placement),,,,,,,ci_s5.rst
 route_fourth,clean-clone flow of cc2a22e through routing and final report,-0.1012,-1.5095,-0.0215,0,0,,route_fourth.rst
 eco_fourth,ECO stage on the fourth pass's routed block (three runs; none routed),,,,,8002,,signoff_fourth.rst
 signoff_fourth,sign-off run on the routed block without ECO (variant base),-0.1012,-1.335,-0.0215,,0,27041,signoff_fourth.rst
+eco_route_trial,ECO stage of 2b512af on the fourth pass block (stopped in the router at 5155 violations),,,,,5155,,eco_route_trial.rst
