@@ -86,7 +86,10 @@ otherwise, and the reason is given.
        reads 452 ps of insertion and 131 ps of skew at SS with upsized clock gates at their
        sinks, an SLVT tree and leaves of 20 sinks. The tree of the first full pass reads
        508 ps and 167 ps, because the macro pins hung one level above a leaf delay the leaves
-       below them. An own trunk with the clock gates on its taps is still untried.
+       below them. An own trunk with the clock gates on its taps is still untried. The routed
+       tree of the fifth pass reads 366.1 ps and 106.3 ps at SS, 303.0 ps and 95.6 ps at TT
+       (``runs/signoff_fifth.rst``); ``runs/clock_attempts.rst`` lists seven attempts and what
+       limits the tree.
      - open
    * - R6
      - About 1,800 macro input pins need about 50 ps of hold each at FF. At five buffers a pin
@@ -157,8 +160,10 @@ otherwise, and the reason is given.
      - The SDC that the flow reads leaves ``scan_en`` free. The sign-off SDC of each mode holds
        it.
      - ``scripts/scan_shift_check.py`` (``tests/scan_shift``) through all 16 chains of the
-       placed netlist. ``signoff run`` in mode ``shift`` at FF has not run on a routed design.
-     - open
+       placed netlist. ``signoff run`` in mode ``shift`` on the routed ECO block of the fifth
+       pass: setup +213.4 ps at SS and hold +0.09 ps at FF, +13.3 ps at SS, no negative slack at
+       any corner (``runs/signoff_fifth.rst``).
+     - closed by run
    * - R12
      - alpha = beta = 1 on centres 10 bohr apart give mu ``|AB|^2`` = 50, a normal FP32
        exponential far past the end of the Boys table.

@@ -8,20 +8,21 @@ outline, so no chip wire may cross it. Power comes only from bumps above the blo
 registers are specified in *Bengbu-OEI interface*, and the targets in *Bengbu-OEI
 specification*, section Targets.
 
-The block is not signed off yet. The figures below come from the routed layout of commit d0bcbe7
-and, in the last column of each table, from the third pass on the outline of RTL freeze (flow of
-commit 0bb7e67 with its ECO stage, ``runs/signoff_third.rst``). Each names the run that measured
-it. Neither layout is signed off, and the figures will change with the release layout.
+The block is not signed off yet. The figures below come from the fifth pass, the layout that
+the steps of ``make signoff`` built from a clean clone (flow of commit 0596a86 with its ECO
+stage, ``runs/route_fifth.rst`` and ``runs/signoff_fifth.rst``), and, in the last column of each
+table, from the third pass on the same outline (flow of commit 0bb7e67 with its ECO stage,
+``runs/signoff_third.rst``). Neither layout is signed off.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - Layout of d0bcbe7
+     - Fifth pass (0596a86)
      - Third pass (0bb7e67)
    * - outline (um)
-     - 231.12 x 227.07
+     - 223.56 x 223.29
      - 223.56 x 223.29
    * - pin ring inside the outline
      - 2.16 um
@@ -40,7 +41,7 @@ place (``python3 scripts/handoff_pin_table.py --update doc/integration.rst``). P
 pin centres along the edge, x on the north and south edges and y on the west edge, measured from
 the southwest corner. The pin placer keeps each port in its stretch but does not keep the bits
 of a bus in order, so the LEF gives the place of each bit. This table is from the abstract of the
-third pass.
+fifth pass.
 
 .. pin table: scripts/handoff_pin_table.py
 
@@ -60,28 +61,28 @@ third pass.
      - input
      - 256
      - M5
-     - 36.588
-     - 69.996
-   * - north
-     - ``wk_valid``
-     - input
-     - 1
-     - M5
-     - 57.132
-     - 
+     - 43.212
+     - 69.612
    * - north
      - ``wk_kind[1:0]``
      - input
      - 2
      - M5
-     - 57.420
-     - 58.572
+     - 56.076
+     - 58.380
+   * - north
+     - ``wk_valid``
+     - input
+     - 1
+     - M5
+     - 56.556
+     - 
    * - north
      - ``wk_ready``
      - output
      - 1
      - M5
-     - 65.100
+     - 66.732
      - 
    * - north
      - ``rs_data[127:0]``
@@ -214,7 +215,7 @@ third pass.
      - input
      - 1
      - M5
-     - 185.484
+     - 184.812
      - 
 
 .. end of pin table
@@ -243,35 +244,36 @@ layout.
      - Mean arrival (ps)
      - Third pass: insertion / skew / mean arrival (ps)
    * - SS
-     - 461.0
-     - 145.8
-     - 315.2
-     - 334.3
+     - 366.1
+     - 106.3
+     - 259.8
+     - 272.5
      - 379.2 / 94.5 / 278.6
    * - TT
-     - 392.4
-     - 141.7
-     - 250.7
-     - 274.4
+     - 303.0
+     - 95.6
+     - 207.5
+     - 222.4
      - 312.4 / 89.1 / 227.0
    * - FF
-     - 359.9
-     - 142.2
-     - 217.7
-     - 244.8
+     - 275.6
+     - 94.2
+     - 181.4
+     - 197.3
      - 280.3 / 90.3 / 201.2
 
-Insertion, skew and earliest arrival are from ``runs/signoff_second.rst``. On that layout the
-tree misses both targets at every corner. The mean arrival is the average clock arrival over the
+Insertion, skew and earliest arrival are from ``runs/signoff_fifth.rst``. On that layout the
+insertion delay meets 350 ps at TT and FF and misses it at SS by 16.1 ps, and the skew misses
+80 ps at every corner (``runs/clock_attempts.rst`` lists what limits it). The mean arrival is the average clock arrival over the
 registers, without a driver on the clock pin, as each Liberty model states in its header
 (``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
 
 ``reg_clk`` enters on the west edge at about 50 um. It is a 100 MHz clock asynchronous to
-``clk``, and the chip declares the two clocks asynchronous. Its mean arrival is 197.4 ps at SS,
-166.0 ps at TT and 145.0 ps at FF. The only crossing between the two clocks is inside the
+``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the fifth pass is
+110.7 ps at SS, 86.2 ps at TT and 73.2 ps at FF. The only crossing between the two clocks is inside the
 register port, and it requires ``clk`` to run more than four times as fast as ``reg_clk`` in
-functional mode. The pin loads in the SS model are 2.6 fF on ``clk`` and 42.3 fF on ``reg_clk``,
-which its driver in the chip must be sized for. In scan shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the
+functional mode. The pin loads in the SS model of the fifth pass are 5.1 fF on ``clk`` and
+7.2 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the
 register port, so ``reg_clk`` may be stopped.
 
 Port timing
@@ -314,66 +316,69 @@ core period.
    * - ``wk_valid``, ``wk_kind``, ``wk_data``
      - ``clk``
      - 0.48
-     - 152.3
-     - 84.7
-     - 17.4
-     - -16.9
+     - 83.1
+     - 12.1
+     - 34.4
+     - 5.2
      - 85.4 / 6.1
    * - ``rs_ready``
      - ``clk``
      - 0.48
-     - 99.2
-     - 24.8
-     - 48.2
-     - 13.6
+     - 84.2
+     - 9.6
+     - 64.7
+     - 35.8
      - -3.6 / 47.5
    * - ``wk_ready``, ``rs_valid``, ``rs_last``, ``rs_tag``, ``rs_data``
      - ``clk``
      - 0.48
-     - 185.1
-     - 204.4
-     - 63.7
-     - 43.0
+     - 257.1
+     - 276.4
+     - 53.1
+     - 35.7
      - 280.3 / 50.4
    * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``
      - ``reg_clk``
      - 5.0
-     - 4430.2
-     - 4359.6
-     - 66.8
-     - 41.5
+     - 4496.4
+     - 4451.4
+     - 23.6
+     - 11.2
      - 4463.8 / 13.7
    * - ``rp_ack``, ``rp_rdata``
      - ``reg_clk``
      - 5.0
-     - 4596.4
-     - 4612.3
-     - 135.1
-     - 109.7
+     - 4781.6
+     - 4805.3
+     - 72.6
+     - 52.2
      - 4808.2 / 52.7
    * - ``scan_in``
      - ``clk``
      - 0.533
-     - 202.3
-     - 135.4
-     - 6.3
-     - -26.9
+     - 261.9
+     - 111.5
+     - 39.9
+     - 4.8
      - 75.8 / 14.5
    * - ``scan_out``
      - ``clk``
      - 0.533
-     - 204.7
-     - 204.0
-     - 93.3
-     - 68.9
+     - 119.1
+     - 122.5
+     - 100.4
+     - 81.3
      - 152.6 / 64.5
 
-Every group meets its budget from the models at every corner. The models read hold 19 to
-101 ps better than the flat layout and input setup 23 to 74 ps better, because the timer sets
-the SDC's derates aside while it writes a model and keeps only the latest arrival on each
-clocked output arc. On the d0bcbe7 layout the flat layout misses hold at FF on the work input
-and the scan inputs, which the models do not show. The top must therefore apply its own OCV to
-the block's arcs and keep about 100 ps of hold margin at its ports.
+Every group meets its budget from the models at every corner, and on the flat layout of the
+fifth pass too, where the least hold margin is 4.8 ps on the scan inputs and 5.2 ps on the work
+input at FF. The models read hold 10 to 76 ps better than the flat layout and input setup 14 to
+162 ps better, because the timer sets the SDC's derates aside while it writes a model and keeps
+only the latest arrival on each clocked output arc. On the d0bcbe7 layout the flat layout missed
+hold at FF on the work input and the scan inputs, which the models did not show. The top must
+therefore apply its own OCV to the block's arcs and keep about 80 ps of hold margin at its
+ports. ``scan_in[11]``, whose chain starts in the ``reg_clk`` domain, has no hold check in the
+model or on the flat layout, since the clock crossing rules remove it.
 ``rst_n`` and ``reg_rst_n`` have no budget. Each enters a two-flop synchronizer, and the block
 bounds the skew between the first stages by one core period.
 
@@ -455,9 +460,9 @@ Scan
      - as above
 
 The block has full scan on 16 chains, stitched by the flow after placement, from ``scan_in[i]``
-to ``scan_out[i]``. On the d0bcbe7 layout the chains hold 15,771 flip-flops, 985 or 986 a chain,
-and the shift simulation of ``scripts/scan_shift_check.py`` passes through every chain
-(``runs/signoff_second.rst``). On the third pass (0bb7e67) the chains hold 15,752 flip-flops, 984 or 985 a chain, cut from the final placement, and the shift simulation passes (``runs/signoff_third.rst``). In shift mode the test clock mux
+to ``scan_out[i]``. On the fifth pass the chains hold 15,752 flip-flops, 984 or 985 a chain, put
+in order by clock leaf after the tree, and the shift simulation of ``scripts/scan_shift_check.py``
+passes through every chain (``runs/signoff_fifth.rst``). In shift mode the test clock mux
 moves the register port onto ``clk``, so the chains need no lockup latches. Each chain ends on a
 flip-flop with a synchronous core reset. The clock gates take ``scan_en`` as their test enable.
 Sign-off times the two modes, functional and shift. Capture cycles in scan mode are not timed.
@@ -471,8 +476,8 @@ checkerboard whose origin is the block's southwest corner, with a 16 um pad cent
 grid must line up with this pattern at every placement of the block. Only pads that lie wholly
 on the outline feed the block. On both outlines that leaves centres at 25, 75, 125 and 175 um in
 x and y, so 16 bumps, eight per net. The abstract shows the supplies only as VDD and VSS pins on
-the M9 straps, 35 of VDD and 36 of VSS on the d0bcbe7 layout, and every pad covers two or three
-straps of its own net.
+the M9 straps, 35 of VDD and 36 of VSS in the abstract of the fifth pass, and every pad covers
+two or three straps of its own net.
 
 The specification limits the static drop to 3% of 0.7 V (21 mV) per rail at 1.25 times the peak
 workload's power, measured from the bumps. The block is flat, so that budget is wholly its own.
@@ -482,10 +487,11 @@ the chip level on top. The peak workload is the sustained (d|d) run of the testb
 with every macro at no less than 4 mW (single port) or 1.5 mW (two ports).
 
 The current of each bump and the worst drop near it come from ``scripts/ir_map.py --scale 1.25
---limit-pct 3.0`` (``make ir-map-peak``) on the d0bcbe7 layout (``runs/ir_peak_trial.rst``) and
-on the layout of the third pass (``runs/signoff_third.rst``), where the east column of scratch
-register files drops 28.8 mV on VDD and 27.0 mV on VSS, over the 21 mV limit. These are
-estimates, since the macros have abstract views with typical power only.
+--limit-pct 3.0`` (``make ir-map-peak``) on the layout of the fifth pass (``runs/signoff_fifth.rst``),
+whose grid has macro grids over the memories and denser core straps on M5 and M7
+(``runs/ir_grid_trial.rst``), and, in the last column, on the layout of the third pass, where the
+east column of scratch register files dropped 28.8 mV on VDD and 27.0 mV on VSS, over the 21 mV
+limit. These are estimates, since the macros have abstract views with typical power only.
 
 .. list-table::
    :header-rows: 1
@@ -498,91 +504,91 @@ estimates, since the macros have abstract views with typical power only.
      - Third pass: current (mA) / worst drop (mV)
    * - 25, 25
      - VDD
-     - 10.48
-     - 7.71
+     - 12.70
+     - 8.20
      - 13.76 / 10.43
    * - 75, 25
      - VSS
-     - 25.29
-     - 16.04
+     - 29.18
+     - 10.05
      - 29.90 / 15.29
    * - 125, 25
      - VDD
-     - 38.50
-     - 19.48
+     - 40.96
+     - 11.11
      - 37.81 / 28.62
    * - 175, 25
      - VSS
-     - 26.68
-     - 18.52
+     - 23.61
+     - 11.33
      - 24.56 / 27.05
    * - 25, 75
      - VSS
-     - 10.09
-     - 6.59
+     - 10.57
+     - 5.97
      - 10.84 / 7.17
    * - 75, 75
      - VDD
-     - 23.73
-     - 17.28
+     - 24.12
+     - 10.57
      - 24.90 / 19.25
    * - 125, 75
      - VSS
-     - 38.94
-     - 17.24
+     - 39.44
+     - 9.74
      - 37.16 / 26.27
    * - 175, 75
      - VDD
-     - 30.37
-     - 20.10
+     - 26.46
+     - 10.19
      - 28.05 / 28.76
    * - 25, 125
      - VDD
-     - 11.16
-     - 6.43
+     - 10.79
+     - 4.63
      - 10.64 / 5.94
    * - 75, 125
      - VSS
-     - 16.31
-     - 9.30
+     - 16.89
+     - 6.45
      - 16.22 / 10.20
    * - 125, 125
      - VDD
-     - 21.38
-     - 13.60
+     - 19.95
+     - 8.71
      - 19.50 / 12.92
    * - 175, 125
      - VSS
-     - 25.41
-     - 19.15
+     - 23.74
+     - 9.36
      - 23.66 / 13.76
    * - 25, 175
      - VSS
-     - 13.65
-     - 7.82
+     - 12.79
+     - 5.70
      - 12.72 / 6.56
    * - 75, 175
      - VDD
-     - 21.83
-     - 10.24
+     - 20.81
+     - 5.81
      - 20.64 / 7.55
    * - 125, 175
      - VSS
-     - 25.81
-     - 10.53
+     - 24.37
+     - 9.29
      - 25.03 / 12.15
    * - 175, 175
      - VDD
-     - 24.72
-     - 17.74
+     - 24.81
+     - 7.00
      - 24.78 / 10.17
 
-At 1.25 times peak the block draws 127.5 mW, so each rail carries 182.2 mA. The worst drop is
-20.1 mV (2.87%) on VDD and 19.2 mV (2.74%) on VSS, on the scratch register files of the south
-cluster, so the block uses nearly all of its 21 mV. The bumps at (125, 25) and (125, 75) carry
-the most current. Sign-off counts each macro's floor on top of its own Liberty power instead,
-which gives 126.9 mW at peak, and its own solver then reads 3.00% on VDD at 1.0 times peak,
-which is over the limit (``runs/ir_peak_trial.rst``).
+At 1.25 times peak the block draws 126.4 mW (1.25 times 101.1 mW, with 8.1 mW that raises six of
+the twelve macros to their floors), so each rail carries 180.6 mA. The worst drop is 11.11 mV
+(1.59%) on VDD and 11.33 mV (1.62%) on VSS, on the scratch register files of the south cluster,
+so the block uses about half of its 21 mV. The bumps at (125, 25) and (125, 75) carry the most
+current, about 41 and 39 mA. Sign-off's own solver, which counts each macro's floor on top of its
+own Liberty power, reads the drop at 1.0 times peak against the locked 2.4% (``runs/signoff_fifth.rst``).
 
 Hand-off views
 ==============
@@ -632,7 +638,7 @@ The abstract and the three models are also committed in ``handoff/``, each with 
 names its generator. ``make handoff-commit`` copies the built ones there, and sign-off compares
 the committed copies with the views of the build folder (``[[rebuilt]]`` in
 ``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed copies are from
-the layout of the third pass.
+the layout of the fifth pass.
 
 The kit's SRAM and register file models are typical only (TT, 0.7 V, 25 C), so every figure that
 depends on macro timing at SS or FF, and hence each Liberty model, is an estimate on that model.

@@ -31,9 +31,18 @@ attempt changed, why, and what it gave; the figures of each come from the record
        (``-clk_nets``), so that its result no longer
        rests on how it treats timing buffers and the
        first load of the port net
+ 7     the far-pin split gives a sibling leaf buffer    route_fifth.rst,            366.1 ps         106.3 ps
+       only to a true leaf (on the fourth pass a flop   signoff_fifth.rst
+       on a third-level net got a sibling fed from the  (routed, SPEF)
+       second level and came first of all sinks, with
+       130.2 ps of skew); a far pin elsewhere gets a
+       buffer behind its net
 =====  ===============================================  ==========================  ===============  ============
 
-Attempts 1 to 4 each cut insertion and skew, and the flow keeps all of their changes. Attempt 5
+Attempts 1 to 4 each cut insertion and skew, and the flow keeps all of their changes. Attempt 7
+(the flow of the fifth pass) took the fourth pass's 373.5 ps and 130.2 ps at SS to 366.1 ps and
+106.3 ps; its earliest sink is now ``u_reg_port.u_core/tb_sel`` at 259.8 ps, and the latest is
+still the pair setup unit's ``stage_tag[5][0]`` at 366.1 ps. Attempt 5
 traded skew for slew and was not kept; the flow splits far pins onto sibling leaf buffers
 instead (cts_leaf_trial.rst), which left insertion and skew unchanged in its trial.
 

@@ -38,3 +38,6 @@ route_fourth,clean-clone flow of cc2a22e through routing and final report,-0.101
 eco_fourth,ECO stage on the fourth pass's routed block (three runs; none routed),,,,,8002,,signoff_fourth.rst
 signoff_fourth,sign-off run on the routed block without ECO (variant base),-0.1012,-1.335,-0.0215,,0,27041,signoff_fourth.rst
 eco_route_trial,ECO stage of 2b512af on the fourth pass block (stopped in the router at 5155 violations),,,,,5155,,eco_route_trial.rst
+route_fifth,clean-clone flow of 2b512af through routing and final report,-0.0364,,-0.0329,0,0,,route_fifth.rst
+eco_fifth,ECO stage of 0596a86 on the fifth pass block (routed to 0 violations; slack as the ECO read it before rerouting),0.0111,,0.0050,,0,,route_fifth.rst
+signoff_fifth,sign-off run on the ECO block (variant eco),0.0096,,0.0001,,0,,signoff_fifth.rst

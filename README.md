@@ -2,44 +2,44 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**The block is not signed off.** The fourth pass ran the flow from a clean clone through routing (the flow files of commit cc2a22e), and its ECO stage did not give a routed block, so sign-off judged the routed block without its ECO (variant `base`): `SIGNOFF OPEN oei (not signed off): 26 passed; open: slack, electrical` (runs/signoff_fourth.rst). Routing converged to 0 violations, DRC, LVS, rtl and the clocks check pass, and static IR drop at the workload's peak power is 1.77% against 2.4% (4.28% on the third pass). Setup misses by 101.2 ps at SS and hold by 21.5 ps at FF, and 210 pins are over the slew limit at SS, on a block that had no ECO. Open items are listed in `signoff/pending` and below.
+**The block is not signed off.** The fifth pass ran the steps of `make signoff` from a clean clone: the flow of commit 2b512af through routing, and the ECO stage of 0596a86 on the routed block (runs/route_fifth.rst). For the first time the ECO stage gave a routed block, with 0 router violations, and sign-off judged it (variant `eco`): `SIGNOFF OPEN oei (not signed off): 26 passed; open: clocks, electrical` (runs/signoff_fifth.rst). Setup and hold now meet at SS, TT and FF in both modes, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). Hold meets by only 0.09 ps at FF, into the coefficient memory. What stays open: one select line of the Boys engine (18 loads) with 5 pins over the slew limit at SS (339.5 ps against 320), one driver there over its capacitance at FF (23.32 fF against 23.04), and 4 flop clock pins on one leaf net at 61.2 ps against 60 at TT. Of the own checks, the clock tree misses its insertion (366.1 ps at SS against 350) and skew (106.3 ps against 80) targets, and the lane pace check (R7) is a listed miss. Open items are listed in `signoff/pending` and below.
 
-![fourth pass, routed](runs/layout_fourth_pass.png)
+![fifth pass, routed with its ECO](runs/layout_fifth_pass.png)
 
 ## Targets and results
 
-RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from the fourth pass: the flow of cc2a22e from a clean clone through routing and the final report (runs/route_fourth.rst), then `signoff run -D variant=base` and the own checks on that routed block (runs/signoff_fourth.rst), unless the run column names another. Fixes made after that run, and not yet through a full pass, are listed under open items.
+RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from the fifth pass: the flow of 2b512af from a clean clone through routing and the ECO stage of 0596a86 (runs/route_fifth.rst), then `signoff run --record -D variant=eco` and the own checks on that block (runs/signoff_fifth.rst), unless the run column names another.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup, func mode | no negative slack at SS | -101.2 ps at SS on 44 endpoints (FMA of lane 1), no ECO; +131 ps at TT | signoff_fourth (cc2a22e) |
-| setup, shift mode | no negative slack | +206 ps at SS | signoff_fourth (cc2a22e) |
-| hold, both modes | no negative slack at SS, TT and FF | -21.5 ps at FF on 72 endpoints (mem_ce into the coefficient memory the worst), -8.6 ps at SS, -7.9 ps at TT, no ECO | signoff_fourth (cc2a22e) |
-| throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | signoff_fourth (cc2a22e) |
-| die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | signoff_fourth (cc2a22e) |
-| bench | 12 runs pass bit for bit | passes (16 of 16 items) | signoff_fourth (cc2a22e) |
-| coverage | 90% of lines and branches | 99.685% of lines, 99.743% of branches | signoff_fourth (cc2a22e) |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the 3 survivors proved equal at the ports or shown unchanged on every input | signoff_fourth (cc2a22e), mutants_third |
-| gate-level bench | every run on both netlists from 3 random starts and all ones | passes | signoff_fourth (cc2a22e) |
-| final netlist against synthesized and RTL | proved equal | equal; the rtl check pairs every register | signoff_fourth (cc2a22e) |
-| lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, open | signoff_fourth (cc2a22e) |
-| cells | 50,000 planned, sign-off bar 150,000 | 127,819 synthesized, 126,140 placed | signoff_fourth (cc2a22e) |
-| SLVT share | at most 28% of cells | 23.1% of 126,140 cells | signoff_fourth (cc2a22e) |
-| utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 56.7% final, 1.00 | signoff_fourth (cc2a22e) |
-| core insertion delay | at most 350 ps | 373.5 ps at SS, 309.8 at TT, 279.4 at FF (routed, SPEF) | route_fourth (cc2a22e) |
-| core clock skew | at most 80 ps | 130.2 ps at SS, 115.3 at TT, 109.6 at FF (routed, SPEF); 94.5 / 89.1 / 90.3 on the third pass | route_fourth (cc2a22e), signoff_third (0bb7e67) |
-| clock pin slew | at most 60 ps at TT | passes (sign-off's clocks check, 13 of 13); own read 58.0 ps worst | signoff_fourth (cc2a22e) |
-| signal slew and load | 320 ps, Liberty capacitance | 210 pins over the slew limit at SS (84 at TT, 67 at FF) and 1 over capacitance, all on the Boys unit's select lines, no ECO | signoff_fourth (cc2a22e) |
-| global routing | no overflow | no overflow on M2 to M7 | route_fourth (cc2a22e) |
-| detailed routing | no violation | 0 violations after 8 passes | route_fourth (cc2a22e) |
-| DRC | no class beyond a stock block's | passes on 106 of 529 windows | signoff_fourth (cc2a22e) |
-| LVS | no short or open | no short, no open | signoff_fourth (cc2a22e) |
-| power at the (d\|d) workload | estimate | 126.0 mW at TT, 79.8 mW of it in macros with their floors | signoff_fourth (cc2a22e) |
-| static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.74% VDD, 1.77% VSS; own map 1.27% VDD, 1.29% VSS | signoff_fourth (cc2a22e) |
-| static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.59% VDD, 1.62% VSS | signoff_fourth (cc2a22e) |
-| scan | 16 balanced chains | 16 chains of 984 or 985 flops, shift simulation passes | signoff_fourth (cc2a22e) |
-| reset four-state check (R3) | no unknown control output | passes | signoff_fourth (cc2a22e) |
-| hand-off views | built and read back | built from variant `base` and committed; read back on the third pass's views (READBACK PASS), not yet on these | signoff_fourth (cc2a22e), handoff_readback |
+| setup, func mode | no negative slack at SS | +9.6 ps at SS (rs_ready into rs_data[14]), +165.2 ps at TT, +242.8 ps at FF | signoff_fifth (0596a86) |
+| setup, shift mode | no negative slack | +213.4 ps at SS | signoff_fifth (0596a86) |
+| hold, both modes | no negative slack at SS, TT and FF | +0.09 ps at FF (u_sequencer/mem_ce into the coefficient memory's ce_in, an estimate on the typical-only macro model), +13.3 ps at SS, +10.6 ps at TT, in both modes | signoff_fifth (0596a86) |
+| throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | signoff_fifth (0596a86) |
+| die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | signoff_fifth (0596a86) |
+| bench | 12 runs pass bit for bit | passes (16 of 16 items) | signoff_fifth (0596a86) |
+| coverage | 90% of lines and branches | 99.685% of lines, 99.743% of branches | signoff_fifth (0596a86) |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the 3 survivors proved equal at the ports or shown unchanged on every input | signoff_fifth (0596a86), mutants_third |
+| gate-level bench | every run on both netlists from 3 random starts and all ones | passes (24 of 24 items) | signoff_fifth (0596a86) |
+| final netlist against synthesized and RTL | proved equal | equal; the rtl check pairs every register | signoff_fifth (0596a86) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, open | signoff_fifth (0596a86) |
+| cells | 50,000 planned, sign-off bar 150,000 | 127,819 synthesized, 126,669 placed | signoff_fifth (0596a86) |
+| SLVT share | at most 28% of cells | 23.0% of 126,669 cells | signoff_fifth (0596a86) |
+| utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 56.9% final, 1.00 | signoff_fifth (0596a86) |
+| core insertion delay | at most 350 ps | 366.1 ps at SS, 303.0 at TT, 275.6 at FF (routed, SPEF) | signoff_fifth (0596a86) |
+| core clock skew | at most 80 ps | 106.3 ps at SS, 95.6 at TT, 94.2 at FF (routed, SPEF); 130.2 / 115.3 / 109.6 on the fourth pass | signoff_fifth (0596a86), route_fourth (cc2a22e) |
+| clock pin slew | at most 60 ps at TT | 61.243 ps on 4 of 15,752 pins (sign-off's clocks check, 11 of 13 items) | signoff_fifth (0596a86) |
+| signal slew and load | 320 ps, Liberty capacitance | 5 pins over the slew limit at SS (339.5 ps worst), 3 at TT (323.4 ps), and 1 over its capacitance at FF (23.32 fF against 23.04), all on the Boys engine's select lines | signoff_fifth (0596a86) |
+| global routing | no overflow | no overflow on M2 to M7 | route_fifth (2b512af) |
+| detailed routing | no violation | 0 violations: 8 passes in the flow, 10 in the ECO stage | route_fifth (0596a86) |
+| DRC | no class beyond a stock block's | passes on 106 of 529 windows | signoff_fifth (0596a86) |
+| LVS | no short or open | no short, no open | signoff_fifth (0596a86) |
+| power at the (d\|d) workload | estimate | 126.0 mW at TT, 79.8 mW of it in macros with their floors | signoff_fifth (0596a86) |
+| static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.74% VDD, 1.77% VSS; own map 1.27% VDD, 1.29% VSS | signoff_fifth (0596a86) |
+| static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.59% VDD, 1.62% VSS | signoff_fifth (0596a86) |
+| scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | signoff_fifth (0596a86) |
+| reset four-state check (R3) | no unknown control output | passes | signoff_fifth (0596a86) |
+| hand-off views | built and read back | built from the ECO block, committed, and read back: READBACK PASS, every port group meets its budget from the models and on the flat layout at SS, TT and FF | signoff_fifth (0596a86) |
 
 ## Layout of the repository
 
@@ -69,7 +69,8 @@ The project needs the installed tools and nothing else: the sign-off command `si
 | `make cases` | regenerates tests/cases/ from the model (about 3 minutes) |
 | `make flow-place`, `make flow-cts`, `make flow-route`, `make flow-final` | synthesis to placement, the clock tree with timing repair, routing, and the final report with the GDS |
 | `make flow-clock-report` | insertion and skew of the tree at SS, TT and FF |
-| `make flow-eco` | repair of the routed block in variant `eco` (flow/eco.tcl), then the final report and the GDS |
+| `make flow-eco` | repair of the routed block in variant `eco` (flow/eco.tcl), then the final report and the GDS; a pin without access in the router sends it on to `make flow-eco-route` |
+| `make flow-eco-route` | the ECO's detailed route again from its saved global route, in a new session, with the wires of each blocked cell's nets taken off (flow/eco_route.tcl), at most three times |
 | `make signoff` | the whole flow from an empty variant with the ECO stage, the hand-off views, `signoff run --record` in both modes on the ECO variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR map and the hand-off views, with a table of each step |
 | `make handoff` | the hand-off views in build/flow/handoff: GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF, SDC |
 | `make handoff-commit` | copies the rebuilt LEF abstract and Liberty files into handoff/, which sign-off compares with the rebuilt views |
@@ -84,11 +85,12 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- ECO: the fourth pass's ECO stage gave no routed block. It stopped first in `repair_design` (RSZ-0074, since removed), then in the router on a flop's scan enable pin that the slew repair's new cells had left without access (DRT-1231). Moving that flop two sites and running the router again in the same session passed the pin, but the router then started from 58,538 violations and stayed between 8,012 and 8,002 for its last 12 passes (runs/signoff_fourth.rst). The next step is to keep new cells off the pins they would block, or to check pin access before routing. The ECO's setup repair had reached +0.4 ps.
-- Timing (block without ECO): setup -101.2 ps at SS on 44 endpoints in the FMA of lane 1, where global routing read -101.3 ps against -9.7 ps on the third pass for a cause not found; hold -21.5 ps at FF on 72 endpoints.
-- Slew (block without ECO): 210 pins over 320 ps at SS and one over its capacitance, all on the Boys unit's select lines, which the repair after global routing had left with no violation at its 260 ps target.
-- Clock tree: insertion 373.5 ps at SS against 350 and skew 130.2 / 115.3 / 109.6 ps at SS / TT / FF against 80. The split of far clock pins cleared clock pin slew, but gave one flop on a third-level net a sibling fed from the second level, the earliest sink; the split now touches only true leaves, not yet through a full pass. Six attempts at the tree are in runs/clock_attempts.rst, with what limits it. The tree still relies on two undocumented behaviours of the tree builder.
-- The hand-off views of the fourth pass are from the block without ECO, and were not read back; the read-back passes on the third pass's views since the top carries the clock crossing rules (runs/handoff_readback.rst).
+- Electrical (sign-off, open): the select line `u_boys/u_engine/_08843_` (an AND3x4 driving 18 loads over 51 x 36 um) reaches 339.5 ps at SS on 5 pins and 323.4 ps at TT on 3, and `u_boys/u_engine/_16437_` (AOI21x1) drives 23.32 fF at FF against 23.04. The ECO's slew repair had judged them under its 260 ps target with the parasitics of the block before the ECO; its reroute made them slower (runs/signoff_fifth.rst).
+- Clock pin slew (sign-off, open): 4 pins of `u_sequencer/u_lanes/u_contract.rw_index` on one leaf net at 61.243 ps against 60 at TT (the fourth pass read 58.0 ps).
+- Clock tree (own check): insertion 366.1 ps at SS against 350 and skew 106.3 / 95.6 / 94.2 ps at SS / TT / FF against 80, from the register port's flops (earliest) to the pair setup unit behind its large gate (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree. The tree still relies on two undocumented behaviours of the tree builder.
+- Hold margin: +0.09 ps at FF from `u_sequencer/mem_ce` into the coefficient memory's `ce_in`, on the macro's typical-only timing view, so an estimate.
+- The flow's last run stopped once for memory, before its detailed route, and continued from the global route; the ECO stage ran from commit 0596a86, pulled into the clone before it started (runs/route_fifth.rst). The pending list was set once during the sign-off steps, and the sign-off run was started again (runs/signoff_fifth.rst).
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs, although the throughput goal is met.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
+- Release 1.0 is not made: the block is not signed off.
