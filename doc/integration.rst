@@ -476,7 +476,7 @@ checkerboard whose origin is the block's southwest corner, with a 16 um pad cent
 grid must line up with this pattern at every placement of the block. Only pads that lie wholly
 on the outline feed the block. On both outlines that leaves centres at 25, 75, 125 and 175 um in
 x and y, so 16 bumps, eight per net. The abstract shows the supplies only as VDD and VSS pins on
-the M9 straps, 35 of VDD and 36 of VSS in the abstract of the fifth pass, and every pad covers
+the M9 straps, 34 of VDD and 35 of VSS in the abstract of the fifth pass, and every pad covers
 two or three straps of its own net.
 
 The specification limits the static drop to 3% of 0.7 V (21 mV) per rail at 1.25 times the peak

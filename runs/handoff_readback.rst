@@ -172,3 +172,64 @@ it as a note; any other gap still fails. Read back on the same views with
     READBACK PASS
 
 The other groups read as before. The read-back of the next full pass's views is in its record.
+
+Fifth pass
+----------
+
+The views of the fifth pass's ECO block were built by ``make signoff-step-handoff-views`` and
+read back with ``make FLOW_VARIANT=eco handoff-readback`` in the clean clone of
+runs/route_fifth.rst, as above: the abstract and each model beside the platform in OpenROAD, one
+corner a session, the flat layout with its SPEF, and the GDS in KLayout::
+
+    ABSTRACT (oei.lef)
+    outline    223.56 x 223.29 um, class BLOCK
+    north      407 signal pins on M5, 43.212 to 149.196 um along the edge
+    south       34 signal pins on M5, 12.012 to 184.812 um along the edge
+    west        87 signal pins on M4, 7.884 to 133.260 um along the edge
+    VDD         34 M9 pin shapes, 1.92 to 1.92 um wide
+    VSS         35 M9 pin shapes, 1.92 to 1.92 um wide
+    bumps      16 pads wholly on the outline, each over 2 to 3 pin shapes of its own net
+    blocked    whole outline on M1, M2, M3, M4, M5, M6, M7, M8, M9, LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+
+    GDS (oei.gds)
+    top cell   oei, bounding box 0 0 223.56 223.29 um
+    labels     530 of 530 abstract pins labelled in the GDS on their own layer and shape
+    empty      3 cells without shapes: fakeram7_64x256, fakeram_256x128, fakeregfile_64x64
+
+    PORT SLACK (ps) against the budgets, from the models in a top of one instance, and the model
+    less the flat layout's slack at the same ports (worst and best port of each group)
+    corner group             clock    budget ns ports    setup     hold  flat setup  flat hold   setup vs flat    hold vs flat
+    SS     work input        clk           0.48   259     83.1     85.5        12.1       43.2      +49 to +71      +40 to +61
+    SS     rs_ready          clk           0.48     1     84.2    136.6         9.6       98.1      +75 to +75      +38 to +38
+    SS     router outputs    clk           0.48   147    257.1    119.2       276.4       84.8      -27 to -19      +34 to +76
+    SS     register inputs   reg_clk          5    50   4496.4     59.2      4451.4       38.2      +28 to +45      +13 to +24
+    SS     register outputs  reg_clk          5    33   4781.6    147.9      4805.3      108.9      -25 to -24      +38 to +43
+    SS     scan inputs       clk         0.5333    16    261.9     78.2       111.5       32.8     +51 to +162      +36 to +49
+    SS     scan outputs      clk         0.5333    16    119.1    185.1       122.5      148.8       -16 to -3      +36 to +56
+    SS     mean arrival clk 272.5 ps, reg_clk 110.7 ps; not budgeted: reg_rst_n, rst_n
+    TT     work input        clk           0.48   259    229.0     53.3       175.2       21.0      +36 to +54      +31 to +46
+    TT     rs_ready          clk           0.48     1    219.6     89.7       165.2       58.5      +54 to +54      +31 to +31
+    TT     router outputs    clk           0.48   147    322.8     77.7       333.7       53.1      -18 to -11      +25 to +61
+    TT     register inputs   reg_clk          5    50   4639.2     38.5      4607.4       22.9      +19 to +32      +11 to +17
+    TT     register outputs  reg_clk          5    33   4841.2    100.7      4856.6       73.2      -16 to -15      +27 to +30
+    TT     scan inputs       clk         0.5333    16    324.2     54.4       203.8       16.4     +34 to +120      +32 to +38
+    TT     scan outputs      clk         0.5333    16    208.1    131.3       209.5      105.0       -10 to -1      +26 to +40
+    TT     mean arrival clk 222.4 ps, reg_clk 86.2 ps; not budgeted: reg_rst_n, rst_n
+    FF     work input        clk           0.48   259    284.1     34.4       242.8        5.2      +32 to +43      +28 to +40
+    FF     rs_ready          clk           0.48     1    287.5     64.7       245.0       35.8      +42 to +42      +29 to +29
+    FF     router outputs    clk           0.48   147    349.1     53.1       357.6       35.7       -15 to -8      +17 to +51
+    FF     register inputs   reg_clk          5    50   4714.7     23.6      4690.1       11.2      +14 to +25      +10 to +15
+    FF     register outputs  reg_clk          5    33   4875.1     72.6      4886.2       52.2      -12 to -11      +20 to +22
+    FF     scan inputs       clk         0.5333    16    350.1     39.9       249.3        4.8     +30 to +101      +30 to +35
+    FF     scan outputs      clk         0.5333    16    259.4    100.4       261.1       81.3        -8 to -2      +19 to +31
+    FF     mean arrival clk 197.3 ps, reg_clk 73.2 ps; not budgeted: reg_rst_n, rst_n
+    note: SS scan inputs: untimed in the model and on the flat layout alike: scan_in[11] hold
+    note: TT scan inputs: untimed in the model and on the flat layout alike: scan_in[11] hold
+    note: FF scan inputs: untimed in the model and on the flat layout alike: scan_in[11] hold
+
+    READBACK PASS
+
+Every port group meets its budget from the models and on the flat layout at every corner. The
+least margins on the flat layout are hold at FF, 4.8 ps on the scan inputs and 5.2 ps on the work
+input. The abstract has 34 VDD and 35 VSS pins, one M9 strap each. What was not read is as listed above for the d0bcbe7 layout, except that the views
+are now those of the final outline.
