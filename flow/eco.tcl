@@ -33,43 +33,6 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # RSZ-0074 (no tree from the global routes for a net of the routed block).
 set ::oei_keep_parasitics 1
 source $::env(OEI_FLOW)/slew_repair.tcl
-
-# CLOCK PIN SLEW
-# Sign-off bounds the slew at every flop and macro clock pin by 60 ps at TT. The fifth pass's
-# ECO block had four pins of one leaf net at 61.2 ps at TT and 73.6 ps at SS. A leaf buffer that
-# drives a clock pin over 68 ps at SS, which is 60 ps at TT on these wires (runs/cts_leaf_trial.rst),
-# goes up one drive strength, at most twice. The slow corner is the one loaded here.
-proc eco_clock_pin_slew {} {
-  set drivers [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 68.0} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set drivers [[$driver getInst] getName] [$driver getInst]
-    }
-  }
-  set resized 0
-  dict for {name inst} $drivers {
-    set master [next_drive_strength [[$inst getMaster] getName]]
-    if {$master ne ""} {
-      puts "eco: clock driver $name [[$inst getMaster] getName] to [$master getName]"
-      $inst swapMaster $master
-      incr resized
-    }
-  }
-  return $resized
-}
-for {set round 1} {$round <= 2} {incr round} {
-  if {[eco_clock_pin_slew] == 0} {
-    break
-  }
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(OEI_FLOW)/hold_shift.tcl
 source $::env(OEI_FLOW)/scan_hold_cells.tcl

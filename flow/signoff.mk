@@ -77,7 +77,7 @@ handoff-readback:
 # flow starts from an empty variant, and the ECO stage repairs its routed block in a variant of
 # its own, which sign-off and the own checks then judge. The verdict SIGNOFF OPEN exits 0 and
 # counts as passed here.
-SIGNOFF_VARIANT = $(ECO_VARIANT)2
+SIGNOFF_VARIANT = $(ECO_VARIANT)
 SIGNOFF_STEP_LOGS ?= build/signoff/steps
 CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 # The hand-off views are built ahead of the sign-off run, which compares them with handoff/.
@@ -109,17 +109,11 @@ signoff-step-%:
 		| tee $(SIGNOFF_STEP_LOGS)/$*.log; \
 	echo $${PIPESTATUS[0]} > $(SIGNOFF_STEP_LOGS)/$*.status
 
-# The ECO stage runs twice: from the routed block into variant eco, and from eco into eco2 with
-# eco's own extracted parasitics. On the fifth pass one round left a select line of the Boys engine
-# over the slew limit and four clock pins over 60 ps at TT, on nets that its reroute had made
-# slower (runs/signoff_fifth.rst).
 signoff-flow:
 	$(FLOW_MAKE) clean_all
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) clean_all
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)2 clean_all
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco ECO_FROM=$(ECO_VARIANT) ECO_VARIANT=$(ECO_VARIANT)2
 
 signoff-run:
 	$(SIGNOFF) --record -D variant=$(FLOW_VARIANT)

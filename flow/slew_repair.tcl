@@ -6,9 +6,6 @@
 proc slow_slew_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes slow
-  # Capacitance at every corner that is loaded: the fifth pass's ECO block had one driver over
-  # its capacitance at FF only (23.32 fF against 23.04).
-  report_check_types -max_capacitance -violators
   set text [sta::redirect_string_end]
   set drivers {}
   foreach line [split $text "\n"] {

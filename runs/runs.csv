@@ -41,3 +41,4 @@ eco_route_trial,ECO stage of 2b512af on the fourth pass block (stopped in the ro
 route_fifth,clean-clone flow of 2b512af through routing and final report,-0.0364,,-0.0329,0,0,,route_fifth.rst
 eco_fifth,ECO stage of 0596a86 on the fifth pass block (routed to 0 violations; slack as the ECO read it before rerouting),0.0111,,0.0050,,0,,route_fifth.rst
 signoff_fifth,sign-off run on the ECO block (variant eco),0.0096,,0.0001,,0,,signoff_fifth.rst
+eco_second_round_trial,second ECO round of fca16bc on the fifth pass ECO block (routed to 0; slew and clock pin slew still open by STA),0.0100,,-0.0115,,0,,eco_second_round_trial.rst

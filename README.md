@@ -71,7 +71,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 | `make flow-clock-report` | insertion and skew of the tree at SS, TT and FF |
 | `make flow-eco` | repair of the routed block in variant `eco` (flow/eco.tcl), then the final report and the GDS; a pin without access in the router sends it on to `make flow-eco-route` |
 | `make flow-eco-route` | the ECO's detailed route again from its saved global route, in a new session, with the wires of each blocked cell's nets taken off (flow/eco_route.tcl), at most three times |
-| `make signoff` | the whole flow from an empty variant with two rounds of the ECO stage (variants `eco` and `eco2`), the hand-off views, `signoff run --record` in both modes on variant `eco2`, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR map and the hand-off views, with a table of each step |
+| `make signoff` | the whole flow from an empty variant with the ECO stage, the hand-off views, `signoff run --record` in both modes on the ECO variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR map and the hand-off views, with a table of each step |
 | `make handoff` | the hand-off views in build/flow/handoff: GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF, SDC |
 | `make handoff-commit` | copies the rebuilt LEF abstract and Liberty files into handoff/, which sign-off compares with the rebuilt views |
 | `make handoff-readback` | reads the views back beside the platform: LEF and Liberty in OpenROAD, the GDS in KLayout, port timing from the models |
@@ -93,5 +93,5 @@ The project needs the installed tools and nothing else: the sign-off command `si
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs, although the throughput goal is met.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
-- A second ECO round is now part of `make signoff` (variant `eco2` from `eco`, with `eco`'s own extracted parasitics): it also upsizes a clock leaf driver whose clock pins are over 68 ps at SS, and repairs drivers over their capacitance at any loaded corner. It has not been through a sign-off run at this commit; the fifth pass ran one round.
+- A second ECO round (eco2 from eco, with a clock leaf driver upsize and capacitance repair at every corner) was tried on the fifth pass's block and taken out again: it mended the select line and the capacitance, but another select line of the Boys engine came out at 330.2 ps at SS after its reroute, and the four clock pins went from 61.2 to 67.3 ps at TT (runs/eco_second_round_trial.rst). The next fix lies before routing: load groups for every select line of more than 12 loads, and a leaf buffer of their own for the `rw_index` clock pins.
 - Release 1.0 is not made: the block is not signed off.
