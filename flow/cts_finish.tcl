@@ -77,10 +77,14 @@ source $::env(OEI_FLOW)/scan_restitch.tcl
 # far ends of leaf wires were over sign-off's 60 ps at TT (82 ps), the same pins that led the
 # placement estimate at TT after the tree's repairs (85.6 ps, scripts/clock_report.tcl).
 # Clusters of 30 um cured the flops but raised the skew at TT from 83.4 to 89.5 ps on the same
-# placement. Here the clock pins whose slew is over 68 ps at the slow corner get a buffer of
+# placement. Here the clock pins whose slew is over a bound at the slow corner get a buffer of
 # their own at their centre, one per leaf net, once after the tree and again after the repairs,
 # which move cells. On these wires the slew at TT was 0.88 times that at SS (77.7 against
-# 88.7 ps at the worst pin), so 68 ps at SS is 60 ps at TT (runs/cts_leaf_trial.rst).
+# 88.7 ps at the worst pin), so 68 ps at SS is 60 ps at TT (runs/cts_leaf_trial.rst). The bound
+# here is read with placement parasitics, and on the fifth pass the routed slew at SS was up to
+# 1.14 times that estimate: four pins of one leaf read 65.6 ps after the tree, under the 68 ps
+# that was the bound then, and 73.6 ps at SS (61.2 ps at TT) routed. So 60 ps is the bound
+# (runs/slew_groups.rst).
 set ::clock_tree_built 1
 source $::env(OEI_FLOW_SDC)
 proc split_long_leaves {round} {
@@ -93,7 +97,7 @@ proc split_long_leaves {round} {
   }
   set far_sinks [dict create]
   foreach pin $clock_sinks {
-    if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= 68.0} {
+    if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= 60.0} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]

@@ -6,6 +6,9 @@
 proc slow_slew_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes slow
+  # Capacitance at every corner that is loaded: the fifth pass's ECO block had one driver over
+  # its capacitance at FF only (23.32 fF against 23.04, runs/signoff_fifth.rst).
+  report_check_types -max_capacitance -violators
   set text [sta::redirect_string_end]
   set drivers {}
   foreach line [split $text "\n"] {
@@ -98,6 +101,53 @@ proc slew_buffer_group {net loads} {
   $buffer setPlacementStatus PLACED
 }
 
+# WIDE NETS
+# A net of more than 12 loads spread over more than 30 um (half perimeter) is slow because of its
+# wire, not its driver. On the fifth pass the Boys engine's select line _08843_ (18 loads, 51 by
+# 36 um) read 234.6 ps at SS with placement parasitics, 325.4 ps routed with AND3x2, and 339.5 ps
+# after the ECO had moved its driver up to AND3x4 and rerouted it; the routed slew of such nets in
+# the Boys unit was up to 1.63 times the placement estimate (runs/slew_groups.rst). A larger
+# driver does not shorten the wire, so such a net, once over the limit, is split into load groups
+# instead of being resized. In the ECO this leaves every rerouted branch short.
+proc slew_net_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc slew_wide_net {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTerms] ne ""} {
+    return 0
+  }
+  set loads [slew_net_loads $net]
+  if {[llength $loads] <= 12} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > 30 * $dbu}]
+}
+
+proc slew_split_net {net} {
+  set groups [slew_load_groups [slew_net_loads $net]]
+  foreach group $groups {
+    slew_buffer_group $net $group
+  }
+  return [llength $groups]
+}
+
 set block [ord::get_db_block]
 # An ECO keeps the extracted parasitics of the routed block, so it sets ::oei_keep_parasitics.
 # After global routing, ::oei_parasitics names the global route's estimate.
@@ -127,6 +177,16 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     if {$clock_output} {
+      continue
+    }
+    set split 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [slew_wide_net [$iterm getNet]]} {
+        incr resized [slew_split_net [$iterm getNet]]
+        set split 1
+      }
+    }
+    if {$split} {
       continue
     }
     set master [next_drive_strength [[$inst getMaster] getName]]
