@@ -105,10 +105,13 @@ proc slew_buffer_group {net loads} {
 # A net of more than 12 loads spread over more than 30 um (half perimeter) is slow because of its
 # wire, not its driver. On the fifth pass the Boys engine's select line _08843_ (18 loads, 51 by
 # 36 um) read 234.6 ps at SS with placement parasitics, 325.4 ps routed with AND3x2, and 339.5 ps
-# after the ECO had moved its driver up to AND3x4 and rerouted it; the routed slew of such nets in
-# the Boys unit was up to 1.63 times the placement estimate (runs/slew_groups.rst). A larger
-# driver does not shorten the wire, so such a net, once over the limit, is split into load groups
-# instead of being resized. In the ECO this leaves every rerouted branch short.
+# after the ECO had moved its driver up to AND3x4 and rerouted it. The 17 other nets of the unit
+# over 320 ps after routing met the limit after that ECO, the ones whose drivers had no larger
+# size through load groups, but _07577_, upsized from AND2x2 to AND2x4, rose to 330.2 ps again
+# when a second ECO round rerouted it. The routed slew of such nets in the Boys unit was up to
+# 2.28 times the placement estimate (runs/slew_groups.rst). A larger driver does not shorten the wire,
+# so such a net, once over the target, is split into load groups instead of being resized. In
+# the ECO this leaves every rerouted branch short.
 proc slew_net_loads {net} {
   set loads {}
   foreach load [$net getITerms] {
