@@ -41,12 +41,15 @@ source $::env(OEI_FLOW)/scan_hold_cells.tcl
 # Only new and resized cells move: every other placed cell is locked around the legalizer. On the
 # fourth pass an unlocked legalization moved 1,023 cells for 16 hold buffers, some dozens of
 # delay cells and 345 slew repairs, and the router then stopped with DRT-1231 on the scan enable
-# pin of a flop that had moved in the Boys unit.
+# pin of a flop that had moved in the Boys unit. A cell that the repairs moved without resizing
+# it is not locked either: on the sixth pass flow/scan_hold_cells.tcl had moved two hold cells of
+# the routed block next to their scan inputs, off the sites, and locked there they failed the
+# placement check (DPL-0006, DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
