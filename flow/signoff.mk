@@ -77,7 +77,7 @@ handoff-readback:
 # flow starts from an empty variant, and the ECO stage repairs its routed block in a variant of
 # its own, which sign-off and the own checks then judge. The verdict SIGNOFF OPEN exits 0 and
 # counts as passed here.
-SIGNOFF_VARIANT = $(ECO_VARIANT)
+SIGNOFF_VARIANT = $(ECO_VARIANT)2
 SIGNOFF_STEP_LOGS ?= build/signoff/steps
 CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 # The hand-off views are built ahead of the sign-off run, which compares them with handoff/.
@@ -109,11 +109,19 @@ signoff-step-%:
 		| tee $(SIGNOFF_STEP_LOGS)/$*.log; \
 	echo $${PIPESTATUS[0]} > $(SIGNOFF_STEP_LOGS)/$*.status
 
+# The ECO stage runs twice: from the routed block into variant eco, and from eco into eco2 with
+# eco's own extracted parasitics and a hold margin of 12 ps. On the sixth pass one round met hold
+# by +5.0 ps as it read the block before its reroute, and sign-off then read -0.7 ps at FF on one
+# input port path, wk_valid into u_work_in/beat_data[145] (runs/signoff_sixth.rst).
+ECO2_HOLD_MARGIN = 12
 signoff-flow:
 	$(FLOW_MAKE) clean_all
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) clean_all
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)2 clean_all
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco ECO_FROM=$(ECO_VARIANT) ECO_VARIANT=$(ECO_VARIANT)2 \
+		HOLD_SLACK_MARGIN=$(ECO2_HOLD_MARGIN)
 
 signoff-run:
 	$(SIGNOFF) --record -D variant=$(FLOW_VARIANT)
