@@ -42,3 +42,6 @@ route_fifth,clean-clone flow of 2b512af through routing and final report,-0.0364
 eco_fifth,ECO stage of 0596a86 on the fifth pass block (routed to 0 violations; slack as the ECO read it before rerouting),0.0111,,0.0050,,0,,route_fifth.rst
 signoff_fifth,sign-off run on the ECO block (variant eco),0.0096,,0.0001,,0,,signoff_fifth.rst
 eco_second_round_trial,second ECO round of fca16bc on the fifth pass ECO block (routed to 0; slew and clock pin slew still open by STA),0.0100,,-0.0115,,0,,eco_second_round_trial.rst
+route_sixth,clean-clone flow of 014f010 through routing and final report,-0.0369,,-0.0387,0,0,,route_sixth.rst
+eco_sixth,ECO stage of 029eb29 on the sixth pass block (routed to 0 violations; slack as the ECO read it before rerouting),0.0112,,0.0050,,0,,route_sixth.rst
+signoff_sixth,sign-off run on the first ECO block (variant eco),0.0094,,-0.0008,,0,,signoff_sixth.rst
