@@ -83,3 +83,15 @@ step's log::
     scan: 12 hold cells moved next to the scan inputs that they feed
     eco: 931 cells new, moved or resized; 3326 nets of their neighbours added
     eco: 5181 nets touched, 3324 of them unrouted
+
+The round's detailed route, in the same session, went from 14,252 violations to 1,462 in two
+passes and stopped in its third on a pin without access::
+
+    [ERROR DRT-1231] Pin u_boys/packet\[1\]\[23\]$_DFFE_PP_/SI does not have access point
+    eco: detailed route stopped on a pin of u_boys/packet\[1\]\[23\]$_DFFE_PP_ without access
+
+The flop was not moved by the round. ``make flow-eco-route`` then routed again from the round's
+saved global route in a new session, with that flop's 5 nets unrouted (``flow/eco_route.tcl``)::
+
+    eco_route: 1 cells without pin access, 0 of them moved, 5 nets unrouted
+    [INFO DRT-0199]   Number of violations = 14276.
