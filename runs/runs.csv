@@ -45,3 +45,5 @@ eco_second_round_trial,second ECO round of fca16bc on the fifth pass ECO block (
 route_sixth,clean-clone flow of 014f010 through routing and final report,-0.0369,,-0.0387,0,0,,route_sixth.rst
 eco_sixth,ECO stage of 029eb29 on the sixth pass block (routed to 0 violations; slack as the ECO read it before rerouting),0.0112,,0.0050,,0,,route_sixth.rst
 signoff_sixth,sign-off run on the first ECO block (variant eco),0.0094,,-0.0008,,0,,signoff_sixth.rst
+signoff_sixth_eco2,sign-off run on the second ECO block (variant eco2): SIGNOFF PASS,0.0067,,0.0025,,0,,signoff_sixth.rst
+eco2_sixth,second ECO round of 960cb18 (eco2 from eco; routed to 0 violations in a new session after DRT-1231; slack as the round read it before rerouting),0.0108,,0.0120,,0,,signoff_sixth.rst

@@ -95,3 +95,53 @@ saved global route in a new session, with that flop's 5 nets unrouted (``flow/ec
 
     eco_route: 1 cells without pin access, 0 of them moved, 5 nets unrouted
     [INFO DRT-0199]   Number of violations = 14276.
+    [INFO DRT-0199]   Number of violations = 1456.
+    [INFO DRT-0199]   Number of violations = 900.
+    [INFO DRT-0199]   Number of violations = 58.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Seven passes, 0 violations, in 53 minutes at 12 threads (peak 47.7 GB).
+
+Second sign-off run, on variant ``eco2``
+----------------------------------------
+
+The clone was pulled to 6d3468f (``SIGNOFF_VARIANT`` is ``eco2`` since 960cb18). The views
+step and ``make handoff-commit`` ran on ``eco2``, and the pending list was set without the
+``oei:slack`` row, from STA of the ``eco2`` block with its SPEF (no slew or capacitance violator
+at SS, TT or FF, 56.6 ps at the worst clock pin at TT; its hold figures were not used). The
+sign-off run ran with ``-j 8``, beside a release run that is not recorded here. The step table::
+
+    signoff-flow       PASS   cp .../eco2/6_1_merged.gds ...
+    handoff-views      PASS   oei_synth.v          16350603  cp .../eco2/1_2_yosys.v
+    signoff-run        PASS   SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    check-clock-SS     FAIL   CLOCK SS FAIL: insertion 367.6 ps (limit 350), skew 92.6 ps (limit 80)
+    check-clock-TT     FAIL   CLOCK TT FAIL: insertion 305.7 ps (limit 350), skew 93.2 ps (limit 80)
+    check-clock-FF     FAIL   CLOCK FF FAIL: insertion 275.7 ps (limit 350), skew 95.3 ps (limit 80)
+    check-slvt         PASS   SLVT share 22.7% of 128344 cells, ceiling 28%
+    check-reset-x      PASS   RESET X CHECK PASS on .../eco2/6_final.v
+    check-scan-shift   PASS   SCAN SHIFT CHECK PASS: 16 chains, 15752 flops on build/checks/scan_shift/eco2/6_final.v
+    check-floorplan    PASS   FLOORPLAN CHECK PASS
+    check-pace         FAIL   PACE FAIL
+    check-bump-sources PASS   BUMP SOURCES PASS: 360 feed points in signoff/oei.toml match the grid of ...
+
+The verdict::
+
+    SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Figures of this run (report.json of the run):
+
+- slack, 36 of 36 items: setup +6.7 ps at SS in func mode (inside lane 1's FMA,
+  ``addend_q2[36]`` to ``magnitude_q3[8]``), +166.5 ps at TT, +235.3 ps at FF, +223.0 ps at SS in
+  shift mode; hold +2.5 ps at FF (``wk_data[44]`` into ``u_work_in/beat_data[44]``, +3.5 ps in
+  shift mode), +24.2 ps at SS, +14.0 ps at TT. The path that missed by 0.7 ps on ``eco`` meets.
+- electrical, 13 of 13: worst slew 258.5 ps at SS (``u_boys/u_engine/_14537_/B2``), worst load
+  22.38 fF at FF against 23.04.
+- clocks, 13 of 13: clock pin slew 56.595 ps at TT (``u_contract.rw_index[13]``).
+- IR drop 1.74% on VDD and 1.77% on VSS (estimates), power 126.3 mW at TT (an estimate), 128,344
+  placed cells, utilization 57.2%, wirelength 914,231 um, routing 0 violations and no open net,
+  drc, lvs and rtl pass.
+- Own checks: insertion 367.6 / 305.7 / 275.7 ps and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF
+  (listed misses), SLVT 22.7%, reset X, scan shift, floorplan and bump feed points pass, lane pace
+  fails (R7, listed).

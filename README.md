@@ -2,44 +2,44 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**The block is not signed off.** The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing and the ECO stage of 029eb29 on the routed block (runs/route_sixth.rst). Sign-off judged the ECO block (variant `eco`): `SIGNOFF FAIL oei (not signed off): 27 passed; failed: slack` (runs/signoff_sixth.rst). One input port path, `wk_valid` into `u_work_in/beat_data[145]`, misses hold at FF by 0.7 ps in both modes; every other sign-off check passes, electrical and clocks among them, which the fifth pass had left open: the wide select lines of the Boys engine are now split into load groups instead of having their drivers upsized, and the far clock pins get their own leaf buffer at a lower bound (runs/slew_groups.rst). Setup meets at SS, TT and FF in both modes (+9.4 ps at SS), and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). Since commit 960cb18, `make signoff` adds a second ECO round (`eco2`, from `eco` with its own extracted parasitics and 12 ps of hold margin), and sign-off judges that variant; at this commit that round has not been judged by sign-off. Of the own checks, the clock tree misses its insertion (367.5 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss. Open items are listed in `signoff/pending` and below.
+**The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst). The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). Of the own checks, the clock tree misses its insertion (367.6 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss; both are listed in `signoff/pending` and below. Release 1.0 is not made at this commit: the release run (`signoff run signoff/oei.toml --release`) has not been recorded.
 
-![sixth pass, routed with its first ECO round](runs/layout_sixth_pass.png)
+![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
 
 ## Targets and results
 
-RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from the sixth pass: the flow of 014f010 from a clean clone through routing and the ECO stage of 029eb29 (runs/route_sixth.rst), then `signoff run --record -D variant=eco` and the own checks on that block (runs/signoff_sixth.rst), unless the run column names another.
+RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from the sixth pass: the flow of 014f010 from a clean clone through routing, the first ECO round of 029eb29 and the second of 960cb18 (runs/route_sixth.rst, runs/signoff_sixth.rst), then `signoff run --record -D variant=eco2` and the own checks on that block (runs/signoff_sixth.rst), unless the run column names another.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup, func mode | no negative slack at SS | +9.4 ps at SS (rs_ready into rs_data[9]), +163.6 ps at TT, +232.8 ps at FF | signoff_sixth (029eb29) |
-| setup, shift mode | no negative slack | +219.1 ps at SS | signoff_sixth (029eb29) |
-| hold, both modes | no negative slack at SS, TT and FF | -0.7 ps at FF in both modes on one endpoint (wk_valid into u_work_in/beat_data[145]), open; +10.7 ps at SS, +9.6 ps at TT | signoff_sixth (029eb29) |
-| throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | signoff_sixth (029eb29) |
-| die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | signoff_sixth (029eb29) |
-| bench | 12 runs pass bit for bit | passes (16 of 16 items) | signoff_sixth (029eb29) |
-| coverage | 90% of lines and branches | 99.685% of lines, 99.743% of branches | signoff_sixth (029eb29) |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the 3 survivors proved equal at the ports or shown unchanged on every input | signoff_sixth (029eb29), mutants_third |
-| gate-level bench | every run on both netlists from 3 random starts and all ones | passes (24 of 24 items) | signoff_sixth (029eb29) |
-| final netlist against synthesized and RTL | proved equal | equal; the rtl check pairs every register | signoff_sixth (029eb29) |
-| lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, open | signoff_sixth (029eb29) |
-| cells | 50,000 planned, sign-off bar 150,000 | 127,819 synthesized, 127,538 placed | signoff_sixth (029eb29) |
-| SLVT share | at most 28% of cells | 22.9% of 127,538 cells | signoff_sixth (029eb29) |
-| utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 57.0% final, 1.00 | signoff_sixth (029eb29) |
-| core insertion delay | at most 350 ps | 367.5 ps at SS, 305.7 at TT, 275.7 at FF (routed, SPEF) | signoff_sixth (029eb29) |
-| core clock skew | at most 80 ps | 92.6 ps at SS, 93.2 at TT, 95.2 at FF (routed, SPEF); 106.3 / 95.6 / 94.2 on the fifth pass | signoff_sixth (029eb29), signoff_fifth (0596a86) |
-| clock pin slew | at most 60 ps at TT | 56.593 ps, 0 of 15,752 pins over (sign-off's clocks check, 13 of 13 items) | signoff_sixth (029eb29) |
-| signal slew and load | 320 ps, Liberty capacitance | no pin over at any corner: worst slew 308 ps at SS, worst load 22.61 fF at FF against 23.04 (electrical, 13 of 13 items) | signoff_sixth (029eb29) |
+| setup, func mode | no negative slack at SS | +6.7 ps at SS (inside lane 1's FMA), +166.5 ps at TT, +235.3 ps at FF | signoff_sixth (960cb18) |
+| setup, shift mode | no negative slack | +223.0 ps at SS | signoff_sixth (960cb18) |
+| hold, both modes | no negative slack at SS, TT and FF | +2.5 ps at FF (wk_data[44] into u_work_in/beat_data[44]; +3.5 ps in shift mode), +24.2 ps at SS, +14.0 ps at TT | signoff_sixth (960cb18) |
+| throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | signoff_sixth (960cb18) |
+| die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | signoff_sixth (960cb18) |
+| bench | 12 runs pass bit for bit | passes (16 of 16 items) | signoff_sixth (960cb18) |
+| coverage | 90% of lines and branches | 99.685% of lines, 99.743% of branches | signoff_sixth (960cb18) |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the 3 survivors proved equal at the ports or shown unchanged on every input | signoff_sixth (960cb18), mutants_third |
+| gate-level bench | every run on both netlists from 3 random starts and all ones | passes (24 of 24 items) | signoff_sixth (960cb18) |
+| final netlist against synthesized and RTL | proved equal | equal; the rtl check pairs every register | signoff_sixth (960cb18) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, open | signoff_sixth (960cb18) |
+| cells | 50,000 planned, sign-off bar 150,000 | 127,819 synthesized, 128,344 placed | signoff_sixth (960cb18) |
+| SLVT share | at most 28% of cells | 22.7% of 128,344 cells | signoff_sixth (960cb18) |
+| utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 57.2% final, 1.00 | signoff_sixth (960cb18) |
+| core insertion delay | at most 350 ps | 367.6 ps at SS, 305.7 at TT, 275.7 at FF (routed, SPEF) | signoff_sixth (960cb18) |
+| core clock skew | at most 80 ps | 92.6 ps at SS, 93.2 at TT, 95.3 at FF (routed, SPEF); 106.3 / 95.6 / 94.2 on the fifth pass | signoff_sixth (960cb18), signoff_fifth (0596a86) |
+| clock pin slew | at most 60 ps at TT | 56.595 ps, 0 of 15,752 pins over (sign-off's clocks check, 13 of 13 items) | signoff_sixth (960cb18) |
+| signal slew and load | 320 ps, Liberty capacitance | no pin over at any corner: worst slew 258.5 ps at SS, worst load 22.38 fF at FF against 23.04 (electrical, 13 of 13 items) | signoff_sixth (960cb18) |
 | global routing | no overflow | no overflow on M2 to M7 | route_sixth (014f010) |
-| detailed routing | no violation | 0 violations: 8 passes in the flow, 9 in the ECO stage | route_sixth (029eb29) |
-| DRC | no class beyond a stock block's | passes on 106 of 529 windows | signoff_sixth (029eb29) |
-| LVS | no short or open | no short, no open | signoff_sixth (029eb29) |
-| power at the (d\|d) workload | estimate | 126.3 mW at TT, 79.8 mW of it in macros with their floors | signoff_sixth (029eb29) |
-| static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.74% VDD, 1.77% VSS; own map 1.27% VDD, 1.30% VSS | signoff_sixth (029eb29) |
-| static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.59% VDD, 1.62% VSS | signoff_sixth (029eb29) |
-| scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | signoff_sixth (029eb29) |
-| reset four-state check (R3) | no unknown control output | passes | signoff_sixth (029eb29) |
-| hand-off views | built and read back | built from the sixth pass's ECO block, committed, and equal to the rebuilt ones (rebuilt, 4 of 4 items); read back on the fifth pass's block: READBACK PASS, every port group meets its budget from the models and on the flat layout at SS, TT and FF | signoff_sixth (029eb29), handoff_readback (0596a86) |
+| detailed routing | no violation | 0 violations: 8 passes in the flow, 9 in the first ECO round, 7 in the second (a new session after DRT-1231) | route_sixth, signoff_sixth (960cb18) |
+| DRC | no class beyond a stock block's | passes on 106 of 529 windows | signoff_sixth (960cb18) |
+| LVS | no short or open | no short, no open | signoff_sixth (960cb18) |
+| power at the (d\|d) workload | estimate | 126.3 mW at TT, 79.8 mW of it in macros with their floors | signoff_sixth (960cb18) |
+| static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.74% VDD, 1.77% VSS; own map 1.27% VDD, 1.30% VSS | signoff_sixth (960cb18) |
+| static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.59% VDD, 1.62% VSS | signoff_sixth (960cb18) |
+| scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | signoff_sixth (960cb18) |
+| reset four-state check (R3) | no unknown control output | passes | signoff_sixth (960cb18) |
+| hand-off views | built and read back | built from the sixth pass's eco2 block, committed, and equal to the rebuilt ones (rebuilt, 4 of 4 items); read back on the fifth pass's block: READBACK PASS | signoff_sixth (960cb18), handoff_readback (0596a86) |
 
 ## Layout of the repository
 
@@ -85,11 +85,11 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- Hold (sign-off, open on the last judged block): `wk_valid` into `u_work_in/beat_data[145]` at -0.7 ps at FF in func and shift mode, on the sixth pass's first ECO block (runs/signoff_sixth.rst). That round had repaired hold to +5.0 ps with the parasitics of the block before its reroute. Since 960cb18 `make signoff` runs a second ECO round with 12 ps of hold margin on the rerouted block's own parasitics and signs off its result (`eco2`); that round has not been judged by sign-off at this commit.
-- Clock tree (own check): insertion 367.5 ps at SS against 350 and skew 92.6 / 93.2 / 95.2 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree. The tree still relies on two undocumented behaviours of the tree builder.
-- The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29 (runs/route_sixth.rst).
-- R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs, although the throughput goal is met.
+- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree. The tree still relies on two undocumented behaviours of the tree builder.
+- R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts), although the throughput goal is met.
+- The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
+- Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
-- The hand-off views were read back on the fifth pass's block (runs/handoff_readback.rst); the views of the sixth pass were built and compared by sign-off's `rebuilt` check, not read back.
-- Release 1.0 is not made: the block is not signed off.
+- The hand-off views were read back on the fifth pass's block (runs/handoff_readback.rst); the views of the sixth pass were built and compared by sign-off's `rebuilt` check, not read back. doc/integration.rst still gives the fifth pass's figures.
+- Release 1.0 is not made: the release run has not been recorded.
