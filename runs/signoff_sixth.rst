@@ -111,7 +111,7 @@ The clone was pulled to 6d3468f (``SIGNOFF_VARIANT`` is ``eco2`` since 960cb18).
 step and ``make handoff-commit`` ran on ``eco2``, and the pending list was set without the
 ``oei:slack`` row, from STA of the ``eco2`` block with its SPEF (no slew or capacitance violator
 at SS, TT or FF, 56.6 ps at the worst clock pin at TT; its hold figures were not used). The
-sign-off run ran with ``-j 8``, beside a release run that is not recorded here. The step table::
+sign-off run ran with ``-j 8``, beside the release run below (``-j 6``). The step table::
 
     signoff-flow       PASS   cp .../eco2/6_1_merged.gds ...
     handoff-views      PASS   oei_synth.v          16350603  cp .../eco2/1_2_yosys.v
@@ -145,3 +145,14 @@ Figures of this run (report.json of the run):
 - Own checks: insertion 367.6 / 305.7 / 275.7 ps and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF
   (listed misses), SLVT 22.7%, reset X, scan shift, floorplan and bump feed points pass, lane pace
   fails (R7, listed).
+
+Release run
+-----------
+
+``signoff run signoff/oei.toml --release -j 6 -D variant=eco2 --out build/signoff/release``, in
+the same clone beside the sign-off run, on the same block and pending list::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The IR map steps of the second run had not finished when this record was written.

@@ -2,7 +2,7 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst). The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). Of the own checks, the clock tree misses its insertion (367.6 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss; both are listed in `signoff/pending` and below. Release 1.0 is not made at this commit: the release run (`signoff run signoff/oei.toml --release`) has not been recorded.
+**The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst). The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). Of the own checks, the clock tree misses its insertion (367.6 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss; both are listed in `signoff/pending` and below. The release run on the same block (`signoff run signoff/oei.toml --release -D variant=eco2`) gave `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (runs/signoff_sixth.rst). Release 1.0 is not declared yet: doc/integration.rst still gives the fifth pass's clock and bump tables.
 
 ![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
 
@@ -92,4 +92,4 @@ The project needs the installed tools and nothing else: the sign-off command `si
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
 - The hand-off views were read back on the fifth pass's block (runs/handoff_readback.rst); the views of the sixth pass were built and compared by sign-off's `rebuilt` check, not read back. doc/integration.rst still gives the fifth pass's figures.
-- Release 1.0 is not made: the release run has not been recorded.
+- Release 1.0 is not declared: the release run passes, but the integration notes are not yet rewritten on the sixth pass's block.
