@@ -155,4 +155,11 @@ the same clone beside the sign-off run, on the same block and pending list::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The IR map steps of the second run had not finished when this record was written.
+The IR map steps of the second run, after both runs::
+
+    ir-map             PASS   IR PASS
+    ir-map-peak        PASS   IR PASS
+
+The own IR map of the ``eco2`` block read 1.27% on VDD and 1.30% on VSS at the workload's power
+(144.9 mA through the bumps), and 1.59% and 1.62% at 1.25 times (181.1 mA), against 2.4% and 3%
+(estimates).
