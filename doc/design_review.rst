@@ -87,9 +87,9 @@ otherwise, and the reason is given.
        sinks, an SLVT tree and leaves of 20 sinks. The tree of the first full pass reads
        508 ps and 167 ps, because the macro pins hung one level above a leaf delay the leaves
        below them. An own trunk with the clock gates on its taps is still untried. The routed
-       tree of the fifth pass reads 366.1 ps and 106.3 ps at SS, 303.0 ps and 95.6 ps at TT
-       (``runs/signoff_fifth.rst``); ``runs/clock_attempts.rst`` lists seven attempts and what
-       limits the tree.
+       tree of the sixth pass (release 1.0) reads 367.6 ps and 92.6 ps at SS, 305.7 ps and
+       93.2 ps at TT, 275.7 ps and 95.3 ps at FF (``runs/signoff_sixth.rst``);
+       ``runs/clock_attempts.rst`` lists seven attempts and what limits the tree.
      - open
    * - R6
      - About 1,800 macro input pins need about 50 ps of hold each at FF. At five buffers a pin
@@ -160,9 +160,9 @@ otherwise, and the reason is given.
      - The SDC that the flow reads leaves ``scan_en`` free. The sign-off SDC of each mode holds
        it.
      - ``scripts/scan_shift_check.py`` (``tests/scan_shift``) through all 16 chains of the
-       placed netlist. ``signoff run`` in mode ``shift`` on the routed ECO block of the fifth
-       pass: setup +213.4 ps at SS and hold +0.09 ps at FF, +13.3 ps at SS, no negative slack at
-       any corner (``runs/signoff_fifth.rst``).
+       placed netlist. ``signoff run`` in mode ``shift`` on the second ECO block of the sixth
+       pass (release 1.0): setup +223.0 ps at SS and hold +3.5 ps at FF, +24.2 ps at SS, no
+       negative slack at any corner (``runs/signoff_sixth.rst``).
      - closed by run
    * - R12
      - alpha = beta = 1 on centres 10 bohr apart give mu ``|AB|^2`` = 50, a normal FP32
@@ -239,15 +239,21 @@ otherwise, and the reason is given.
      - ``signoff run`` (ir) and ``scripts/ir_map.py`` on the final layout: on the fourth pass,
        with the macro grids, 1.74% and 1.77% at the workload's power against 2.4%, and 1.59%
        and 1.62% at 1.25 times against 3% (``runs/signoff_fourth.rst``), worst at the scratch
-       banks; the coefficient memory and the east Boys memory are not the worst points.
+       banks; the coefficient memory and the east Boys memory are not the worst points. On the
+       sixth pass (release 1.0), 1.74% and 1.77% in sign-off, and 1.27% and 1.30% at the
+       workload's power and 1.59% and 1.62% at 1.25 times in the own map, again worst at the
+       scratch banks (``runs/signoff_sixth.rst``). All are estimates on the macros' typical
+       power.
      - closed by run
    * - R19
      - The output row of the budget table left out the 5% OCV on the launch clock, 17.5 ps, so
        the register to output budget is 187.1 ps, not 204.6.
      - minor
      - The table is corrected, and the input row credits 0.95 times the capture insertion.
-     - ``signoff run`` (slack, ports) in both modes at SS and FF.
-     - closed by run when slack passes
+     - ``signoff run`` (slack, ports) in both modes at SS and FF. On the sixth pass (release
+       1.0) every slack item passes: output setup +117.3 ps at SS and output hold +29.7 ps at FF
+       in shift mode, +43.4 ps in func mode (``runs/signoff_sixth.rst``, ``runs/release.rst``).
+     - closed by run
    * - R20
      - 155 of the 407 north pins (99 ``wk_`` and 56 ``rs_``) stand over flush memories, so each
        needs a jog in the 2.16 um ring or an M6 crossing over the memory.

@@ -8,19 +8,22 @@ outline, so no chip wire may cross it. Power comes only from bumps above the blo
 registers are specified in *Bengbu-OEI interface*, and the targets in *Bengbu-OEI
 specification*, section Targets.
 
-The block is not signed off yet. The figures below come from the fifth pass, the layout that
-the steps of ``make signoff`` built from a clean clone (flow of commit 0596a86 with its ECO
-stage, ``runs/route_fifth.rst`` and ``runs/signoff_fifth.rst``), and, in the last column of each
-table, from the third pass on the same outline (flow of commit 0bb7e67 with its ECO stage,
-``runs/signoff_third.rst``). Neither layout is signed off.
+The block is signed off (``SIGNOFF PASS oei``, release 1.0). The figures below come from the
+sixth pass, the layout that ``make signoff`` built from a clean clone: the flow of commit 014f010
+through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18, which is
+variant ``eco2`` (``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``). The last column of
+each table gives the fifth pass on the same outline for comparison (flow of commit 0596a86 with
+its ECO stage, ``runs/signoff_fifth.rst``), which was not signed off. The clock tree of the
+sixth pass misses two of the specification's targets, insertion delay at SS and skew, as the
+Clocks section says.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
+     - Sixth pass, ``eco2`` (960cb18)
      - Fifth pass (0596a86)
-     - Third pass (0bb7e67)
    * - outline (um)
      - 223.56 x 223.29
      - 223.56 x 223.29
@@ -41,7 +44,7 @@ place (``python3 scripts/handoff_pin_table.py --update doc/integration.rst``). P
 pin centres along the edge, x on the north and south edges and y on the west edge, measured from
 the southwest corner. The pin placer keeps each port in its stretch but does not keep the bits
 of a bus in order, so the LEF gives the place of each bit. This table is from the abstract of the
-fifth pass.
+sixth pass, whose pins stand where they stood on the fifth.
 
 .. pin table: scripts/handoff_pin_table.py
 
@@ -242,38 +245,42 @@ layout.
      - Skew (ps)
      - Earliest (ps)
      - Mean arrival (ps)
-     - Third pass: insertion / skew / mean arrival (ps)
+     - Fifth pass: insertion / skew / mean arrival (ps)
    * - SS
-     - 366.1
-     - 106.3
-     - 259.8
-     - 272.5
-     - 379.2 / 94.5 / 278.6
+     - 367.6
+     - 92.6
+     - 275.0
+     - 274.5
+     - 366.1 / 106.3 / 272.5
    * - TT
-     - 303.0
-     - 95.6
-     - 207.5
-     - 222.4
-     - 312.4 / 89.1 / 227.0
+     - 305.7
+     - 93.2
+     - 212.6
+     - 224.1
+     - 303.0 / 95.6 / 222.4
    * - FF
-     - 275.6
-     - 94.2
-     - 181.4
-     - 197.3
-     - 280.3 / 90.3 / 201.2
+     - 275.7
+     - 95.3
+     - 180.5
+     - 199.0
+     - 275.6 / 94.2 / 197.3
 
-Insertion, skew and earliest arrival are from ``runs/signoff_fifth.rst``. On that layout the
-insertion delay meets 350 ps at TT and FF and misses it at SS by 16.1 ps, and the skew misses
-80 ps at every corner (``runs/clock_attempts.rst`` lists what limits it). The mean arrival is the average clock arrival over the
-registers, without a driver on the clock pin, as each Liberty model states in its header
-(``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
+Insertion, skew and earliest arrival are from the clock steps of ``make signoff`` on the sixth
+pass (``runs/signoff_sixth.rst``). The latest sink is the first stage of the core reset
+synchronizer and the earliest a register of the result port (``u_result_out``). On that layout
+the insertion delay meets 350 ps at TT and FF and misses it at SS by 17.6 ps, and the skew misses
+80 ps at every corner, by 12.6 to 15.3 ps. Both are open items of the block
+(``runs/clock_attempts.rst`` lists what limits them). The chip tree must balance against the
+mean arrival below, not against the latest sink. The mean arrival is the average clock arrival
+over the registers, without a driver on the clock pin, as each Liberty model states in its
+header (``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
 
 ``reg_clk`` enters on the west edge at about 50 um. It is a 100 MHz clock asynchronous to
-``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the fifth pass is
-110.7 ps at SS, 86.2 ps at TT and 73.2 ps at FF. The only crossing between the two clocks is inside the
+``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the sixth pass is
+110.9 ps at SS, 86.3 ps at TT and 73.2 ps at FF. The only crossing between the two clocks is inside the
 register port, and it requires ``clk`` to run more than four times as fast as ``reg_clk`` in
-functional mode. The pin loads in the SS model of the fifth pass are 5.1 fF on ``clk`` and
-7.2 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the
+functional mode. The pin loads in the SS model of the sixth pass are 5.1 fF on ``clk`` and
+7.3 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the
 register port, so ``reg_clk`` may be stopped.
 
 Port timing
@@ -292,8 +299,8 @@ moved by the mean arrival ``A`` from the model header:
 * the block's clock crossing rules between ``clk`` and ``reg_clk`` (one core period,
   ``set_max_delay 1066.6 -ignore_clock_latency`` each way, no hold check across), as in
   ``constraints/oei_func.sdc``. A Liberty model carries no exception: without them the top times
-  ``scan_in[11]``, whose chain starts on a register of the ``reg_clk`` domain, between the two
-  clocks' nearest edges, 5 ps apart, and reads about -866 ps.
+  a scan input whose chain starts on a register of the ``reg_clk`` domain between the two
+  clocks' nearest edges, 5 ps apart. On the third pass ``scan_in[11]`` read about -866 ps so.
 
 The table gives the worst port slack of each group in functional mode, from the Liberty models
 in a top of one instance set up as above, and from the flat layout with its SPEF and the
@@ -312,73 +319,73 @@ core period.
      - Setup SS, flat (ps)
      - Hold FF, model (ps)
      - Hold FF, flat (ps)
-     - Third pass, flat: setup SS / hold FF (ps)
+     - Fifth pass, flat: setup SS / hold FF (ps)
    * - ``wk_valid``, ``wk_kind``, ``wk_data``
      - ``clk``
      - 0.48
-     - 83.1
-     - 12.1
-     - 34.4
-     - 5.2
-     - 85.4 / 6.1
+     - 90.5
+     - 20.4
+     - 32.5
+     - 2.5
+     - 12.1 / 5.2
    * - ``rs_ready``
      - ``clk``
      - 0.48
-     - 84.2
-     - 9.6
-     - 64.7
-     - 35.8
-     - -3.6 / 47.5
+     - 87.3
+     - 17.0
+     - 60.3
+     - 30.7
+     - 9.6 / 35.8
    * - ``wk_ready``, ``rs_valid``, ``rs_last``, ``rs_tag``, ``rs_data``
      - ``clk``
      - 0.48
-     - 257.1
-     - 276.4
-     - 53.1
-     - 35.7
-     - 280.3 / 50.4
+     - 253.9
+     - 273.1
+     - 62.2
+     - 43.4
+     - 276.4 / 35.7
    * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``
      - ``reg_clk``
      - 5.0
-     - 4496.4
-     - 4451.4
-     - 23.6
-     - 11.2
-     - 4463.8 / 13.7
+     - 4497.8
+     - 4453.1
+     - 26.8
+     - 14.0
+     - 4451.4 / 11.2
    * - ``rp_ack``, ``rp_rdata``
      - ``reg_clk``
      - 5.0
-     - 4781.6
-     - 4805.3
-     - 72.6
-     - 52.2
-     - 4808.2 / 52.7
+     - 4780.8
+     - 4804.3
+     - 72.4
+     - 51.5
+     - 4805.3 / 52.2
    * - ``scan_in``
      - ``clk``
      - 0.533
-     - 261.9
-     - 111.5
-     - 39.9
-     - 4.8
-     - 75.8 / 14.5
+     - 193.3
+     - 126.1
+     - 32.9
+     - 3.6
+     - 111.5 / 4.8
    * - ``scan_out``
      - ``clk``
      - 0.533
-     - 119.1
-     - 122.5
-     - 100.4
-     - 81.3
-     - 152.6 / 64.5
+     - 113.8
+     - 117.3
+     - 108.4
+     - 87.2
+     - 122.5 / 81.3
 
-Every group meets its budget from the models at every corner, and on the flat layout of the
-fifth pass too, where the least hold margin is 4.8 ps on the scan inputs and 5.2 ps on the work
-input at FF. The models read hold 10 to 76 ps better than the flat layout and input setup 14 to
-162 ps better, because the timer sets the SDC's derates aside while it writes a model and keeps
-only the latest arrival on each clocked output arc. On the d0bcbe7 layout the flat layout missed
-hold at FF on the work input and the scan inputs, which the models did not show. The top must
-therefore apply its own OCV to the block's arcs and keep about 80 ps of hold margin at its
-ports. ``scan_in[11]``, whose chain starts in the ``reg_clk`` domain, has no hold check in the
-model or on the flat layout, since the clock crossing rules remove it.
+Every group meets its budget from the models and on the flat layout at every corner. The least
+margins on the flat layout are hold at FF, 2.5 ps on the work input (``wk_data[44]``, as in
+sign-off) and 3.6 ps on the scan inputs. The models read hold 11 to 70 ps better than the flat
+layout and input setup 15 to 71 ps better, because the timer sets the SDC's derates aside while
+it writes a model and keeps only the latest arrival on each clocked output arc. On an earlier
+layout (d0bcbe7) the flat layout missed hold at FF on the work input and the scan inputs, which
+the models did not show. The top must therefore apply its own OCV to the block's arcs and keep
+about 80 ps of hold margin at its ports. On the sixth pass every port that has a budget has a
+hold check in the models and on the flat layout.
 ``rst_n`` and ``reg_rst_n`` have no budget. Each enters a two-flop synchronizer, and the block
 bounds the skew between the first stages by one core period.
 
@@ -460,9 +467,9 @@ Scan
      - as above
 
 The block has full scan on 16 chains, stitched by the flow after placement, from ``scan_in[i]``
-to ``scan_out[i]``. On the fifth pass the chains hold 15,752 flip-flops, 984 or 985 a chain, put
+to ``scan_out[i]``. On the sixth pass the chains hold 15,752 flip-flops, 984 or 985 a chain, put
 in order by clock leaf after the tree, and the shift simulation of ``scripts/scan_shift_check.py``
-passes through every chain (``runs/signoff_fifth.rst``). In shift mode the test clock mux
+passes through every chain (``runs/signoff_sixth.rst``). In shift mode the test clock mux
 moves the register port onto ``clk``, so the chains need no lockup latches. Each chain ends on a
 flip-flop with a synchronous core reset. The clock gates take ``scan_en`` as their test enable.
 Sign-off times the two modes, functional and shift. Capture cycles in scan mode are not timed.
@@ -476,7 +483,7 @@ checkerboard whose origin is the block's southwest corner, with a 16 um pad cent
 grid must line up with this pattern at every placement of the block. Only pads that lie wholly
 on the outline feed the block. On both outlines that leaves centres at 25, 75, 125 and 175 um in
 x and y, so 16 bumps, eight per net. The abstract shows the supplies only as VDD and VSS pins on
-the M9 straps, 34 of VDD and 35 of VSS in the abstract of the fifth pass, and every pad covers
+the M9 straps, 34 of VDD and 35 of VSS in the abstract of the sixth pass, and every pad covers
 two or three straps of its own net.
 
 The specification limits the static drop to 3% of 0.7 V (21 mV) per rail at 1.25 times the peak
@@ -487,11 +494,11 @@ the chip level on top. The peak workload is the sustained (d|d) run of the testb
 with every macro at no less than 4 mW (single port) or 1.5 mW (two ports).
 
 The current of each bump and the worst drop near it come from ``scripts/ir_map.py --scale 1.25
---limit-pct 3.0`` (``make ir-map-peak``) on the layout of the fifth pass (``runs/signoff_fifth.rst``),
+--limit-pct 3.0`` (``make ir-map-peak``) on the layout of the sixth pass (``runs/signoff_sixth.rst``),
 whose grid has macro grids over the memories and denser core straps on M5 and M7
-(``runs/ir_grid_trial.rst``), and, in the last column, on the layout of the third pass, where the
-east column of scratch register files dropped 28.8 mV on VDD and 27.0 mV on VSS, over the 21 mV
-limit. These are estimates, since the macros have abstract views with typical power only.
+(``runs/ir_grid_trial.rst``), and, in the last column, on the layout of the fifth pass, which has
+the same grid. These are estimates, since the macros have abstract views with typical power
+only.
 
 .. list-table::
    :header-rows: 1
@@ -501,102 +508,108 @@ limit. These are estimates, since the macros have abstract views with typical po
      - Net
      - Current (mA)
      - Worst drop nearest it (mV)
-     - Third pass: current (mA) / worst drop (mV)
+     - Fifth pass: current (mA) / worst drop (mV)
    * - 25, 25
      - VDD
-     - 12.70
-     - 8.20
-     - 13.76 / 10.43
+     - 12.80
+     - 8.10
+     - 12.70 / 8.20
    * - 75, 25
      - VSS
-     - 29.18
-     - 10.05
-     - 29.90 / 15.29
+     - 29.33
+     - 10.17
+     - 29.18 / 10.05
    * - 125, 25
      - VDD
-     - 40.96
-     - 11.11
-     - 37.81 / 28.62
+     - 41.05
+     - 11.14
+     - 40.96 / 11.11
    * - 175, 25
      - VSS
-     - 23.61
-     - 11.33
-     - 24.56 / 27.05
+     - 23.63
+     - 11.34
+     - 23.61 / 11.33
    * - 25, 75
      - VSS
-     - 10.57
-     - 5.97
-     - 10.84 / 7.17
+     - 10.65
+     - 5.71
+     - 10.57 / 5.97
    * - 75, 75
      - VDD
-     - 24.12
-     - 10.57
-     - 24.90 / 19.25
+     - 24.25
+     - 10.60
+     - 24.12 / 10.57
    * - 125, 75
      - VSS
-     - 39.44
-     - 9.74
-     - 37.16 / 26.27
+     - 39.53
+     - 9.81
+     - 39.44 / 9.74
    * - 175, 75
      - VDD
-     - 26.46
-     - 10.19
-     - 28.05 / 28.76
+     - 26.48
+     - 10.20
+     - 26.46 / 10.19
    * - 25, 125
      - VDD
-     - 10.79
-     - 4.63
-     - 10.64 / 5.94
+     - 10.84
+     - 4.62
+     - 10.79 / 4.63
    * - 75, 125
      - VSS
-     - 16.89
-     - 6.45
-     - 16.22 / 10.20
+     - 16.98
+     - 6.13
+     - 16.89 / 6.45
    * - 125, 125
      - VDD
-     - 19.95
-     - 8.71
-     - 19.50 / 12.92
+     - 20.01
+     - 8.91
+     - 19.95 / 8.71
    * - 175, 125
      - VSS
-     - 23.74
-     - 9.36
-     - 23.66 / 13.76
+     - 23.81
+     - 9.75
+     - 23.74 / 9.36
    * - 25, 175
      - VSS
-     - 12.79
-     - 5.70
-     - 12.72 / 6.56
+     - 12.80
+     - 5.21
+     - 12.79 / 5.70
    * - 75, 175
      - VDD
-     - 20.81
-     - 5.81
-     - 20.64 / 7.55
+     - 20.82
+     - 6.01
+     - 20.81 / 5.81
    * - 125, 175
      - VSS
-     - 24.37
-     - 9.29
-     - 25.03 / 12.15
+     - 24.41
+     - 9.40
+     - 24.37 / 9.29
    * - 175, 175
      - VDD
-     - 24.81
-     - 7.00
-     - 24.78 / 10.17
+     - 24.89
+     - 6.95
+     - 24.81 / 7.00
 
-At 1.25 times peak the block draws 126.4 mW (1.25 times 101.1 mW, with 8.1 mW that raises six of
-the twelve macros to their floors), so each rail carries 180.6 mA. The worst drop is 11.11 mV
-(1.59%) on VDD and 11.33 mV (1.62%) on VSS, on the scratch register files of the south cluster,
-so the block uses about half of its 21 mV. The bumps at (125, 25) and (125, 75) carry the most
-current, about 41 and 39 mA. Sign-off's own solver, which counts each macro's floor on top of its
-own Liberty power, reads the drop at 1.0 times peak against the locked 2.4% (``runs/signoff_fifth.rst``).
+At 1.25 times peak the block draws 126.8 mW (1.25 times 101.4 mW, with 8.1 mW that raises six of
+the twelve macros to their floors), so each rail carries 181.1 mA. The worst drop is 11.14 mV
+(1.59%) on VDD and 11.34 mV (1.62%) on VSS, at the scratch register files of the south cluster
+(``u_scratch_mem[0]`` and ``[3]``), so the block uses 53% of its 21 mV and leaves 9.7 mV on
+each rail. The bumps at (125, 25) and (125, 75) carry the most current, about 41 and 40 mA. At
+1.0 times peak the same map reads 1.27% on VDD and 1.30% on VSS. Sign-off's own solver, which
+counts each macro's floor on top of its own Liberty power, reads 1.74% on VDD and 1.77% on VSS
+at 1.0 times peak against the locked 2.4% (``runs/signoff_sixth.rst``). Every figure of this
+section is an estimate on the macros' abstract views with typical power only.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final database into ``build/flow/handoff``, with a
-manifest of sizes and commands. ``make handoff-views`` writes them again from an existing
-database. ``make handoff-readback`` reads them back beside the platform and writes
-``build/flow/handoff_readback/readback.txt``.
+The final database is that of variant ``eco2``, the second ECO round that sign-off judges.
+``make signoff`` builds it from the RTL and writes every view from it into
+``build/flow/handoff``, with a manifest of sizes and commands. ``make handoff`` does the same
+without the sign-off run and the checks: it runs the flow and both ECO rounds only where the
+``eco2`` database is missing. ``make FLOW_VARIANT=eco2 handoff-views`` writes the views again
+from the existing database, and ``make FLOW_VARIANT=eco2 handoff-readback`` reads them back
+beside the platform and writes ``build/flow/handoff_readback/readback.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +651,7 @@ The abstract and the three models are also committed in ``handoff/``, each with 
 names its generator. ``make handoff-commit`` copies the built ones there, and sign-off compares
 the committed copies with the views of the build folder (``[[rebuilt]]`` in
 ``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed copies are from
-the layout of the fifth pass.
+the layout of the sixth pass (variant ``eco2``).
 
 The kit's SRAM and register file models are typical only (TT, 0.7 V, 25 C), so every figure that
 depends on macro timing at SS or FF, and hence each Liberty model, is an estimate on that model.

@@ -12,8 +12,12 @@ HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) PLATFOR
 
 .PHONY: handoff handoff-views handoff-commit handoff-readback
 
-handoff: flow-final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-views
+# The views come from the final block, the second ECO round's variant that sign-off judges.
+# Without its database the flow and both ECO rounds run first (signoff-flow).
+handoff:
+	[ -s $(FLOW_WORK)/results/asap7/oei/$(SIGNOFF_VARIANT)/6_final.odb ] \
+		|| $(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-flow
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=$(SIGNOFF_VARIANT) handoff-views
 
 # Every view is written again from the database, three sessions at a time.
 handoff-views:

@@ -233,3 +233,69 @@ Every port group meets its budget from the models and on the flat layout at ever
 least margins on the flat layout are hold at FF, 4.8 ps on the scan inputs and 5.2 ps on the work
 input. The abstract has 34 VDD and 35 VSS pins, one M9 strap each. What was not read is as listed above for the d0bcbe7 layout, except that the views
 are now those of the final outline.
+
+Sixth pass, variant ``eco2``
+----------------------------
+
+The views of the signed-off block (the second ECO round, runs/signoff_sixth.rst) were built by
+the views step of ``make signoff`` and read back with ``make FLOW_VARIANT=eco2
+handoff-readback`` in the same clean clone, as above. The committed abstract and models in
+``handoff/`` are byte for byte those of this build. The read-back::
+
+    ABSTRACT (oei.lef)
+    outline    223.56 x 223.29 um, class BLOCK
+    north      407 signal pins on M5, 43.212 to 149.196 um along the edge
+    south       34 signal pins on M5, 12.012 to 184.812 um along the edge
+    west        87 signal pins on M4, 7.884 to 133.260 um along the edge
+    VDD         34 M9 pin shapes, 1.92 to 1.92 um wide
+    VSS         35 M9 pin shapes, 1.92 to 1.92 um wide
+    bumps      16 pads wholly on the outline, each over 2 to 3 pin shapes of its own net
+    blocked    whole outline on M1, M2, M3, M4, M5, M6, M7, M8, M9, LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+
+    GDS (oei.gds)
+    top cell   oei, bounding box 0 0 223.56 223.29 um
+    labels     530 of 530 abstract pins labelled in the GDS on their own layer and shape
+    empty      3 cells without shapes: fakeram7_64x256, fakeram_256x128, fakeregfile_64x64
+
+    PORT SLACK (ps) against the budgets, from the models in a top of one instance, and the model
+    less the flat layout's slack at the same ports (worst and best port of each group)
+    corner group             clock    budget ns ports    setup     hold  flat setup  flat hold   setup vs flat    hold vs flat
+    SS     work input        clk           0.48   259     90.5     86.9        20.4       43.4      +51 to +71      +43 to +61
+    SS     rs_ready          clk           0.48     1     87.3    119.2        17.0       78.6      +70 to +70      +41 to +41
+    SS     router outputs    clk           0.48   147    253.9    133.0       273.1       95.3      -27 to -19      +35 to +70
+    SS     register inputs   reg_clk          5    50   4497.8     67.6      4453.1       45.6      +28 to +45      +15 to +25
+    SS     register outputs  reg_clk          5    33   4780.8    147.8      4804.3      108.7      -24 to -23      +39 to +43
+    SS     scan inputs       clk         0.5333    16    193.3     65.9       126.1       26.8      +53 to +67      +33 to +51
+    SS     scan outputs      clk         0.5333    16    113.8    191.5       117.3      153.5       -16 to -4      +38 to +57
+    SS     mean arrival clk 274.5 ps, reg_clk 110.9 ps; not budgeted: reg_rst_n, rst_n
+    TT     work input        clk           0.48   259    251.1     52.9       201.0       19.1      +39 to +52      +33 to +46
+    TT     rs_ready          clk           0.48     1    217.3     80.4       166.5       47.6      +51 to +51      +33 to +33
+    TT     router outputs    clk           0.48   147    340.9     88.2       354.7       62.0      -19 to -13      +25 to +54
+    TT     register inputs   reg_clk          5    50   4641.8     42.8      4610.1       26.7      +20 to +32      +13 to +18
+    TT     register outputs  reg_clk          5    33   4840.6    100.5      4856.1       72.7      -16 to -15      +27 to +30
+    TT     scan inputs       clk         0.5333    16    315.8     48.4       267.9       14.0      +38 to +50      +30 to +41
+    TT     scan outputs      clk         0.5333    16    205.6    138.7       207.3      110.9       -10 to -2      +28 to +41
+    TT     mean arrival clk 224.1 ps, reg_clk 86.3 ps; not budgeted: reg_rst_n, rst_n
+    FF     work input        clk           0.48   259    296.3     32.5       254.8        2.5      +33 to +43      +29 to +40
+    FF     rs_ready          clk           0.48     1    277.8     60.3       235.3       30.7      +42 to +42      +30 to +30
+    FF     router outputs    clk           0.48   147    390.0     62.2       400.4       43.4      -15 to -10      +18 to +44
+    FF     register inputs   reg_clk          5    50   4717.2     26.8      4692.6       14.0      +15 to +25      +11 to +15
+    FF     register outputs  reg_clk          5    33   4874.8     72.4      4885.9       51.5      -12 to -11      +20 to +22
+    FF     scan inputs       clk         0.5333    16    336.3     32.9       297.9        3.6      +32 to +41      +29 to +36
+    FF     scan outputs      clk         0.5333    16    259.3    108.4       260.9       87.2        -8 to -2      +19 to +31
+    FF     mean arrival clk 199.0 ps, reg_clk 73.2 ps; not budgeted: reg_rst_n, rst_n
+
+    READBACK PASS
+
+Every port group meets its budget from the models and on the flat layout at every corner. The
+least margins on the flat layout are hold at FF: 2.5 ps on the work input (``wk_data[44]``, the
+same figure as sign-off's hold at FF) and 3.6 ps on the scan inputs. Unlike on the third and
+fifth passes, no port side is untimed: the chain of ``scan_in[11]`` now starts on
+``u_reg_port.u_core/rdata[8]``, a register of the ``clk`` domain, and its flat hold at FF is
+22.1 ps. The models read hold 11 to 70 ps better than the flat layout, for the reasons given
+above. The abstract has the outline,
+pins and supply straps of the fifth pass's abstract.
+
+What was not read on this block: the netlists and the SDC copies, the SPEF other than by the
+flat sessions, the shift mode, and pin access from a routed top, as listed for the d0bcbe7
+layout.
