@@ -636,9 +636,9 @@ beside the platform and writes ``build/flow/handoff_readback/readback.txt``.
    * - ``oei_synth.v``
      - synthesized netlist, before scan and placement
      - copy of the flow's netlist
-   * - ``oei.spef``
-     - parasitics of the final layout. The kit's extraction rules hold one RC model, so this one
-       file serves SS, TT and FF
+   * - ``oei_SS.spef``, ``oei_TT.spef``, ``oei_FF.spef``
+     - parasitics of the final layout, one file for each corner. The kit's extraction rules hold
+       one RC model, so the three files hold the same extraction
      - ``scripts/handoff_spef.tcl``
    * - ``oei_func.sdc``, ``oei_shift.sdc``
      - constraints of mode ``func`` and mode ``shift``

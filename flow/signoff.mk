@@ -5,8 +5,9 @@ HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 HANDOFF_LOGS ?= $(FLOW_LOGS)/handoff
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,oei.lef oei.v oei_lvs.v oei_synth.v oei.spef oei.gds oei_func.sdc oei_shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),oei_$(corner).lib))
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/oei_$(corner).spef)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,oei.lef oei.v oei_lvs.v oei_synth.v oei.gds oei_func.sdc oei_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),oei_$(corner).lib)) $(HANDOFF_SPEFS)
 HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -exit -no_splash -threads 1
 
@@ -30,11 +31,11 @@ $(HANDOFF_DIR)/oei.lef $(HANDOFF_DIR)/oei.v $(HANDOFF_DIR)/oei_lvs.v &: $(HANDOF
 	$(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
 		|| { tail -5 $(HANDOFF_LOGS)/views.log; exit 1; }
 
-$(HANDOFF_DIR)/oei.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
+$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) scripts/handoff_spef.tcl
 	$(HANDOFF_OPENROAD) scripts/handoff_spef.tcl > $(HANDOFF_LOGS)/spef.log 2>&1 \
 		|| { tail -5 $(HANDOFF_LOGS)/spef.log; exit 1; }
 
-$(HANDOFF_DIR)/oei_%.lib: $(HANDOFF_DIR)/oei.spef constraints/oei_func.sdc scripts/handoff_timing.tcl
+$(HANDOFF_DIR)/oei_%.lib: $(HANDOFF_DIR)/oei_%.spef constraints/oei_func.sdc scripts/handoff_timing.tcl
 	HANDOFF_CORNER=$* HANDOFF_SPEF=$< $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 \
 		|| { tail -5 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }
 
@@ -73,7 +74,7 @@ handoff-commit:
 HANDOFF_READBACK ?= $(FLOW_WORK)/handoff_readback
 
 handoff-readback:
-	$(PYTHON) scripts/handoff_readback.py --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) --spef $(HANDOFF_DIR)/oei.spef \
+	$(PYTHON) scripts/handoff_readback.py --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) --spef '$(HANDOFF_DIR)/oei_{corner}.spef' \
 		--out $(HANDOFF_READBACK)
 
 # SIGN-OFF RUN

@@ -12,10 +12,10 @@ attempt changed, why, and what it gave; the figures of each come from the record
  1     stock builder over every sink                    cts_trial.rst               1,668.7 ps       926.4 ps
  2     macro clock pins hung on the flop tree's leaves  cts_trial2.rst              539.8 ps         133.0 ps
        (the builder balanced them on a tree of their
-       own); one BUFx16f at the clk pin in place of the
-       port's modelled BUFx2 (130 to 170 ps of wire
-       from the corner); no clock net repair after the
-       tree (three buffers on the port wire)
+       own); one BUFx16f at the clk pin in place of
+       the port's modelled BUFx2 (130 to 170 ps of
+       wire from the corner); no clock net repair
+       after the tree (three buffers on the port wire)
  3     the four gates of 64 sinks or more as ICGx4 at   cts_trial3.rst              452.1 ps         130.8 ps
        the centre of their sinks (the ICGx1 drove the
        wire to its branch root); SLVT tree cells; leaf
@@ -78,3 +78,27 @@ gates' feeds and of the register tree to balance them against the gated branches
 worst setup path of that pass, the clock at SS reached the root of the register tree
 (``clkbuf_regs_0_clk``) 129.6 ps after the clk pin, 39.4 ps of it in those two delay buffers,
 and the leaf of ``rs_data[91]`` 273.8 ps after the pin.
+
+Where the tails are on release 1.0
+----------------------------------
+
+Every sink's clock arrival on the sixth pass's ``eco2`` block (release 1.0), read as
+``scripts/clock_report.tcl`` reads it (one corner a session, the flow's SPEF) with each arrival
+written out, and the leaf net of each late and early sink taken from the database. No change was
+tried; this reading is the starting point of the next attempt.
+
+- At SS, 365 of the 15,669 sinks arrive after 350 ps (median 323.1 ps). They are whole leaves
+  of 20 sinks, not a few stragglers: nine leaves of the register tree
+  (``clkbuf_leaf_20`` to ``28_clk_trunk_regs``, at x 51 to 61 um and y 173 to 201 um, the work
+  input's ``beat_data`` and counters), about twelve leaves of the pair setup unit's gated tree
+  (``cw_data``), and a few of the lanes' gated tree (``u_contract`` tags).
+- The 128 sinks that arrive in the first 12.6 ps at SS (275.0 to 287.6 ps) are all result
+  words of ``u_result_out`` (``g_word[21]``, ``[22]``, ``[29]``, ``[30]``), behind their own
+  small clock gates near the north middle of the block. They are not near the clock pin; their
+  trees are shallower.
+- At TT and FF the best 80 ps window leaves out 99 and 162 sinks.
+
+So neither target can be met by moving a handful of sinks after routing. The insertion target
+needs the late leaves, hundreds of sinks on three branches, moved earlier by about 18 ps, and
+the skew target needs that and the result words' gated branches delayed, which is a change to
+the tree's structure before routing, not an ECO.

@@ -296,6 +296,13 @@ fifth passes, no port side is untimed: the chain of ``scan_in[11]`` now starts o
 above. The abstract has the outline,
 pins and supply straps of the fifth pass's abstract.
 
+The views step now writes the parasitics as one SPEF per corner (``oei_SS.spef``,
+``oei_TT.spef``, ``oei_FF.spef``), which hold the same extraction since the kit's rules hold one
+RC model, and each model and flat session reads its own corner's file. ``make FLOW_VARIANT=eco2
+handoff-views`` and ``handoff-readback`` ran again in the clone with that change: the abstract
+and the three models came out byte for byte as committed, ``signoff run --only rebuilt`` passed
+(4 of 4 items), and the read-back printed the same report as above, READBACK PASS.
+
 What was not read on this block: the netlists and the SDC copies, the SPEF other than by the
 flat sessions, the shift mode, and pin access from a routed top, as listed for the d0bcbe7
 layout.

@@ -1,5 +1,5 @@
 Hold delay off shared paths, trial on the third pass's final block
-=================================================================
+==================================================================
 
 On the third pass sign-off read setup -3.6 ps at SS on two rs_data endpoints and hold -12.5 ps
 at FF on four (runs/signoff_third.rst). Both come from one cause in the ECO's hold repair.

@@ -33,7 +33,8 @@ is lower, so it reads lower than sign-off: 3.29% against 4.28% on VDD for the gr
  run   grid                                                            VDD      VSS
 =====  ==============================================================  =======  =======
  c     the third pass's grid, rebuilt                                  3.29%    3.09%
- a     register files: M5 every 1.08 um, M6 every 2.7 um               no run: the macro grid had no M7 over it and was cut off (PSM-0069)
+ a     register files: M5 every 1.08 um, M6 every 2.7 um (no run: the  none     none
+       macro grid had no M7 over it and was cut off, PSM-0069)
  d     a, with M7 every 4.32 um over the register files, to M8         1.88%    1.56%
  f     d, with M5 every 2.16 um over the memories                      1.88%    1.66%
  g     f, with core M7 every 10.8 um in place of 21.6                  1.78%    1.60%

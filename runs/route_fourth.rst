@@ -73,13 +73,13 @@ Clock tree on the routed block
 
 ``scripts/clock_report.tcl`` on this variant's final database with its SPEF:
 
-=====  ===========  =========  =======================  ==============================
- corner insertion    skew       worst clock pin slew     latest / earliest sink
-=====  ===========  =========  =======================  ==============================
- SS     373.5 ps     130.2 ps   70.8 ps (36 over 60)     pair setup / reg port sync
- TT     309.8 ps     115.3 ps   58.0 ps (none over 60)   pair setup / reg port sync
- FF     279.4 ps     109.6 ps   52.2 ps (none over 60)   pair setup / reg port sync
-=====  ===========  =========  =======================  ==============================
+======  ===========  =========  =======================  ==============================
+corner  insertion    skew       worst clock pin slew     latest / earliest sink
+======  ===========  =========  =======================  ==============================
+SS      373.5 ps     130.2 ps   70.8 ps (36 over 60)     pair setup / reg port sync
+TT      309.8 ps     115.3 ps   58.0 ps (none over 60)   pair setup / reg port sync
+FF      279.4 ps     109.6 ps   52.2 ps (none over 60)   pair setup / reg port sync
+======  ===========  =========  =======================  ==============================
 
 The far-pin split cleared clock pin slew at TT (82 ps on 14 pins on the third pass). It also
 made the skew worse: the earliest sink is now ``u_reg_port.u_req_sync.stage1``, 243.3 ps at SS

@@ -45,13 +45,13 @@ floors of 4 mW and 1.5 mW.
 Timing
 ------
 
-=========  ==========  =========  ==========  =========
-corner     func setup  func hold  shift setup shift hold
-=========  ==========  =========  ==========  =========
-SS (ns)    -0.130      -0.018     0.127       -0.019
-TT (ns)    0.162       -0.021     0.345       -0.022
-FF (ns)    0.236       -0.027     0.469       -0.028
-=========  ==========  =========  ==========  =========
+=========  ==========  =========  ===========  ==========
+corner     func setup  func hold  shift setup  shift hold
+=========  ==========  =========  ===========  ==========
+SS (ns)    -0.130      -0.018     0.127        -0.019
+TT (ns)    0.162       -0.021     0.345        -0.022
+FF (ns)    0.236       -0.027     0.469        -0.028
+=========  ==========  =========  ===========  ==========
 
 The worst setup path in func mode ends on a scan input. Hold repair put three HB4xp67 cells on a
 long hop of a scan chain, and each drives about 18 fF of routed wire at over 400 ps of slew::

@@ -44,14 +44,14 @@ parasitics and 360.0 ps routed (``_05287_``, AND3x4, 32 loads); ``_08811_`` read
 loads within 30 um, each behind a buffer (nine had AND3x4 drivers, which have no larger size),
 and eight had their drivers moved up a size. The one left open was one of the upsized ones:
 
-==========================  =====  ============  =============  ======================
-net                         loads  placement     routed         ECO block
-==========================  =====  ============  =============  ======================
+===========================  =====  ============  =============  ======================
+net                          loads  placement     routed         ECO block
+===========================  =====  ============  =============  ======================
 ``u_boys/u_engine/_08843_``  18     234.6 AND3x2  325.4 AND3x2   339.5 AND3x4 (rerouted)
 ``u_boys/u_engine/_07577_``  18     219.1 AND2x2  349.9 AND2x2   258.8 AND2x4
 ``u_boys/u_engine/_05181_``  24     234.7 AND3x2  321.3 AND3x2   269.9 AND3x4
 ``u_boys/u_engine/_05390_``  22     221.0 INVx2   327.6 INVx2    256.4 INVx3
-==========================  =====  ============  =============  ======================
+===========================  =====  ============  =============  ======================
 
 (ps at SS, worst load.) ``_07577_`` rose again to 330.2 ps when the second ECO round rerouted it.
 On these nets the slew at the far loads comes from the wire: a driver twice as strong took

@@ -23,14 +23,14 @@ cells take 16,770 um2, more than twice the planned 7,700 um2, so the core is
 (16,770 + 9,983) / 0.53 = 50,480 um2. We set it to 226.80 x 222.75 um (50,520 um2, aspect 1.02)
 on the site grid, with a 2.16 um margin for the pins.
 
-==================  ==========  ==============
-figure              plan        first synthesis
-==================  ==========  ==============
-cells               50,000      144,003
-cell area (um2)     7,700       16,770
-core (um)           185 x 180   226.80 x 222.75
-SLVT share          at most 28% 29.7%
-==================  ==========  ==============
+==================  ===========  ===============
+figure              plan         first synthesis
+==================  ===========  ===============
+cells               50,000       144,003
+cell area (um2)     7,700        16,770
+core (um)           185 x 180    226.80 x 222.75
+SLVT share          at most 28%  29.7%
+==================  ===========  ===============
 
 Open points
 -----------

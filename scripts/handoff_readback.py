@@ -211,7 +211,7 @@ def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views of oei back beside the platform.")
     parser.add_argument("--views", default=str(ROOT / "build/flow/handoff"))
     parser.add_argument("--odb", help="routed database, for the port slack of the flat layout beside the models")
-    parser.add_argument("--spef", help="parasitics of that database")
+    parser.add_argument("--spef", help="parasitics of that database; {corner} in the path stands for SS, TT or FF")
     parser.add_argument("--out", default=str(ROOT / "build/flow/handoff_readback"))
     args = parser.parse_args()
     views, out = Path(args.views), Path(args.out)
@@ -227,7 +227,7 @@ def main():
         flats = {}
         if args.odb and args.spef:
             flats = {corner: slacks(session("handoff_flat_ports.tcl", out, corner, "flat",
-                                            {"READBACK_ODB": args.odb, "READBACK_SPEF": args.spef}))
+                                            {"READBACK_ODB": args.odb, "READBACK_SPEF": args.spef.replace("{corner}", corner)}))
                      for corner in CORNERS}
         size, pins, lines = abstract(texts["SS"], problems)
         report += ["", "ABSTRACT (oei.lef)"] + lines

@@ -33,9 +33,23 @@ foreach cut {V1 V2 V3 V4 V5 V6 V7} {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-set spef $folder/oei.spef
-write_spef $spef
-if {![file isfile $spef] || [file size $spef] == 0 || [file mtime $spef] < $started} {
-  error "write_spef wrote nothing to $spef"
+
+# One file for each corner of the timing models. They hold the same extraction, since the rules
+# hold one RC model, but a top reads each corner's parasitics by that corner's name.
+set first ""
+foreach corner {SS TT FF} {
+  set spef $folder/oei_$corner.spef
+  file delete $spef
+  if {$first eq ""} {
+    write_spef $spef
+    set first $spef
+    set how "extract_parasitics -ext_model_file rcx_patterns.rules; write_spef"
+  } else {
+    file copy $first $spef
+    set how "copy of [file tail $first] (one RC model in the rules)"
+  }
+  if {![file isfile $spef] || [file size $spef] == 0 || [file mtime $spef] < $started} {
+    error "nothing was written to $spef"
+  }
+  puts "VIEW oei_$corner.spef handoff_spef.tcl: $how"
 }
-puts "VIEW oei.spef handoff_spef.tcl: extract_parasitics -ext_model_file rcx_patterns.rules; write_spef"

@@ -2,7 +2,7 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**This is release 1.0. The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst), and the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (runs/release.rst). The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). Of the own checks, the clock tree misses its insertion (367.6 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss; both are listed in `signoff/pending` and below. The release run on the same block (`signoff run signoff/oei.toml --release -D variant=eco2`, runs/release.rst, with the worst setup and hold paths at SS and FF) passed with the record check (20 of 20 figures). The hand-off views of this block were built by `make signoff` (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC), the abstract and the three models are committed in handoff/, and all were read back beside the platform with READBACK PASS (runs/handoff_readback.rst), the IR map at 1.25 times the workload's power reads 1.59% on VDD and 1.62% on VSS against 3% (an estimate), and doc/integration.rst gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan and views. Release 1.0 is the commit that carries this README.
+**This is release 1.0. The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst), and the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (runs/release.rst). The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). Of the own checks, the clock tree misses its insertion (367.6 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss; both are listed in `signoff/pending` and below. The release run on the same block (`signoff run signoff/oei.toml --release -D variant=eco2`, runs/release.rst, with the worst setup and hold paths at SS and FF) passed with the record check (20 of 20 figures). The hand-off views of this block were built by `make signoff` (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF at each corner, SDC), the abstract and the three models are committed in handoff/, and the abstract, the models and the GDS were read back beside the platform with READBACK PASS (runs/handoff_readback.rst; the netlists and SDC copies were not read), the IR map at 1.25 times the workload's power reads 1.59% on VDD and 1.62% on VSS against 3% (an estimate), and doc/integration.rst gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan and views. Release 1.0 is the commit that carries this README.
 
 ![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
 
@@ -73,7 +73,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 | `make flow-eco` | repair of the routed block in variant `eco` (flow/eco.tcl), then the final report and the GDS; a pin without access in the router sends it on to `make flow-eco-route` |
 | `make flow-eco-route` | the ECO's detailed route again from its saved global route, in a new session, with the wires of each blocked cell's nets taken off (flow/eco_route.tcl), at most three times |
 | `make signoff` | the whole flow from an empty variant with two ECO rounds (`eco`, then `eco2` with 12 ps of hold margin), the hand-off views, `signoff run --record` in both modes on the `eco2` variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR map and the hand-off views, with a table of each step |
-| `make handoff` | the hand-off views in build/flow/handoff from the `eco2` block (running the flow and both ECO rounds first where that database is missing): GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF, SDC |
+| `make handoff` | the hand-off views in build/flow/handoff from the `eco2` block (running the flow and both ECO rounds first where that database is missing): GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF at SS, TT and FF, SDC of each mode |
 | `make handoff-commit` | copies the rebuilt LEF abstract and Liberty files into handoff/, which sign-off compares with the rebuilt views |
 | `make FLOW_VARIANT=eco2 handoff-readback` | reads the views back beside the platform: LEF and Liberty in OpenROAD, the GDS in KLayout, port timing from the models |
 | `make ir-map` | `scripts/ir_map.py`: current and worst drop at each bump, a table and a picture |
