@@ -2,7 +2,7 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**This is release 1.0. The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst), and the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (runs/release.rst). The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). Of the own checks, the clock tree misses its insertion (367.6 ps at SS against 350) and skew (92.6 ps against 80) targets, and the lane pace check (R7) is a listed miss; both are listed in `signoff/pending` and below. The release run on the same block (`signoff run signoff/oei.toml --release -D variant=eco2`, runs/release.rst, with the worst setup and hold paths at SS and FF) passed with the record check (20 of 20 figures). The hand-off views of this block were built by `make signoff` (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF at each corner, SDC), the abstract and the three models are committed in handoff/, and the abstract, the models and the GDS were read back beside the platform with READBACK PASS (runs/handoff_readback.rst; the netlists and SDC copies were not read), the IR map at 1.25 times the workload's power reads 1.59% on VDD and 1.62% on VSS against 3% (an estimate), and doc/integration.rst gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan and views. Release 1.0 is the commit that carries this README.
+**Release 1.0. The block is signed off: `SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`** (runs/signoff_sixth.rst), and the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (runs/release.rst). Three targets of the specification are missed and listed in `signoff/pending` and under Open items: the clock tree's insertion delay (367.6 ps at SS against 350) and skew (92.6 ps against 80), and the lane pace goal R7 (301 missed body starts). Release 1.0 is the commit that carries this README.
 
 ![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
 
@@ -41,6 +41,10 @@ RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). 
 | reset four-state check (R3) | no unknown control output | passes | signoff_sixth (960cb18) |
 | hand-off views | built and read back | built from the sixth pass's eco2 block, committed, and equal to the rebuilt ones (rebuilt, 4 of 4 items); read back on the same block: READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: hold +2.5 ps at FF on wk_data[44], flat) | signoff_sixth (960cb18), handoff_readback (960cb18) |
 | release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20) | release (960cb18) |
+
+## Release 1.0
+
+The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). The release run on the same block (`signoff run signoff/oei.toml --release -D variant=eco2`, runs/release.rst, with the worst setup and hold paths at SS and FF) passed with the record check (20 of 20 figures). The hand-off views of this block were built by `make signoff` (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF at each corner, SDC), the abstract and the three models are committed in handoff/, and the abstract, the models and the GDS were read back beside the platform with READBACK PASS (runs/handoff_readback.rst; the netlists and SDC copies were not read), the IR map at 1.25 times the workload's power reads 1.59% on VDD and 1.62% on VSS against 3% (an estimate), and doc/integration.rst gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan and views.
 
 ## Layout of the repository
 
@@ -86,12 +90,12 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree. The tree still relies on two undocumented behaviours of the tree builder.
+- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree; on release 1.0 the 365 sinks over 350 ps at SS are whole leaves of three branches (work input, pair setup, lanes) and the 128 earliest are all result words behind their small gates, so the fix is a change to the tree's structure, not an ECO. The tree still relies on two undocumented behaviours of the tree builder.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts), although the throughput goal is met.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
 - Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
 - The hand-off read-back did not load the netlists or the SDC copies, timed only mode `func` from the models, and routed no top to the abstract (runs/handoff_readback.rst). The timing models read hold 11 to 70 ps better than the flat layout, so a top must keep its own margin at the block's ports (doc/integration.rst, Port timing).
-- The release run and the sign-off run ran in a clean clone at 6d3468f, whose flow and ECO stages were continued twice (runs/release.rst); `make signoff` was not repeated in one piece from a clean checkout of the release commit. At the release commit, the flow's files differ from those that each stage ran with only in comments, and the make files also in the `make handoff` target; the files that sign-off reads are unchanged apart from the wording of two own rows' reasons in signoff/pending.
+- The release run and the sign-off run ran in a clean clone at 6d3468f, whose flow and ECO stages were continued twice (runs/release.rst); `make signoff` was not repeated in one piece from a clean checkout of the release commit. At the release commit, the flow's files differ from those that each stage ran with only in comments, and the make files and hand-off scripts also in the `make handoff` target and one SPEF per corner (with which the views were rebuilt and read back in the clone, unchanged); the files that sign-off reads are unchanged apart from the wording of two own rows' reasons in signoff/pending.
 - In the clone the `lock` check had no reference copy of the locked limits to compare with and was not applicable; in the working checkout `signoff run --only lock` passes (2 of 2 items), and CI runs it.
