@@ -98,7 +98,26 @@ tried; this reading is the starting point of the next attempt.
   trees are shallower.
 - At TT and FF the best 80 ps window leaves out 99 and 162 sinks.
 
-So neither target can be met by moving a handful of sinks after routing. The insertion target
+Each sink's branch, taken by walking its clock net up to the first clock gate or the register
+tree's root, at SS:
+
+=======================  =====  ========  ========  ========  ==========================
+branch                   sinks  earliest  median    latest    root delay buffers
+=======================  =====  ========  ========  ========  ==========================
+register tree            1,892  287.9 ps  314.3 ps  367.6 ps  2 (``delaybuf_9``, ``10``)
+pair setup gate          2,124  301.1 ps  319.3 ps  364.0 ps  2 (``delaybuf_16``, ``15``)
+lanes gate               4,789  315.4 ps  328.6 ps  363.3 ps  2 (``delaybuf_16``, ``15``)
+charge front gate        1,579  329.1 ps  337.6 ps  350.4 ps  6
+Boys gate                4,133  303.7 ps  319.3 ps  343.1 ps  1
+result word gates        1,152  275.0 ps  304.3 ps  319.3 ps  0 to 2
+=======================  =====  ========  ========  ========  ==========================
+
+The builder added delay buffers ahead of most result word gates, but none ahead of
+``g_word[21]``, ``[22]``, ``[29]`` and ``[30]``, which hold the earliest sinks. The spread inside
+one branch reaches 80 ps (the register tree, from 287.9 to 367.6 ps) and 63 ps (pair setup),
+so taking the root delay buffers out or adding some ahead of the four early gates would move
+whole branches but leave that spread. So neither target can be met by moving a handful of sinks
+or branches after routing. The insertion target
 needs the late leaves, hundreds of sinks on three branches, moved earlier by about 18 ps, and
 the skew target needs that and the result words' gated branches delayed, which is a change to
 the tree's structure before routing, not an ECO.
