@@ -8,14 +8,14 @@ outline, so no chip wire may cross it. Power comes only from bumps above the blo
 registers are specified in *Bengbu-OEI interface*, and the targets in *Bengbu-OEI
 specification*, section Targets.
 
-The block is signed off (``SIGNOFF PASS oei``, release 1.0). The figures below come from the
-sixth pass, the layout that ``make signoff`` built from a clean clone: the flow of commit 014f010
-through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18, which is
-variant ``eco2`` (``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``). The last column of
-each table gives the fifth pass on the same outline for comparison (flow of commit 0596a86 with
-its ECO stage, ``runs/signoff_fifth.rst``), which was not signed off. The clock tree of the
-sixth pass misses two of the specification's targets, insertion delay at SS and skew, as the
-Clocks section says.
+These notes describe release 1.0. The block is not signed off: the sign-off command passes on it
+(``SIGNOFF PASS oei``), but the clock tree misses its insertion delay and skew targets and the
+lane pace check fails, as the README lists. The figures below come from the sixth pass, the
+layout that ``make signoff`` built from a clean clone: the flow of commit 014f010 through
+routing, the first ECO round of 029eb29 and the second ECO round of 960cb18, which is variant
+``eco2`` (``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``). The last column of each
+table gives the fifth pass on the same outline for comparison (flow of commit 0596a86 with its
+ECO stage, ``runs/signoff_fifth.rst``), on which the sign-off command still failed.
 
 .. list-table::
    :header-rows: 1

@@ -1,12 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``oei`` is the sixth pass's block, variant ``eco2``: the flow of commit 014f010
-from a clean clone through routing, the first ECO round of 029eb29 and the second ECO round of
-960cb18, each routed to 0 violations (runs/route_sixth.rst, runs/signoff_sixth.rst). The steps
-of ``make signoff`` ran in one clean clone; they were continued twice in it, as
-runs/signoff_sixth.rst records (the ECO placement-check fix, and the second ECO round added after
-the first round's block signed off FAIL by 0.7 ps of hold).
+Release 1.0 of ``oei`` is the sixth pass's block, variant ``eco2``, the best routed database.
+The design is not signed off: the sign-off command passes on it, but the project's own clock
+tree checks (insertion at SS, skew at every corner) and lane pace check fail, each a listed miss
+in ``signoff/pending``. It is the flow of commit 014f010 from a clean clone through routing, the
+first ECO round of 029eb29 and the second ECO round of 960cb18, each routed to 0 violations
+(runs/route_sixth.rst, runs/signoff_sixth.rst). The steps of ``make signoff`` ran in one clean
+clone; they were continued twice in it, as runs/signoff_sixth.rst records (the ECO
+placement-check fix, and the second ECO round added after the first round's block signed off
+FAIL by 0.7 ps of hold).
 
 The release run, in that clone at 6d3468f with the views of ``eco2`` in ``handoff/`` and the
 pending list of the sign-off run (the inputs that it reads are unchanged since)::
