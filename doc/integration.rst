@@ -600,6 +600,13 @@ counts each macro's floor on top of its own Liberty power, reads 1.74% on VDD an
 at 1.0 times peak against the locked 2.4% (``runs/signoff_sixth.rst``). Every figure of this
 section is an estimate on the macros' abstract views with typical power only.
 
+.. figure:: ../runs/ir_map_sixth_peak.png
+   :width: 90%
+
+   Static drop on VDD and VSS at 1.25 times peak on the sixth pass, with the current of each
+   bump (``make ir-map-peak``). The white points are the feed points under each bump of the
+   panel's net, and grey areas hold no node of that net's grid (the macros).
+
 Hand-off views
 ==============
 

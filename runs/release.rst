@@ -109,5 +109,6 @@ Hand-off
 The hand-off views of this block were built by the views step of ``make signoff``, committed in
 ``handoff/`` (the ``rebuilt`` check compares them), and read back (runs/handoff_readback.rst,
 section Sixth pass): READBACK PASS. The IR map at 1.25 times the workload's power reads 1.59% on
-VDD and 1.62% on VSS against 3% (estimates). doc/integration.rst gives the chip team this
-block's pins, clocks, port timing, bumps, resets, register port, scan and views.
+VDD and 1.62% on VSS against 3% (estimates, ``ir_map_sixth_peak.png``). doc/integration.rst
+gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan
+and views.
