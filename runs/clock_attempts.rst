@@ -116,7 +116,16 @@ The builder added delay buffers ahead of most result word gates, but none ahead 
 ``g_word[21]``, ``[22]``, ``[29]`` and ``[30]``, which hold the earliest sinks. The spread inside
 one branch reaches 80 ps (the register tree, from 287.9 to 367.6 ps) and 63 ps (pair setup),
 so taking the root delay buffers out or adding some ahead of the four early gates would move
-whole branches but leave that spread. So neither target can be met by moving a handful of sinks
+whole branches but leave that spread.
+
+Inside the register tree the spread comes from its fourth level. Two sibling buffers under
+``clkbuf_2_3_0_clk_trunk_regs`` reach their sinks at a median of 297.5 ps
+(``clkbuf_3_6_0``, 124 sinks) and 352.9 ps (``clkbuf_3_7_0``, 201 sinks). The fourth-level nets
+are long: ``clkbuf_3_7_0`` drives 11 leaf buffers over a half perimeter of 155 um, and
+``clkbuf_3_4_0`` drives 14 over 201 um. One of those is ``clkbuf_leaf_99``, next to the clock
+pin at (29.5, 10.5) um, which clocks the core reset synchronizer, the latest sink at 367.6 ps.
+Its clock runs from the pin to the register tree's root at the centre (105.8, 115.3) and back
+down 140 um to the southwest corner. So neither target can be met by moving a handful of sinks
 or branches after routing. The insertion target
 needs the late leaves, hundreds of sinks on three branches, moved earlier by about 18 ps, and
 the skew target needs that and the result words' gated branches delayed, which is a change to

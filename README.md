@@ -90,7 +90,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree; on release 1.0 the 365 sinks over 350 ps at SS are whole leaves of three branches (work input, pair setup, lanes) and the 128 earliest are all result words behind their small gates, so the fix is a change to the tree's structure, not an ECO. The tree still relies on two undocumented behaviours of the tree builder.
+- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree; on release 1.0 the 365 sinks over 350 ps at SS are whole leaves of three branches (work input, pair setup, lanes) and the 128 earliest are all result words behind their small gates; inside the register tree, fourth-level nets of 155 to 201 um put sibling subtrees 55 ps apart, so the fix is a change to the tree's structure, not an ECO. The tree still relies on two undocumented behaviours of the tree builder.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
 - Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
