@@ -89,7 +89,7 @@ otherwise, and the reason is given.
        below them. An own trunk with the clock gates on its taps is still untried. The routed
        tree of the sixth pass (release 1.0) reads 367.6 ps and 92.6 ps at SS, 305.7 ps and
        93.2 ps at TT, 275.7 ps and 95.3 ps at FF (``runs/signoff_sixth.rst``);
-       ``runs/clock_attempts.rst`` lists seven attempts and what limits the tree.
+       ``runs/clock_attempts.rst`` lists eight attempts and what limits the tree.
      - open
    * - R6
      - About 1,800 macro input pins need about 50 ps of hold each at FF. At five buffers a pin

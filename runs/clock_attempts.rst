@@ -37,6 +37,9 @@ attempt changed, why, and what it gave; the figures of each come from the record
        second level and came first of all sinks, with
        130.2 ps of skew); a far pin elsewhere gets a
        buffer behind its net
+ 8     a fanout bound on the tree (``set_max_fanout``   below (trial tree)          404.0 ps         83.3 ps
+       6 ahead of the builder), so that the long
+       fourth-level nets of the register tree split
 =====  ===============================================  ==========================  ===============  ============
 
 Attempts 1 to 4 each cut insertion and skew, and the flow keeps all of their changes. Attempt 7
@@ -130,3 +133,33 @@ or branches after routing. The insertion target
 needs the late leaves, hundreds of sinks on three branches, moved earlier by about 18 ps, and
 the skew target needs that and the result words' gated branches delayed, which is a change to
 the tree's structure before routing, not an ECO.
+
+Attempt 8: a fanout bound on the tree
+-------------------------------------
+
+The builder stops dividing its H-tree once a region holds at most 15 clusters (``CTS-0032 Stop
+criterion found. Max number of sinks is 15``), which left the fourth-level nets of 155 to 201 um
+above. A design fanout limit set before the tree lowers that number. Trial trees
+(``OEI_TRIAL_TREE=1``, no repair, 4 threads) were built from the sixth pass's ``3_place.odb``
+in a scratch copy of the flow whose ``cts_setup.tcl`` ended with ``set_max_fanout N
+[current_design]``, and read by ``scripts/clock_report.tcl`` with placement parasitics:
+
+=====================  ===================  ===================  ===================  =============
+trial                  SS insertion / skew  TT insertion / skew  FF insertion / skew  clock buffers
+=====================  ===================  ===================  ===================  =============
+flow as it stands      396.0 / 93.4 ps      328.9 / 94.0 ps      298.4 / 98.6 ps      1,059
+fanout 6               404.0 / 83.3 ps      330.7 / 82.3 ps      293.9 / 82.9 ps      3,793
+fanout 6, balanced     404.0 / 83.3 ps      330.7 / 82.3 ps      293.9 / 82.9 ps      3,793
+fanout 4               427.7 / 84.3 ps      350.0 / 85.9 ps      311.1 / 88.1 ps      6,765
+=====================  ===================  ===================  ===================  =============
+
+("Balanced" adds ``-balance_levels``, which changed nothing.) With placement parasitics the
+flow's own tree reads 28 ps more insertion at SS than routed (396.0 against 367.6 ps) and about
+the same skew. A bound of 6 took 10 to 16 ps off the skew at every corner, but it also bounds the
+sink clusters, which shrank from 20 sinks to 5 or 6, so the tree has 3.6 times the buffers and
+one more level (8 ps more insertion at SS). Its latest sinks are 35 flops of the pair setup
+unit under one sixth-level buffer (``clkbuf_6_58_0``), at 402 to 404 ps against at most 385 ps
+for the rest of that branch. The skew still misses 80 ps, so the change was not taken into the
+flow. A bound that applies only above the leaf clusters, with an insertion cut of about 50 ps at
+the trial level, is what the next attempt needs.
+

@@ -2,7 +2,7 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**Release 1.0. The design is not signed off.** The sign-off command passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, runs/signoff_sixth.rst; the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, runs/release.rst), but three of the project's own checks fail, so `make signoff` does not pass. The clock tree misses its insertion delay (367.6 ps at SS against 350) and skew (92.6 ps against 80) after seven attempts, and the lanes wait on the Boys unit (R7, 301 missed body starts). Each stands in `signoff/pending` with its figure and under Open items. As the specification provides for targets missed after several attempts, the hand-off and this release go on from the best routed database, the sixth pass's `eco2` block. Release 1.0 is the commit that carries this README.
+**Release 1.0. The design is not signed off.** The sign-off command passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, runs/signoff_sixth.rst; the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, runs/release.rst), but three of the project's own checks fail, so `make signoff` does not pass. The clock tree misses its insertion delay (367.6 ps at SS against 350) and skew (92.6 ps against 80) after eight attempts, and the lanes wait on the Boys unit (R7, 301 missed body starts). Each stands in `signoff/pending` with its figure and under Open items. As the specification provides for targets missed after several attempts, the hand-off and this release go on from the best routed database, the sixth pass's `eco2` block. Release 1.0 is the commit that carries this README.
 
 ![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
 
@@ -90,7 +90,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Seven attempts are in runs/clock_attempts.rst, with what limits the tree; on release 1.0 the 365 sinks over 350 ps at SS are whole leaves of three branches (work input, pair setup, lanes) and the 128 earliest are all result words behind their small gates; inside the register tree, fourth-level nets of 155 to 201 um put sibling subtrees 55 ps apart, so the fix is a change to the tree's structure, not an ECO. The tree still relies on two undocumented behaviours of the tree builder.
+- Clock tree (own check): insertion 367.6 ps at SS against 350 and skew 92.6 / 93.2 / 95.3 ps at SS / TT / FF against 80, from `u_result_out/g_word[21].value[8]` (earliest) to the core reset synchronizer (latest). Eight attempts are in runs/clock_attempts.rst, the last a trial tree with a fanout bound (skew 83.3 ps at SS before routing, not taken), with what limits the tree; on release 1.0 the 365 sinks over 350 ps at SS are whole leaves of three branches (work input, pair setup, lanes) and the 128 earliest are all result words behind their small gates; inside the register tree, fourth-level nets of 155 to 201 um put sibling subtrees 55 ps apart, so the fix is a change to the tree's structure, not an ECO. The tree still relies on two undocumented behaviours of the tree builder.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
 - Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
