@@ -268,20 +268,21 @@ layout.
 Insertion, skew and earliest arrival are from the clock steps of ``make signoff`` on the sixth
 pass (``runs/signoff_sixth.rst``). The latest sink is the first stage of the core reset
 synchronizer and the earliest a register of the result port (``u_result_out``). On that layout
-the insertion delay meets 350 ps at TT and FF and misses it at SS by 17.6 ps, and the skew misses
-80 ps at every corner, by 12.6 to 15.3 ps. Both are open items of the block
+the insertion delay meets 350 ps at TT and FF and misses it at SS by 17.6 ps, and the skew
+misses 80 ps at every corner, by 12.6 to 15.3 ps. Both are open items of the block
 (``runs/clock_attempts.rst`` lists what limits them). The chip tree must balance against the
-mean arrival below, not against the latest sink. The mean arrival is the average clock arrival
-over the registers, without a driver on the clock pin, as each Liberty model states in its
-header (``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
+mean arrival in the table, not against the latest sink. The mean arrival is the average clock
+arrival over the registers, without a driver on the clock pin, as each Liberty model states in
+its header (``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
 
 ``reg_clk`` enters on the west edge at about 50 um. It is a 100 MHz clock asynchronous to
-``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the sixth pass is
-110.9 ps at SS, 86.3 ps at TT and 73.2 ps at FF. The only crossing between the two clocks is inside the
-register port, and it requires ``clk`` to run more than four times as fast as ``reg_clk`` in
-functional mode. The pin loads in the SS model of the sixth pass are 5.1 fF on ``clk`` and
-7.3 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the
-register port, so ``reg_clk`` may be stopped.
+``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the sixth pass
+is 110.9 ps at SS, 86.3 ps at TT and 73.2 ps at FF. The only crossing between the two clocks is
+inside the register port, and it requires ``clk`` to run more than four times as fast as
+``reg_clk`` in functional mode. The pin loads in the SS model of the sixth pass are 5.1 fF on
+``clk`` and 7.3 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan
+shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the register port, so
+``reg_clk`` may be stopped.
 
 Port timing
 ===========
@@ -494,11 +495,11 @@ the chip level on top. The peak workload is the sustained (d|d) run of the testb
 with every macro at no less than 4 mW (single port) or 1.5 mW (two ports).
 
 The current of each bump and the worst drop near it come from ``scripts/ir_map.py --scale 1.25
---limit-pct 3.0`` (``make ir-map-peak``) on the layout of the sixth pass (``runs/signoff_sixth.rst``),
-whose grid has macro grids over the memories and denser core straps on M5 and M7
-(``runs/ir_grid_trial.rst``), and, in the last column, on the layout of the fifth pass, which has
-the same grid. These are estimates, since the macros have abstract views with typical power
-only.
+--limit-pct 3.0`` (``make ir-map-peak``) on the layout of the sixth pass
+(``runs/signoff_sixth.rst``), whose grid has macro grids over the memories and denser core
+straps on M5 and M7 (``runs/ir_grid_trial.rst``), and, in the last column, on the layout of the
+fifth pass, which has the same grid. These are estimates, since the macros have abstract views
+with typical power only.
 
 .. list-table::
    :header-rows: 1
