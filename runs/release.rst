@@ -112,3 +112,29 @@ section Sixth pass): READBACK PASS. The IR map at 1.25 times the workload's powe
 VDD and 1.62% on VSS against 3% (estimates, ``ir_map_sixth_peak.png``). doc/integration.rst
 gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan
 and views.
+
+Repeat of the flow from a clean checkout
+----------------------------------------
+
+To show that the committed files rebuild the released block, ``make signoff-flow`` (the flow
+and both ECO rounds of ``make signoff``) ran again from a clean clone of a02f9f2, whose flow
+files differ from those of the sixth pass only in comments and the hand-off targets, at the same
+thread counts (8 a stage, 12 in routing). Each stage's outputs were compared with those of the
+sixth pass's clone: every metric of every stage's report (run times and memory left out), and
+the netlists, DEF and SPEF of the routed blocks, with the source paths in the synthesized
+netlist and the date line of the SPEF set aside:
+
+=====================  ===================================================================
+stage                  result
+=====================  ===================================================================
+synthesis              ``1_2_yosys.v`` and ``1_synth.sdc`` equal
+synthesis to routing   every metric of the 16 stage reports equal, scan chains equal
+detailed routing       the same passes, 47,604 to 0 violations in 8
+routed block           ``6_final.v`` and ``6_final.def`` equal, SPEF equal
+first ECO round        the same passes, 26,869 to 0 in 9; every metric of its reports,
+                       ``6_final.v``, ``6_final.def`` and SPEF equal
+=====================  ===================================================================
+
+The second ECO round was still running when this record was written and was not compared, and
+the sign-off run and the own checks were not repeated. Results repeat only at these thread
+counts.
