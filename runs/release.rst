@@ -133,8 +133,13 @@ detailed routing       the same passes, 47,604 to 0 violations in 8
 routed block           ``6_final.v`` and ``6_final.def`` equal, SPEF equal
 first ECO round        the same passes, 26,869 to 0 in 9; every metric of its reports,
                        ``6_final.v``, ``6_final.def`` and SPEF equal
+second ECO round       the same repair (931 cells new, moved or resized, 5,181 nets
+                       touched) and the same route, 14,252 then 1,462 violations, stopped
+                       on the same pin without access (DRT-1231,
+                       ``u_boys/packet[1][23]/SI``); stopped during its new-session route
 =====================  ===================================================================
 
-The second ECO round was still running when this record was written and was not compared, and
-the sign-off run and the own checks were not repeated. Results repeat only at these thread
-counts.
+The repeat was stopped 80 minutes into the second ECO round, during the new-session route
+that follows the pin without access, to land within the session. Up to there it matched the
+sixth pass line for line. The rest of that round, the sign-off run and the own checks were not
+repeated. Results repeat only at these thread counts.

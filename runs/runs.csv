@@ -49,3 +49,4 @@ signoff_sixth_eco2,sign-off run on the second ECO block (variant eco2): SIGNOFF 
 eco2_sixth,second ECO round of 960cb18 (eco2 from eco; routed to 0 violations in a new session after DRT-1231; slack as the round read it before rerouting),0.0108,,0.0120,,0,,signoff_sixth.rst
 release_1_0,release run on the sixth pass eco2 block (signoff run --release): SIGNOFF PASS,0.0067,,0.0025,,0,,release.rst
 readback_sixth,hand-off views of the eco2 block read back: READBACK PASS,,,,,,,handoff_readback.rst
+repeat_release,flow of make signoff repeated from a clean checkout of a02f9f2 (routed block and first ECO block equal to the sixth pass; stopped in the second ECO round),,,,,0,,release.rst
