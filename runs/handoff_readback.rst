@@ -4,9 +4,9 @@ Hand-off views read back, d0bcbe7 layout
 We built the hand-off views from a copy of the routed database of d0bcbe7 in a build folder of
 our own and read each of them back as the chip team would. The commands were::
 
-    make handoff-views FLOW_WORK=/var/cache/oei-handoff/flow
-    make handoff-commit FLOW_WORK=/var/cache/oei-handoff/flow
-    make handoff-readback FLOW_WORK=/var/cache/oei-handoff/flow
+    make handoff-views FLOW_WORK=$SCRATCH/flow
+    make handoff-commit FLOW_WORK=$SCRATCH/flow
+    make handoff-readback FLOW_WORK=$SCRATCH/flow
 
 ``make handoff-views`` wrote the eleven views in about four minutes, three OpenROAD sessions at a
 time. Below their new header the models came out equal, byte for byte, to the ones that
