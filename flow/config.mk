@@ -80,9 +80,13 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
-# Timing is repaired after the tree only. The global-route repair would take the hold repair of
-# about 15,000 scan and macro inputs through a second pass on 160,000 cells.
+# The stock repair after global routing is left out: flow/grt_finish.tcl repairs timing in its
+# own order (setup, slow-corner slew, hold, then the delay cells' places), as the ECO does.
 export SKIP_INCREMENTAL_REPAIR = 1
+# flow/grt_finish.tcl repairs setup and hold with the global route's parasitics, with these
+# margins in ps (the reasons are given there).
+export GRT_SETUP_MARGIN = 5
+export GRT_HOLD_MARGIN = 8
 export PRE_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_finish.tcl
 export MIN_ROUTING_LAYER = M2

@@ -12,7 +12,28 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_0_eco_in.spef
 }
-puts "eco: before, setup [sta::format_time [sta::worst_slack_cmd max] 1], hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+set setup_before [sta::format_time [sta::worst_slack_cmd max] 1]
+set hold_before [sta::format_time [sta::worst_slack_cmd min] 1]
+puts "eco: before, setup $setup_before, hold $hold_before"
+
+# A ROUND THAT IS NOT NEEDED
+# Each round ends in a whole detailed route, since the router rips up every net in its first
+# pass. A routed block that already meets setup at ECO_SKIP_SETUP ps, hold at ECO_SKIP_HOLD ps
+# and every slew and capacitance limit gets no round: the session writes the figures to
+# 5_eco_none.txt and writes no block. Read this way, hold lay up to 4.5 ps above sign-off's
+# reading of the same block (+3.7 ps against -0.8 ps at FF on the sixth pass's first ECO block,
+# runs/signoff_sixth.rst), and setup below it (+1.5 ps against +9.4 ps).
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+puts "eco: before, $violators slew and capacitance violators"
+if {$setup_before >= $::env(ECO_SKIP_SETUP) && $hold_before >= $::env(ECO_SKIP_HOLD) && $violators == 0} {
+  set stream [open $::env(RESULTS_DIR)/5_eco_none.txt w]
+  puts $stream "setup $setup_before ps, hold $hold_before ps, $violators slew and capacitance violators"
+  close $stream
+  puts "eco: the routed block meets setup at $::env(ECO_SKIP_SETUP) ps and hold at $::env(ECO_SKIP_HOLD) ps; no round"
+  exit
+}
 
 # PLACEMENT BEFORE
 set before [dict create]

@@ -83,6 +83,11 @@ ECO_VARIANT = eco
 # 5_eco_blocked.txt and a new session routes again, at most this many sessions in all. Any other
 # failure of a session stops the stage with the session's exit status and its last lines.
 ECO_ROUTE_ATTEMPTS = 1 2 3
+# A routed block that meets setup and hold at these slacks (ps, as the repair session reads them
+# with the block's own parasitics) and every slew and capacitance limit gets no round
+# (flow/eco.tcl gives the reasons). The round then writes 5_eco_none.txt and no block.
+ECO_SKIP_SETUP = 0
+ECO_SKIP_HOLD = 5
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/oei/$(ECO_FROM)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/oei/$(ECO_VARIANT)
@@ -99,9 +104,14 @@ flow-eco:
 	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/5_0_eco_in.spef
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/clock_period.txt $(ECO_RESULTS)/
 	$(RUN_SESSION) $(ECO_LOGS)/5_4_eco.log "eco: repair session (flow/eco.tcl)" -- \
-		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -s $(ECO_RESULTS)/5_3_eco_grt.odb || { echo "eco: the repair session wrote no globally routed block"; exit 1; }
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-route
+		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SKIP_SETUP=$(ECO_SKIP_SETUP) ECO_SKIP_HOLD=$(ECO_SKIP_HOLD) run
+	if [ -f $(ECO_RESULTS)/5_eco_none.txt ]; then \
+		echo "eco: $(ECO_FROM) needs no round ($$(cat $(ECO_RESULTS)/5_eco_none.txt))"; \
+	else \
+		test -s $(ECO_RESULTS)/5_3_eco_grt.odb || { echo "eco: the repair session wrote no globally routed block"; exit 1; }; \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-route; \
+	fi
 
 # Detailed route from the ECO's global route, each session new. A session that failed without
 # naming a new cell in 5_eco_blocked.txt stops the stage.

@@ -79,23 +79,32 @@ handoff-readback:
 
 # SIGN-OFF RUN
 # Every step runs even when an earlier one failed, so that one run shows every open item. The
-# flow starts from an empty variant, and the ECO stage repairs its routed block in a variant of
-# its own, which sign-off and the own checks then judge. The verdict SIGNOFF OPEN exits 0 and
-# counts as passed here.
-SIGNOFF_VARIANT = $(ECO_VARIANT)2
+# flow starts from an empty variant, and each ECO round that is needed repairs the routed block
+# in a variant of its own. signoff-flow writes the name of the last routed variant to
+# SIGNOFF_VARIANT_FILE, and sign-off and the own checks judge that variant. The verdict SIGNOFF
+# OPEN exits 0 and counts as passed here.
+SIGNOFF_VARIANT_FILE = $(FLOW_WORK)/signoff_variant
+SIGNOFF_VARIANT = $(or $(shell cat $(SIGNOFF_VARIANT_FILE) 2>/dev/null),none)
 SIGNOFF_STEP_LOGS ?= build/signoff/steps
 CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 # The hand-off views are built ahead of the sign-off run, which compares them with handoff/.
-SIGNOFF_STEPS = signoff-flow handoff-views signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
+# The sign-off run and the own checks read only the final block and its views, so they run side
+# by side, SIGNOFF_JOBS at a time.
+SIGNOFF_SERIAL = signoff-flow handoff-views
+SIGNOFF_PARALLEL = signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
 	check-floorplan check-pace check-bump-sources ir-map ir-map-peak
+SIGNOFF_STEPS = $(SIGNOFF_SERIAL) $(SIGNOFF_PARALLEL)
+SIGNOFF_JOBS = 3
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-flow signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift check-floorplan \
 	check-pace check-bump-sources ir-map ir-map-peak
-.NOTPARALLEL: signoff
 
-signoff: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
-	@failed=0; \
+signoff:
+	for step in $(SIGNOFF_SERIAL); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-step-$$step; done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_PARALLEL))
+	@echo "sign-off variant: $(SIGNOFF_VARIANT)"; \
+	failed=0; \
 	printf "\n%-18s %-6s %s\n" step result "last line of $(SIGNOFF_STEP_LOGS)/STEP.log"; \
 	for step in $(SIGNOFF_STEPS); do \
 		result=FAIL; \
@@ -107,26 +116,38 @@ signoff: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	exit $$failed
 
 # A step's status is that of its own make, and the step target itself never fails.
+# The console shows the serial steps; the side-by-side ones write only their logs.
 signoff-step-%:
 	mkdir -p $(SIGNOFF_STEP_LOGS); \
 	rm -f $(SIGNOFF_STEP_LOGS)/$*.status; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(if $(filter signoff-flow,$*),,FLOW_VARIANT=$(SIGNOFF_VARIANT)) $* 2>&1 \
-		| tee $(SIGNOFF_STEP_LOGS)/$*.log; \
-	echo $${PIPESTATUS[0]} > $(SIGNOFF_STEP_LOGS)/$*.status
+		$(if $(filter $(SIGNOFF_SERIAL),$*),| tee $(SIGNOFF_STEP_LOGS)/$*.log,> $(SIGNOFF_STEP_LOGS)/$*.log); \
+	echo $${PIPESTATUS[0]} > $(SIGNOFF_STEP_LOGS)/$*.status; \
+	echo "step $* ended with status $$(cat $(SIGNOFF_STEP_LOGS)/$*.status) at $$(date +%T)"
 
-# The ECO stage runs twice: from the routed block into variant eco, and from eco into eco2 with
-# eco's own extracted parasitics and a hold margin of 12 ps. On the sixth pass one round met hold
-# by +5.0 ps as it read the block before its reroute, and sign-off then read -0.7 ps at FF on one
-# input port path, wk_valid into u_work_in/beat_data[145] (runs/signoff_sixth.rst).
+# The flow routes once, with timing repaired after global routing. The ECO stage then reads the
+# routed block with its own extracted parasitics, and repairs it into variant eco only where it
+# misses (flow/eco.tcl). Should that round run, a second round from eco into eco2 follows under
+# the same rule, with a hold margin of 12 ps: on the sixth pass one round met hold by +5.0 ps as
+# it read the block before its reroute, and sign-off then read -0.7 ps at FF on one input port
+# path, wk_valid into u_work_in/beat_data[145] (runs/signoff_sixth.rst).
 ECO2_HOLD_MARGIN = 12
 signoff-flow:
+	rm -f $(SIGNOFF_VARIANT_FILE)
 	$(FLOW_MAKE) clean_all
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) clean_all
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)2 clean_all
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco ECO_FROM=$(ECO_VARIANT) ECO_VARIANT=$(ECO_VARIANT)2 \
-		HOLD_SLACK_MARGIN=$(ECO2_HOLD_MARGIN)
+	variant=$(FLOW_VARIANT); \
+	if [ ! -f $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)/5_eco_none.txt ]; then \
+		variant=$(ECO_VARIANT); \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco ECO_FROM=$(ECO_VARIANT) ECO_VARIANT=$(ECO_VARIANT)2 \
+			HOLD_SLACK_MARGIN=$(ECO2_HOLD_MARGIN) || exit 1; \
+		[ -f $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)2/5_eco_none.txt ] || variant=$(ECO_VARIANT)2; \
+	fi; \
+	echo $$variant > $(SIGNOFF_VARIANT_FILE); \
+	echo "signoff-flow: sign-off judges variant $$variant"
 
 signoff-run:
 	$(SIGNOFF) --record -D variant=$(FLOW_VARIANT)
