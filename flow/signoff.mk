@@ -77,6 +77,15 @@ handoff-readback:
 	$(PYTHON) scripts/handoff_readback.py --views $(HANDOFF_DIR) --odb $(HANDOFF_ODB) --spef '$(HANDOFF_DIR)/oei_{corner}.spef' \
 		--out $(HANDOFF_READBACK)
 
+# The final netlist and the SDC copies read back in OpenSTA, one mode and corner a session, with
+# the SPEF of that corner, and their worst slacks set beside the sign-off run's.
+NETLIST_READBACK ?= $(FLOW_WORK)/netlist_readback
+SIGNOFF_REPORT = build/signoff/oei/report.json
+
+.PHONY: netlist-readback
+netlist-readback:
+	$(PYTHON) scripts/netlist_readback.py --views $(HANDOFF_DIR) --report $(SIGNOFF_REPORT) --out $(NETLIST_READBACK)
+
 # SIGN-OFF RUN
 # Every step runs even when an earlier one failed, so that one run shows every open item. The
 # flow starts from an empty variant, and each ECO round that is needed repairs the routed block
@@ -92,8 +101,10 @@ CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 # by side, SIGNOFF_JOBS at a time.
 SIGNOFF_SERIAL = signoff-flow handoff-views
 SIGNOFF_PARALLEL = signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
-	check-floorplan check-pace check-bump-sources ir-map ir-map-peak
-SIGNOFF_STEPS = $(SIGNOFF_SERIAL) $(SIGNOFF_PARALLEL)
+	check-floorplan check-pace check-bump-sources ir-map ir-map-peak handoff-readback
+# The netlist read-back compares with the sign-off run's report, so it comes last.
+SIGNOFF_LAST = netlist-readback
+SIGNOFF_STEPS = $(SIGNOFF_SERIAL) $(SIGNOFF_PARALLEL) $(SIGNOFF_LAST)
 SIGNOFF_JOBS = 3
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
@@ -103,6 +114,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 signoff:
 	for step in $(SIGNOFF_SERIAL); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-step-$$step; done
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_PARALLEL))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_LAST))
 	@echo "sign-off variant: $(SIGNOFF_VARIANT)"; \
 	failed=0; \
 	printf "\n%-18s %-6s %s\n" step result "last line of $(SIGNOFF_STEP_LOGS)/STEP.log"; \
