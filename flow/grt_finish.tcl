@@ -1,3 +1,34 @@
+# TIMING AFTER GLOBAL ROUTE
+# Timing is repaired here with the global route's parasitics, so that the one detailed route
+# gives the block that sign-off judges. Release 1.0 repaired only after the tree and then took
+# its routed block through two ECO rounds, each a whole detailed route again (the router rips up
+# every net in its first pass), and make signoff did not fit a working day. The margins cover the
+# change from the global route's estimate to the extracted wires. On release 1.0's sixth pass,
+# the worst setup slack was -64.5 ps after global routing and -36.9 ps once routed and extracted,
+# and the worst hold slack -48.4 and -38.7 ps (runs/route_sixth.rst): routing gave setup about
+# 28 ps and hold about 10 ps.
+# The repairs run before the slew repair below and in the stock order: repair_timing outside an
+# incremental global route, then legalization inside one. Run after the slew repair's incremental
+# route, inside another, repair_timing stopped with EST-0104 (inconsistent parasitics state).
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+estimate_parasitics -global_routing
+puts "grt: before the timing repair"
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+global_route -start_incremental
+source $::env(OEI_FLOW)/hold_shift.tcl
+source $::env(OEI_FLOW)/scan_hold_cells.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
 # SLEW AND LOAD AFTER GLOBAL ROUTE
 # The repairs before global routing saw placement parasitics, and the second full pass still
 # had 3,379 pins over the slew limit at SS after routing. The global route's wires are judged
@@ -20,32 +51,9 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set after [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
 puts "grt: slew and load violators $before before the repair and $after after"
-report_worst_slack -max
-report_worst_slack -min
-
-# TIMING AFTER GLOBAL ROUTE
-# Timing is repaired here with the global route's parasitics, so that the one detailed route
-# gives the block that sign-off judges. Release 1.0 repaired only after the tree and then took
-# its routed block through two ECO rounds, each a whole detailed route again (the router rips up
-# every net in its first pass), and make signoff did not fit a working day. The margins cover the
-# change from the global route's estimate to the extracted wires. On release 1.0's sixth pass,
-# the worst setup slack was -64.5 ps after global routing and -36.9 ps once routed and extracted,
-# and the worst hold slack -48.4 and -38.7 ps (runs/route_sixth.rst): routing gave setup about
-# 28 ps and hold about 10 ps.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
-set ::oei_parasitics global_routing
-source $::env(OEI_FLOW)/slew_repair.tcl
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
-source $::env(OEI_FLOW)/hold_shift.tcl
-source $::env(OEI_FLOW)/scan_hold_cells.tcl
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
-puts "grt: after the timing repair"
+puts "grt: after the repairs"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
 global_connect
