@@ -39,17 +39,28 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set before [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
 
-global_route -start_incremental
+# Inside the incremental route the repair judges a split net before its new branches have
+# routes. On the designed tree's global route one pass left the Boys engine's AND4x1 _11316_
+# driving seven new load-group buffers over 36 by 29 um at 293 ps against 260, so a second pass
+# runs on the routed branches while any violator is left (it can then size that driver up).
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
 set ::oei_parasitics global_routing
-source $::env(OEI_FLOW)/slew_repair.tcl
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
-
-estimate_parasitics -global_routing
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set after [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental
+  if {$pass == 1} {
+    repair_design -verbose
+  }
+  source $::env(OEI_FLOW)/slew_repair.tcl
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair_$pass.rpt
+  estimate_parasitics -global_routing
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set after [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+  puts "grt: slew and load violators after pass $pass: $after"
+  if {$after == 0} {
+    break
+  }
+}
 puts "grt: slew and load violators $before before the repair and $after after"
 puts "grt: after the repairs"
 report_worst_slack -max
