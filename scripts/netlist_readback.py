@@ -29,7 +29,8 @@ ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 TOLERANCE_PS = 2.0
-# Endpoints that functional mode leaves unconstrained (two on release 1.0's views).
+# Endpoints that functional mode leaves unconstrained: the D inputs of the two reset
+# synchronizers' first stages (u_core_reset_sync and u_reg_reset_sync), which are tied high.
 UNCONSTRAINED_ALLOWED = 2
 COMPARED = ("func",)
 

@@ -55,7 +55,7 @@ set_propagated_clock [all_clocks]
 set setup [sta::format_time [sta::worst_slack_cmd max] 2]
 set hold [sta::format_time [sta::worst_slack_cmd min] 2]
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set unconstrained_text [sta::redirect_string_end]
 set unconstrained 0
 regexp {(\d+) unconstrained endpoints} $unconstrained_text -> unconstrained
