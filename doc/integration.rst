@@ -611,13 +611,27 @@ section is an estimate on the macros' abstract views with typical power only.
 Hand-off views
 ==============
 
-The final database is that of variant ``eco2``, the second ECO round that sign-off judges.
-``make signoff`` builds it from the RTL and writes every view from it into
+The final database is that of the last routed variant, which ``make signoff`` writes to
+``build/flow/signoff_variant``: ``base`` when the routed block needs no ECO round, else ``eco``
+or ``eco2``. ``make signoff`` builds it from the RTL and writes every view from it into
 ``build/flow/handoff``, with a manifest of sizes and commands. ``make handoff`` does the same
-without the sign-off run and the checks: it runs the flow and both ECO rounds only where the
-``eco2`` database is missing. ``make FLOW_VARIANT=eco2 handoff-views`` writes the views again
-from the existing database, and ``make FLOW_VARIANT=eco2 handoff-readback`` reads them back
-beside the platform and writes ``build/flow/handoff_readback/readback.txt``.
+without the sign-off run and the checks, running the flow only where that database is missing.
+``make FLOW_VARIANT=V handoff-views`` writes the views again from the database of variant V,
+``make FLOW_VARIANT=V handoff-readback`` reads them back beside the platform and writes
+``build/flow/handoff_readback/readback.txt``, and ``make FLOW_VARIANT=V netlist-readback``
+reads the final netlist and the SDC copies back in OpenSTA.
+
+The netlist read-back (``scripts/netlist_readback.py``) links ``oei.v`` against one corner's
+Liberty, reads that corner's SPEF and sources one mode's SDC copy, one session for each mode and
+corner, and sets the worst setup and hold slack beside the sign-off run's. In functional mode the
+two agree within 2 ps, or the read-back fails; on release 1.0's views they agreed within
+0.65 ps. Shift mode is read but not compared: with ``scan_en`` held at 1 by case analysis,
+OpenSTA passes no clock edge through a clock gate, so the registers behind the gates are untimed
+there and the mean arrival that the port budgets count from is taken over the other registers
+alone. On release 1.0's views this left 26,729 endpoints untimed and read the worst shift hold at
+FF as +1.00 ps where sign-off read +3.49 ps. A top that times shift mode in OpenSTA from the
+SDC copy therefore leaves those registers untimed and moves its port budgets; sign-off's shift
+figures are the block's.
 
 .. list-table::
    :header-rows: 1

@@ -76,12 +76,13 @@ The project needs the installed tools and nothing else: the sign-off command `si
 | `make cases` | regenerates tests/cases/ from the model (about 3 minutes) |
 | `make flow-place`, `make flow-cts`, `make flow-route`, `make flow-final` | synthesis to placement, the clock tree with timing repair, routing, and the final report with the GDS |
 | `make flow-clock-report` | insertion and skew of the tree at SS, TT and FF |
-| `make flow-eco` | repair of the routed block in variant `eco` in one session (flow/eco.tcl), which saves it globally routed, then `make flow-eco-route` |
+| `make flow-eco` | reads the routed block with its own extracted parasitics in one session (flow/eco.tcl); where it misses setup (0 ps), hold (5 ps) or a slew or capacitance limit, repairs it in variant `eco`, saves it globally routed and runs `make flow-eco-route`; else writes `5_eco_none.txt` and no block |
 | `make flow-eco-route` | the ECO's detailed route from its saved global route in a new session with jemalloc (flow/eco_route.tcl), after a check for wires cut on their own pins; a session stopped by a pin without access (DRT-1231) is followed by a new one with that cell's nets taken off, at most three in all; any other failure stops the stage with its exit status |
-| `make signoff` | the whole flow from an empty variant with two ECO rounds (`eco`, then `eco2` with 12 ps of hold margin), the hand-off views, `signoff run --record` in both modes on the `eco2` variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR map and the hand-off views, with a table of each step |
-| `make handoff` | the hand-off views in build/flow/handoff from the `eco2` block (running the flow and both ECO rounds first where that database is missing): GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF at SS, TT and FF, SDC of each mode |
+| `make signoff` | the whole flow from an empty variant (timing repaired after the tree and after global routing, one detailed route), an ECO round only where the routed block misses (a second, with 12 ps of hold margin, only where the first ran and its block still misses), the hand-off views, then side by side `signoff run --record` in both modes on the last routed variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR maps and the views' read-back, and last the netlist read-back, with a table of each step; build/flow/signoff_variant names the variant judged |
+| `make handoff` | the hand-off views in build/flow/handoff from the block that sign-off judges (running the flow first where that database is missing): GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF at SS, TT and FF, SDC of each mode |
 | `make handoff-commit` | copies the rebuilt LEF abstract and Liberty files into handoff/, which sign-off compares with the rebuilt views |
-| `make FLOW_VARIANT=eco2 handoff-readback` | reads the views back beside the platform: LEF and Liberty in OpenROAD, the GDS in KLayout, port timing from the models |
+| `make FLOW_VARIANT=V handoff-readback` | reads the views back beside the platform: LEF and Liberty in OpenROAD, the GDS in KLayout, port timing from the models |
+| `make FLOW_VARIANT=V netlist-readback` | reads the final netlist and the SDC copies back in OpenSTA with each corner's SPEF, one mode and corner a session, and sets the worst slacks beside the sign-off run's (functional mode within 2 ps; shift mode printed, not compared, since OpenSTA leaves the registers behind clock gates untimed there) |
 | `make ir-map` | `scripts/ir_map.py`: current and worst drop at each bump, a table and a picture |
 | `make ir-map-peak` | the same at 1.25 times the workload's power, against 3% |
 | `python3 scripts/route_markers.py DEF PNG --drc RPT` | router markers by class and global-route congestion over the placement |
