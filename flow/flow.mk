@@ -65,9 +65,15 @@ flow-clock-report:
 		openroad -exit -no_splash -threads 2 scripts/clock_report.tcl >> $(FLOW_LOGS)/clock_report.log 2>&1 || status=1; \
 	done; grep -E "^(clk at|  |CLOCK)" $(FLOW_LOGS)/clock_report.log; exit $$status
 
+# Only the detailed route preloads jemalloc. With it preloaded, the global-route stage died of
+# a segmentation fault (signal 11) in the slew repair of flow/grt_setup.tcl on the designed
+# tree's clock database, which that stage had passed twice under glibc.
 flow-route: flow-cts
 	test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
-	$(ROUTE_ENV) $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) route
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ROUTE_ENV) $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) \
+		$(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_MAKE) route
 
 flow-final: flow-route
 	$(FLOW_MAKE) finish
