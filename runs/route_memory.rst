@@ -76,3 +76,24 @@ What was not run
 Only pass 0 was read here. The peak and time of each complete route at the pinned count are
 recorded with the runs that made them (runs/eco_sessions.rst for both ECO rounds). Whether the
 allocator changes a routing result was not checked in these probes.
+
+The global-route stage under jemalloc
+-------------------------------------
+
+Until ae3bd94 ``make flow-route`` preloaded jemalloc for the whole ORFS ``route`` target, which
+also builds the global route. The first ``make signoff`` of the designed tree (391bdc8, clean
+clone) died there, in the slow-corner slew repair that ``flow/grt_setup.tcl`` runs before
+routing::
+
+    slew repair at the slow corner, round 1: 32 drivers over the limit, 103 upsized or buffered
+    slew repair at the slow corner, round 2: 7 drivers over the limit, 73 upsized or buffered
+    Signal 11 received
+    Command terminated by signal 11
+
+The same stage on the same clock database (equal SHA-1, af238ff1...) had passed twice under
+glibc on 8 threads (runs/grt_repair_trial.rst), and run again with jemalloc preloaded on 12
+threads it died at the same point. A fault that shows under one allocator and not the other
+points at memory used after it was freed inside OpenROAD, which glibc hides; where it lies was
+not found. Since ae3bd94 only the detailed route preloads jemalloc: the global-route stage and
+the fill step run under glibc on ``FLOW_THREADS`` (8), and the detailed route under jemalloc on
+``ROUTE_THREADS`` (12).
