@@ -22,11 +22,16 @@ puts "eco: before, setup $setup_before, hold $hold_before"
 # and every slew and capacitance limit gets no round: the session writes the figures to
 # 5_eco_none.txt and writes no block. Read this way, hold lay up to 4.5 ps above sign-off's
 # reading of the same block (+3.7 ps against -0.8 ps at FF on the sixth pass's first ECO block,
-# runs/signoff_sixth.rst), and setup below it (+1.5 ps against +9.4 ps).
+# runs/signoff_sixth.rst), and setup below it (+1.5 ps against +9.4 ps). Slew is counted
+# against sign-off's limit, the library's 320 ps, not against the 260 ps that the flow's SDC
+# gives the repairs: on release 1.1's routed block 1,302 pins were over 260 ps.
+set_max_transition 320 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
-puts "eco: before, $violators slew and capacitance violators"
+puts "eco: before, $violators pins over sign-off's slew or capacitance limits"
+# Back to the flow's target for the repairs (constraints/oei_flow.sdc, SLEW MARGIN).
+set_max_transition 260 [current_design]
 if {$setup_before >= $::env(ECO_SKIP_SETUP) && $hold_before >= $::env(ECO_SKIP_HOLD) && $violators == 0} {
   set stream [open $::env(RESULTS_DIR)/5_eco_none.txt w]
   puts $stream "setup $setup_before ps, hold $hold_before ps, $violators slew and capacitance violators"

@@ -1,0 +1,81 @@
+Release 1.1: make signoff from a clean clone
+============================================
+
+``make signoff`` ran in one piece in a clean clone of commit ae3bd94, under an empty build
+folder, on this project's kind of machine (15 cores, 48,330 MB). The clone was not touched while
+it ran. Two earlier starts of the same target are listed at the end; each was stopped and the
+cause mended before this one began.
+
+Flow
+----
+
+Stage times (the flow's own ``Elapsed time`` lines; 8 threads, the detailed route 12)::
+
+    synthesis                 6:13   (1_1, 1_2, 1_synth)
+    floorplan                 4:07
+    placement                20:09   (global placement 9:51, resize 4:39, detailed 4:36)
+    clock tree               27:40   (flow/cts_setup.tcl and flow/cts_finish.tcl, peak 3.2 GB)
+    global route             27:55   (with the timing and slew repairs, peak 5.2 GB)
+    detailed route           35:53   (12 threads, jemalloc, peak 21,181,108 KB)
+    fill, final report, GDS  12:12
+
+The placement and clock databases equal those of the earlier trials bit for bit (SHA-1 of
+``3_place.odb`` d03ffbcd..., of ``4_cts.odb`` af238ff1...), so the flow repeats at its pinned
+thread counts.
+
+Clock tree (the hook's checks, placement parasitics)::
+
+    cts: sinks by cells above them (after the repairs): 7 15770
+    cts: sinks at SS 318.4 to 367.1 ps against a target of 345.0 +- 40 ps (after the repairs), 0 outside, 0 over 60 ps of slew
+    cts: register port flops behind the test clock mux at SS 298.5 to 345.5 ps (shift)
+
+Global route (runs/grt_repair_trial.rst gives the trials of this stage)::
+
+    grt: before the timing repair
+    worst slack max -52.99
+    worst slack min -7.38
+    [INFO RSZ-0094] Found 54 endpoints with setup violations.
+    [INFO RSZ-0046] Found 278 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    grt: slew and load violators after pass 1: 16
+    grt: slew and load violators after pass 2: 0
+    grt: after the repairs
+    worst slack max 11.51
+    worst slack min 6.99
+
+Detailed route, six passes to no violation, on 12 threads with jemalloc::
+
+    [INFO DRT-0199]   Number of violations = 45524.
+    [INFO DRT-0267] cpu time = 01:43:17, elapsed time = 00:09:13, memory = 4619.24 (MB), peak = 20637.05 (MB)
+    [INFO DRT-0199]   Number of violations = 9033.
+    [INFO DRT-0199]   Number of violations = 7616.
+    [INFO DRT-0199]   Number of violations = 262.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    Elapsed time: 35:53.46[h:]min:sec. CPU time: user 22855.84 sys 489.88 (1084%). Peak memory: 21181108KB.
+
+The peak (20.2 GiB) leaves 27.6 GB of the machine. Release 1.0's base route on the same
+placement took 2:03:09 at the same thread count under glibc with a peak of 48,733,972 KB
+(47,604 violations after pass 0, eight passes).
+
+The flow's final report read setup +15.63 ps and no negative slack.
+
+ECO stage
+---------
+
+The ECO's repair session read the routed block with its own parasitics::
+
+    eco: before, setup 15.6, hold 0.5
+    eco: before, 1302 slew and capacitance violators
+
+Hold (0.5 ps against ``ECO_SKIP_HOLD`` = 5) and the 1,302 pins over a slew or capacitance limit
+called for a round. After global routing the same checks had found no violator, so the routed
+wires, not the repair's reach, set them::
+
+    slew repair at the slow corner, round 1: 88 drivers over the limit, 264 upsized or buffered
+    slew repair at the slow corner, round 2: 1 drivers over the limit, 1 upsized or buffered
+    [INFO RSZ-0046] Found 17 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    eco: 644 cells new, moved or resized; 1564 nets of their neighbours added
+    eco: 15 nets with a wire cut on one of their own pins
+    eco: 2934 nets touched, 1578 of them unrouted
