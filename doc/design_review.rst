@@ -383,8 +383,10 @@ trees*, read with placement parasitics.
      - serious
      - The hook and the clock report both set ``set_wire_rc -clock -layer M5``, and the trial is
        held to 350 ps on its latest sink.
-     - Trial insertion at SS, TT and FF.
-     - open: 367.1 ps at SS on ``dt7``
+     - Trial insertion at SS, TT and FF; ``scripts/clock_report.tcl`` on the routed block of
+       release 1.1's ``make signoff`` with its SPEF: 332.8 ps at SS, 271.3 at TT, 240.3 at FF
+       (runs/release_1_1.rst).
+     - closed by run
    * - C10
      - The skew budget missed tap-net spread, tap size limits, light stages, pockets, lone macro
        leaves and the mux branch.
@@ -393,8 +395,9 @@ trees*, read with placement parasitics.
        every sink (48.7 ps at SS on ``dt7``), with the routing and corner items kept apart. The
        hook fails a sink more than 40 ps from the target.
      - Hook window check; the flow's clock stage with its repairs at 520d326 (0 sinks outside
-       318.4 to 367.1 ps at SS).
-     - open: not routed
+       318.4 to 367.1 ps at SS); ``scripts/clock_report.tcl`` on the routed block of release
+       1.1's ``make signoff``: 49.8 ps at SS, 43.1 at TT, 40.9 at FF (runs/release_1_1.rst).
+     - closed by run
    * - C11
      - A macro whose branch has no other sink in its region stands alone under a stage of its
        own, 40 ps early.
@@ -417,8 +420,10 @@ trees*, read with placement parasitics.
      - No clock layer range is set. The distribution nets get the ``clock_trunk`` spacing rule,
        and every clock net routes on M2 to M7.
      - ``flow/grt_setup.tcl``. The global route of the flow's stage at 520d326 put the
-       distribution's guides on M4 and M5, not M6 and M7 as the model assumed.
-     - open: not routed, and no per-net layer range for the distribution
+       distribution's guides on M4 and M5, not M6 and M7 as the model assumed. Routed on M2 to
+       M7 in release 1.1's ``make signoff``, the tree met insertion and skew at every corner
+       (runs/release_1_1.rst).
+     - closed by run; no per-net layer range for the distribution (not needed for the targets)
    * - C14
      - The seven-cell check passed every delay fault, the port list did not fail, and the sink
        count disagreed with itself.

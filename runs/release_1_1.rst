@@ -60,6 +60,29 @@ placement took 2:03:09 at the same thread count under glibc with a peak of 48,73
 
 The flow's final report read setup +15.63 ps and no negative slack.
 
+Routed clock tree
+-----------------
+
+``scripts/clock_report.tcl`` (the clock steps of ``make signoff``) on the routed base block with
+its SPEF, each corner in a session of its own, run beside the ECO round from the same build
+folder::
+
+    CLOCK SS PASS: insertion 332.8 ps (limit 350), skew 49.8 ps (limit 80)
+    CLOCK TT PASS: insertion 271.3 ps (limit 350), skew 43.1 ps (limit 80)
+    CLOCK FF PASS: insertion 240.3 ps (limit 350), skew 40.9 ps (limit 80)
+    PORTS SS PASS: 0 of 413 port registers further than 30 ps from the mean of 285.5 ps, worst -6.2 ps at u_result_out/rs_data[66]$_DFFE_PP_/CLK
+    PORTS TT PASS: 0 of 413 port registers further than 30 ps from the mean of 232.0 ps, worst +4.8 ps at u_result_out/rs_tag[11]$_SDFFE_PP0P_/CLK
+    PORTS FF PASS: 0 of 413 port registers further than 30 ps from the mean of 204.9 ps, worst +8.0 ps at u_result_out/rs_tag[11]$_SDFFE_PP0P_/CLK
+
+At SS the latest sink is the write clock of scratch bank 2 (332.8 ps) and the earliest a staging
+flop of the register port (283.1 ps); flops span 283.1 to 332.7 ps and the 18 macro pins 305.2
+to 332.8 ps. Clock pin slew is at most 32.1 ps at TT (0 pins over 60 ps). The tree has 1,548
+cells (1,304 buffers, 243 clock gates) and 12.3 / 14.0 / 19.0 mW of clock power at SS / TT /
+FF. With placement parasitics the hook read 318.4 to 367.1 ps at SS, 34.3 ps more insertion
+than routed; on release 1.0 the placement estimate had read about 28 ps more than routed. Release
+1.0's routed tree read 367.6 / 305.7 / 275.7 ps of insertion and 92.6 / 93.2 / 95.3 ps of skew
+(runs/signoff_sixth.rst).
+
 ECO stage
 ---------
 
