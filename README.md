@@ -4,7 +4,7 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 **Release 1.0. The design is not signed off.** The sign-off command passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, runs/signoff_sixth.rst; the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, runs/release.rst), but three of the project's own checks fail, so `make signoff` does not pass. The clock tree misses its insertion delay (367.6 ps at SS against 350) and skew (92.6 ps against 80) after eight attempts, and the lanes wait on the Boys unit (R7, 301 missed body starts). Each stands in `signoff/pending` with its figure and under Open items. As the specification provides for targets missed after several attempts, the hand-off and this release go on from the best routed database, the sixth pass's `eco2` block. Release 1.0 is commit 038ff38.
 
-**Towards release 1.1.** `make signoff` of release 1.0 did not complete on a 48 GB machine without swap (Open items). The ECO stage now repairs and routes in separate sessions, the route sessions preload jemalloc, and nets that the router left cut on their own pins are routed again, which removed the cause of release 1.0's DRT-1231 stops: both ECO rounds of release 1.0's block then routed to 0 violations in one session each, with peaks of 41.0 and 41.1 GB (runs/route_memory.rst, runs/eco_sessions.rst). The clock tree is now built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. On the sixth pass's placement its best trial reads 367.1 / 48.7 ps of insertion / skew at SS, 304.0 / 46.7 at TT and 272.9 / 48.0 at FF with placement parasitics (release 1.0's tree read 396.0 / 93.4 at SS the same way), with 1,304 buffers and 14.2 mW of clock power at TT against 18.7 mW (runs/clock_designed_trial.rst). That tree has not been routed yet, so the table below still gives release 1.0's figures.
+**Towards release 1.1.** The clock tree is now built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed in `make signoff` of ae3bd94 from a clean clone, it meets both clock targets at every corner: insertion 332.8 / 271.3 / 240.3 ps and skew 49.8 / 43.1 / 40.9 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS; runs/release_1_1.rst). The flow now repairs timing after global routing and routes once; the base detailed route took 35:53 on 12 threads with a peak of 21.2 GB (release 1.0: 2:03:09 and 48.7 GB), and an ECO round runs only where the routed block misses. That run's ECO round and sign-off had not ended when this was written, so the table below still gives release 1.0's figures and the block is not yet signed off (Open items).
 
 ![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
 
@@ -93,13 +93,13 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- Clock tree (own check): release 1.0's routed tree reads 367.6 ps of insertion at SS against 350 and 92.6 / 93.2 / 95.3 ps of skew at SS / TT / FF against 80 (runs/signoff_sixth.rst). The designed tree that replaces it (attempt 9 of runs/clock_attempts.rst) reads 367.1 / 304.0 / 272.9 ps of insertion and 48.7 / 46.7 / 48.0 ps of skew at SS / TT / FF with placement parasitics, built by the flow's clock stage with its repairs from the sixth pass's placement (runs/clock_designed_trial.rst), so it meets skew but not insertion at SS before routing. The distribution reaches a tap at about 230 ps at SS with every clock wire priced as M5, which the placement estimate does (the distribution routes on M6 and M7), and the latest sinks are the scratch banks, whose two clock pins share one leaf. The tree has not been routed, and the flow's global route, the gating checks on the cloned gates after routing and the routed clock figures are still to come.
+- `make signoff` in one piece: the run of ae3bd94 from a clean clone completed the flow in 2:14 (through the final report and the GDS) and went on into the first ECO round, which the routed block called for with hold at +0.5 ps against the 5 ps at which a round is skipped and 1,302 pins over the flow's 260 ps slew target (runs/release_1_1.rst). Its result is not in this release's figures yet. Since then the ECO gate counts slew against sign-off's 320 ps and the global-route hold margin is 15 ps (f9ea68f), so that the routed block needs no round; that has not been run.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
 - Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
 - The hand-off read-back did not load the netlists or the SDC copies, timed only mode `func` from the models, and routed no top to the abstract (runs/handoff_readback.rst). The timing models read hold 11 to 70 ps better than the flat layout, so a top must keep its own margin at the block's ports (doc/integration.rst, Port timing).
-- `make signoff` of release 1.0 did not complete on a machine of this project's kind (15 cores, 48,330 MB, no swap), run from a clean clone of 038ff38. The base detailed route reached 0 violations (47,604 after pass 0, as on the sixth pass) in 2:03:09 with `Peak memory: 48733972KB`, 740 MB short of the machine. The first ECO round's session (flow/eco.tcl, 12 threads) was then killed by the kernel for want of memory in pass 0 of its detailed route, after `Completing 50% with 8254 violations` (its memory line read 46,639.54 MB at 30% of pass 0, against 24,766 MB at 10%), and `make flow-eco-route` stopped with `eco: no routed block and no new pin without access`, so the ECO blocks, the views, the sign-off run and every own check after them failed for want of a database. The ECO stage reported the killed router as a missing pin-access case. The ECO stage now routes in a new session with jemalloc and reroutes nets cut on their own pins: both ECO rounds of release 1.0's block then routed in one session each (no DRT-1231), with peaks of 41,019 and 41,129 MB, which leave 7.2 to 7.3 GB of the machine, short of the 8 GiB goal. The router's batch sets most of the peak; on 6 threads the ECO's route session peaked at 39.7 GB in pass 0 (8.6 GB left), so the ECO routes are now pinned to 6 threads at twice the route time (runs/route_memory.rst, runs/eco_sessions.rst), and a complete route at that count has not been run. `make signoff` has not yet been run in one piece with these changes.
+- `make signoff` of release 1.0 did not complete on a machine of this project's kind (15 cores, 48,330 MB, no swap), run from a clean clone of 038ff38. The base detailed route reached 0 violations (47,604 after pass 0, as on the sixth pass) in 2:03:09 with `Peak memory: 48733972KB`, 740 MB short of the machine. The first ECO round's session (flow/eco.tcl, 12 threads) was then killed by the kernel for want of memory in pass 0 of its detailed route, after `Completing 50% with 8254 violations` (its memory line read 46,639.54 MB at 30% of pass 0, against 24,766 MB at 10%), and `make flow-eco-route` stopped with `eco: no routed block and no new pin without access`, so the ECO blocks, the views, the sign-off run and every own check after them failed for want of a database. The ECO stage reported the killed router as a missing pin-access case. The ECO stage now routes in a new session with jemalloc and reroutes nets cut on their own pins: both ECO rounds of release 1.0's block then routed in one session each (no DRT-1231), with peaks of 41,019 and 41,129 MB, which leave 7.2 to 7.3 GB of the machine, short of the 8 GiB goal. The router's batch sets most of the peak; on 6 threads the ECO's route session peaked at 39.7 GB in pass 0 (8.6 GB left), so the ECO routes are now pinned to 6 threads at twice the route time (runs/route_memory.rst, runs/eco_sessions.rst), and a complete route at that count has not been run on release 1.0's block. The designed tree's base route then peaked at 21.2 GB on 12 threads and its first ECO route at 19.4 GB in pass 0 on 6 threads (runs/release_1_1.rst).
 - The release run and the sign-off run ran in a clean clone at 6d3468f, whose flow and ECO stages were continued twice (runs/release.rst); `make signoff` was not repeated in one piece. Its flow was started again from a clean checkout of a02f9f2 at the same thread counts, and the routed block and the first ECO round's block came out equal to the sixth pass's (DEF, netlist and SPEF, runs/release.rst); the second ECO round matched up to its stop on the same pin without access, where the repeat was stopped, and the rest of it, the sign-off run and the own checks were not repeated. At the release commit, the flow's files differ from those that each stage ran with only in comments, and the make files and hand-off scripts also in the `make handoff` target and one SPEF per corner (with which the views were rebuilt and read back in the clone, unchanged); the files that sign-off reads are unchanged apart from the wording of two own rows' reasons in signoff/pending.
 - In the clone the `lock` check had no reference copy of the locked limits to compare with and was not applicable; in the working checkout `signoff run --only lock` passes (2 of 2 items), and CI runs it.
