@@ -1338,6 +1338,12 @@ Trial ``dt7`` misses the budget by 17.1 ps at SS. Its root and first H carry the
 (5.7 ps over the unsized tree), and its latest sinks are the scratch banks, whose two clock pins
 share one leaf at its largest size. At TT and FF it reads 304.0 and 272.9 ps.
 
+Routed, the same tree meets the budget: on the routed block of release 1.1's ``make signoff``
+with its SPEF, ``scripts/clock_report.tcl`` reads 332.8 ps at SS (still the write clock of
+scratch bank 2), 271.3 ps at TT and 240.3 ps at FF, and a skew of 49.8, 43.1 and 40.9 ps
+(runs/release_1_1.rst). The placement estimate thus carried 34.3 ps of routing margin at SS, more
+than the trial's budget assumed.
+
 Skew budget
 -----------
 
