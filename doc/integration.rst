@@ -236,44 +236,53 @@ to every flip-flop and macro. The specification allows at most 350 ps of inserti
 late arrivals with the 5% derate of the SDC, from ``scripts/clock_report.tcl`` on the extracted
 layout.
 
+The tree of release 1.1 is built by design (*Bengbu-OEI specification*, section Clock tree): a
+trunk from the pin, two H levels to 16 region taps, two-stage local trees, cloned clock gates
+and macro leaves, every sink seven cells from the pin. The table gives it on the routed block of
+release 1.1's ``make signoff`` (commit ae3bd94, first ECO round, variant ``eco``), read by
+``scripts/clock_report.tcl`` with that block's SPEF, one corner a session
+(``runs/release_1_1.rst``). The last column gives release 1.0's routed tree (the sixth pass's
+``eco2`` block, ``runs/signoff_sixth.rst``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 28
+   :widths: 12 13 11 13 14 37
 
    * - Corner
      - Insertion (ps)
      - Skew (ps)
      - Earliest (ps)
      - Mean arrival (ps)
-     - Fifth pass: insertion / skew / mean arrival (ps)
+     - Release 1.0: insertion / skew / mean arrival (ps)
    * - SS
-     - 367.6
-     - 92.6
-     - 275.0
-     - 274.5
-     - 366.1 / 106.3 / 272.5
+     - 333.0
+     - 49.9
+     - 283.1
+     - 285.5
+     - 367.6 / 92.6 / 274.5
    * - TT
-     - 305.7
-     - 93.2
-     - 212.6
-     - 224.1
-     - 303.0 / 95.6 / 222.4
+     - 271.4
+     - 43.2
+     - 228.2
+     - 232.0
+     - 305.7 / 93.2 / 224.1
    * - FF
-     - 275.7
-     - 95.3
-     - 180.5
-     - 199.0
-     - 275.6 / 94.2 / 197.3
+     - 240.4
+     - 41.0
+     - 199.4
+     - 204.9
+     - 275.7 / 95.3 / 199.0
 
-Insertion, skew and earliest arrival are from the clock steps of ``make signoff`` on the sixth
-pass (``runs/signoff_sixth.rst``). The latest sink is the first stage of the core reset
-synchronizer and the earliest a register of the result port (``u_result_out``). On that layout
-the insertion delay meets 350 ps at TT and FF and misses it at SS by 17.6 ps, and the skew
-misses 80 ps at every corner, by 12.6 to 15.3 ps. Both are open items of the block
-(``runs/clock_attempts.rst`` lists what limits them). The chip tree must balance against the
-mean arrival in the table, not against the latest sink. The mean arrival is the average clock
-arrival over the registers, without a driver on the clock pin, as each Liberty model states in
-its header (``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget.
+The latest sink at every corner is the write clock of scratch bank 2 and the earliest a staging
+flop of the register port (``u_reg_port.u_core``). Flops span 283.1 to 332.4 ps at SS and the 18
+macro clock pins 305.3 to 333.0 ps. Both targets are met at every corner. Clock pin slew is at most 32.1 ps at TT.
+The chip tree must balance against the mean arrival in the table, not against the latest sink.
+The mean arrival is the average clock arrival over the registers, without a driver on the clock
+pin, as each Liberty model states in its header (``runs/handoff_readback.rst``). It is the
+reference of every ``clk`` port budget, and every port register of the north edge lies within
+8.0 ps of it at every corner. The hand-off views in ``handoff/`` are still release 1.0's, so
+their headers give release 1.0's mean arrivals until the views of the signed-off block replace
+them.
 
 ``reg_clk`` enters on the west edge at about 50 um. It is a 100 MHz clock asynchronous to
 ``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the sixth pass

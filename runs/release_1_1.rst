@@ -102,3 +102,28 @@ wires, not the repair's reach, set them::
     eco: 644 cells new, moved or resized; 1564 nets of their neighbours added
     eco: 15 nets with a wire cut on one of their own pins
     eco: 2934 nets touched, 1578 of them unrouted
+
+The repair session took 4:24 (12:36:06 to 12:40:30 by its files). Its route session, a new one
+from the saved global route on 6 threads with jemalloc, found no wire cut on its own pin
+(``SPLIT PIN WIRES: 0``), met no DRT-1231 and routed in ten passes to no violation::
+
+    [INFO DRT-0199]   Number of violations = 23382.
+    [INFO DRT-0267] cpu time = 01:23:14, elapsed time = 00:14:45, memory = 4253.49 (MB), peak = 19435.39 (MB)
+    [INFO DRT-0199]   Number of violations = 4968.
+    [INFO DRT-0199]   Number of violations = 3833.
+    [INFO DRT-0199]   Number of violations = 734.
+    [INFO DRT-0199]   Number of violations = 179.
+    [INFO DRT-0199]   Number of violations = 40.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:04:29, elapsed time = 00:34:47, memory = 4254.40 (MB), peak = 19435.39 (MB)
+
+The session took 43 minutes (12:41:14 to 13:24:15) with a peak of 19.4 GB, which leaves 28.9 GB
+of the machine; release 1.0's rounds had peaked at 39.7 to 41.1 GB. On the first ECO block the
+clock report reads as on the base block (the ECO keeps the clock nets' wires)::
+
+    CLOCK SS PASS: insertion 333.0 ps (limit 350), skew 49.9 ps (limit 80)
+    CLOCK TT PASS: insertion 271.4 ps (limit 350), skew 43.2 ps (limit 80)
+    CLOCK FF PASS: insertion 240.4 ps (limit 350), skew 41.0 ps (limit 80)
