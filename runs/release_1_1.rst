@@ -127,3 +127,18 @@ clock report reads as on the base block (the ECO keeps the clock nets' wires)::
     CLOCK SS PASS: insertion 333.0 ps (limit 350), skew 49.9 ps (limit 80)
     CLOCK TT PASS: insertion 271.4 ps (limit 350), skew 43.2 ps (limit 80)
     CLOCK FF PASS: insertion 240.4 ps (limit 350), skew 41.0 ps (limit 80)
+
+Second ECO round
+----------------
+
+The second round's repair session read the first ECO block with its own parasitics::
+
+    eco: before, setup 15.7, hold 5.1
+    eco: before, 52 slew and capacitance violators
+    eco: 562 cells new, moved or resized; 2045 nets of their neighbours added
+    eco: 0 nets with a wire cut on one of their own pins
+    eco: 3196 nets touched, 2044 of them unrouted
+
+Setup and hold met the gate; the 52 pins over the flow's 260 ps slew target called for the round.
+Counted against sign-off's 320 ps, as the gate does since f9ea68f, they may not have; that count
+was not made on this block.
