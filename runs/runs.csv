@@ -55,3 +55,7 @@ route_memory_probes,pass 0 of release 1.0's base detailed route under glibc and 
 eco_sessions_1,first ECO round on release 1.0's base block in separate repair and route sessions (af713b3): 0 violations in one route session; peak 41.0 GB; finish continued by hand after a script fault,,,,,0,,eco_sessions.rst
 eco_sessions_2,second ECO round from that block (6f92f64): 0 violations in one route session without DRT-1231; peak 41.1 GB; final report setup +6.17 ps,0.0062,0.0,0.0066,,0,,eco_sessions.rst
 designed_tree_cts,the flow's clock stage with the designed tree and its repairs on the sixth pass's placement (520d326): 367.1/48.7 ps at SS,0.0012,0.0,0.0050,,,,clock_designed_trial.rst
+grt_repair_trial,global-route stage with timing repair on the designed tree's clock database (4c85428; second slew pass in a session of its own),0.0115,0.0,0.0070,0,,,grt_repair_trial.rst
+netlist_readback_1_0,final netlist and SDC copies of release 1.0's views read back in OpenSTA: NETLIST READBACK PASS (functional mode within 0.65 ps of sign-off),,,,,,,netlist_readback.rst
+release_1_1_flow,make signoff of ae3bd94 from a clean clone: flow through the routed block (detailed route 35:53 on 12 threads; peak 21.2 GB),0.0156,0.0,,0,0,,release_1_1.rst
+release_1_1_eco,first ECO round of that run (route 43 min on 6 threads; peak 19.4 GB; slack as the second round read it before rerouting),0.0157,,0.0051,,0,,release_1_1.rst
