@@ -6,7 +6,7 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 **Towards release 1.1.** The clock tree is now built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed in `make signoff` of ae3bd94 from a clean clone, it meets both clock targets at every corner: insertion 332.8 / 271.3 / 240.3 ps and skew 49.8 / 43.1 / 40.9 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS; runs/release_1_1.rst). The flow now repairs timing after global routing and routes once; the base detailed route took 35:53 on 12 threads with a peak of 21.2 GB (release 1.0: 2:03:09 and 48.7 GB), and an ECO round runs only where the routed block misses. That run's ECO round and sign-off had not ended when this was written, so the table below still gives release 1.0's figures and the block is not yet signed off (Open items).
 
-![sixth pass, routed with its second ECO round](runs/layout_sixth_pass.png)
+![release 1.1 candidate: the designed tree's routed block after the first ECO round of ae3bd94, cells coloured by unit](runs/layout_release_1_1.png)
 
 ## Targets and results
 
