@@ -142,3 +142,34 @@ The second round's repair session read the first ECO block with its own parasiti
 Setup and hold met the gate; the 52 pins over the flow's 260 ps slew target called for the round.
 Counted against sign-off's 320 ps, as the gate does since f9ea68f, they may not have; that count
 was not made on this block.
+
+Sign-off on the routed base block
+---------------------------------
+
+Beside the ECO rounds, the sign-off command ran on the base block, routed without any ECO
+(``signoff run signoff/oei.toml -j 8 -D variant=base`` from the same clone, into a folder of its
+own, without the hand-off views)::
+
+    SIGNOFF FAIL oei (not signed off): 26 passed; failed: electrical, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
+    FAIL  electrical   5 of 13 items passed, 715 s
+            fail slew/func/SS: 45 pins over; worst u_boys/u_engine/_14173_/B1 0.3555 ns (at most 0.32), u_boys/u_engine/_13625_/A2 0.3554 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst u_boys/u_engine/_16437_/Y 23.66 fF (at most 23.04)
+    PASS  slack        36 of 36 items passed, 720 s
+    PASS  clocks       13 of 13 items passed, 1524 s
+    PASS  equiv        6 of 6 items passed, 950 s
+    PASS  rtl          6 of 6 items passed, 1826 s
+    PASS  drc          3 of 3 items passed, 2338 s
+    PASS  routing      6 of 6 items passed, 2418 s
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 3926, recorded as 3516 (within 0.02)
+            fail power_mw: 123.47, recorded as 126.31 (within 2.53)
+
+Setup meets by +14.8 ps at SS (``rs_ready`` into ``u_result_out/rs_data[44]``) and hold by
++0.47 ps at FF (``u_work_in/charge_ce`` into the charge memory's ``ce_in``), in both modes; hold
+reads +21.2 ps at SS and +12.6 ps at TT. So with timing repaired after global routing the
+routed block meets timing without an ECO, and what is left for the ECO is 45 pins over the
+library's 320 ps slew and one over its capacitance, all in the Boys engine. The equivalence and
+RTL checks pass on the routed netlist with the cloned clock gates. ``rebuilt`` failed because
+this run had no hand-off views, and ``record`` because the recorded figures are release 1.0's
+(a sign-off run with ``--record`` on the final block rewrites them). Power reads 123.47 mW at
+TT, 11.40 mW of it in the clock, against 126.31 mW on release 1.0. IR drop reads 1.76%.
