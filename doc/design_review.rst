@@ -336,8 +336,9 @@ trees*, read with placement parasitics.
        flow's repair after the tree, which the trial does not run.
      - Equivalence trial (PASS equiv, PASS rtl), trial sizing lines; the flow's clock stage at
        520d326 met setup at SS with placement parasitics after repair (+1.2 ps, worst at the
-       enable of a lane gate copy).
-     - open: gating checks after routing not run
+       enable of a lane gate copy); sign-off on the routed base block of release 1.1's
+       ``make signoff``: equiv 6 of 6, rtl 6 of 6, clocks 13 of 13 (runs/release_1_1.rst).
+     - closed by run
    * - C4
      - A result word gate at the tap came 27 ps before far first stages of the same tap, and tap
        13 with 30 first stages ran 12 ps late at the largest size.

@@ -93,7 +93,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- `make signoff` in one piece: the run of ae3bd94 from a clean clone completed the flow in 2:14 (through the final report and the GDS) and went on into the first ECO round, which the routed block called for with hold at +0.5 ps against the 5 ps at which a round is skipped and 1,302 pins over the flow's 260 ps slew target (runs/release_1_1.rst). Its result is not in this release's figures yet. Since then the ECO gate counts slew against sign-off's 320 ps and the global-route hold margin is 15 ps (f9ea68f), so that the routed block needs no round; that has not been run.
+- `make signoff` in one piece: the run of ae3bd94 from a clean clone completed the flow in 2:14 (through the final report and the GDS) and went on into the first ECO round, which the routed block called for with hold at +0.5 ps against the 5 ps at which a round is skipped and 1,302 pins over the flow's 260 ps slew target (runs/release_1_1.rst). Beside it, sign-off on its routed base block, without ECO, passed slack (setup +14.8 ps at SS, hold +0.47 ps at FF, both modes), clocks, equiv, rtl, DRC, LVS, routing and IR, and failed electrical on 45 pins over 320 ps of slew and one over capacitance in the Boys engine, which the ECO round repairs, and rebuilt and record, which follow the views and the recorded figures of release 1.0. The run's own sign-off verdict is not in this release's figures yet. Since then the ECO gate counts slew against sign-off's 320 ps and the global-route hold margin is 15 ps (f9ea68f), so that the routed block needs no round; that has not been run.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
 - Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
