@@ -101,9 +101,11 @@ CLOCK_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check-clock-$(corner))
 # by side, SIGNOFF_JOBS at a time.
 SIGNOFF_SERIAL = signoff-flow handoff-views
 SIGNOFF_PARALLEL = signoff-run $(CLOCK_CHECKS) check-slvt check-reset-x check-scan-shift \
-	check-floorplan check-pace check-bump-sources ir-map ir-map-peak handoff-readback
-# The netlist read-back compares with the sign-off run's report, so it comes last.
-SIGNOFF_LAST = netlist-readback
+	check-floorplan check-pace check-bump-sources handoff-readback
+# The IR maps take each instance's power from the sign-off run's power table, and the netlist
+# read-back compares with its report, so they come after it. Run beside it, in make signoff of
+# ae3bd94, the IR map at 1.25 times found no table yet and stopped (PSM-0029).
+SIGNOFF_LAST = ir-map ir-map-peak netlist-readback
 SIGNOFF_STEPS = $(SIGNOFF_SERIAL) $(SIGNOFF_PARALLEL) $(SIGNOFF_LAST)
 SIGNOFF_JOBS = 3
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
