@@ -238,11 +238,12 @@ layout.
 
 The tree of release 1.1 is built by design (*Bengbu-OEI specification*, section Clock tree): a
 trunk from the pin, two H levels to 16 region taps, two-stage local trees, cloned clock gates
-and macro leaves, every sink seven cells from the pin. The table gives it on the routed block of
-release 1.1's ``make signoff`` (commit ae3bd94, first ECO round, variant ``eco``), read by
-``scripts/clock_report.tcl`` with that block's SPEF, one corner a session
-(``runs/release_1_1.rst``). The last column gives release 1.0's routed tree (the sixth pass's
-``eco2`` block, ``runs/signoff_sixth.rst``).
+and macro leaves, every sink seven cells from the pin. The table gives it on the final block of
+release 1.1's ``make signoff`` (commit ae3bd94, second ECO round, variant ``eco2``): insertion,
+skew and earliest arrival from the run's clock steps (``scripts/clock_report.tcl`` with the
+block's SPEF, one corner a session), and the mean arrival from the header of each Liberty model
+of the run's hand-off views (``runs/release_1_1.rst``). The last column gives release 1.0's
+routed tree (the sixth pass's ``eco2`` block, ``runs/signoff_sixth.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -255,38 +256,38 @@ release 1.1's ``make signoff`` (commit ae3bd94, first ECO round, variant ``eco``
      - Mean arrival (ps)
      - Release 1.0: insertion / skew / mean arrival (ps)
    * - SS
-     - 333.0
-     - 49.9
-     - 283.1
-     - 285.5
+     - 332.9
+     - 49.7
+     - 283.2
+     - 271.9
      - 367.6 / 92.6 / 274.5
    * - TT
-     - 271.4
-     - 43.2
-     - 228.2
-     - 232.0
+     - 271.3
+     - 43.0
+     - 228.3
+     - 223.1
      - 305.7 / 93.2 / 224.1
    * - FF
      - 240.4
-     - 41.0
-     - 199.4
-     - 204.9
+     - 40.8
+     - 199.5
+     - 198.4
      - 275.7 / 95.3 / 199.0
 
 The latest sink at every corner is the write clock of scratch bank 2 and the earliest a staging
-flop of the register port (``u_reg_port.u_core``). Flops span 283.1 to 332.4 ps at SS and the 18
-macro clock pins 305.3 to 333.0 ps. Both targets are met at every corner. Clock pin slew is at most 32.1 ps at TT.
-The chip tree must balance against the mean arrival in the table, not against the latest sink.
-The mean arrival is the average clock arrival over the registers, without a driver on the clock
-pin, as each Liberty model states in its header (``runs/handoff_readback.rst``). It is the
-reference of every ``clk`` port budget, and every port register of the north edge lies within
-8.0 ps of it at every corner. The hand-off views in ``handoff/`` are still release 1.0's, so
-their headers give release 1.0's mean arrivals until the views of the signed-off block replace
-them.
+flop of the register port (``u_reg_port.u_core``). Both targets are met at every corner, and
+clock pin slew is at most 32.1 ps at TT. The chip tree must balance against the mean arrival in
+the table, not against the latest sink. The mean arrival is the average clock arrival over the
+registers, without a driver on the clock pin, as each Liberty model states in its header
+(``runs/handoff_readback.rst``). It is the reference of every ``clk`` port budget. With the
+SDC's BUFx2 driver on the pin the clock report reads it 13.6, 9.0 and 6.6 ps later (285.5, 232.1
+and 205.0 ps), and every port register of the north edge lies within 8.0 ps of that mean at
+every corner.
 
 ``reg_clk`` enters on the west edge at about 50 um. It is a 100 MHz clock asynchronous to
-``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on the sixth pass
-is 110.9 ps at SS, 86.3 ps at TT and 73.2 ps at FF. The only crossing between the two clocks is
+``clk``, and the chip declares the two clocks asynchronous. Its mean arrival on release 1.1's
+final block is 137.4 ps at SS, 105.5 ps at TT and 88.3 ps at FF (110.9, 86.3 and 73.2 ps on
+release 1.0's). The only crossing between the two clocks is
 inside the register port, and it requires ``clk`` to run more than four times as fast as
 ``reg_clk`` in functional mode. The pin loads in the SS model of the sixth pass are 5.1 fF on
 ``clk`` and 7.3 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan
