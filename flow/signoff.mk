@@ -117,7 +117,7 @@ signoff:
 	for step in $(SIGNOFF_SERIAL); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-step-$$step; done
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_PARALLEL))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_LAST))
-	@echo "sign-off variant: $(SIGNOFF_VARIANT)"; \
+	@echo "sign-off variant: $$(cat $(SIGNOFF_VARIANT_FILE) 2>/dev/null)"; \
 	failed=0; \
 	printf "\n%-18s %-6s %s\n" step result "last line of $(SIGNOFF_STEP_LOGS)/STEP.log"; \
 	for step in $(SIGNOFF_STEPS); do \
