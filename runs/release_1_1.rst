@@ -2,9 +2,65 @@ Release 1.1: make signoff from a clean clone
 ============================================
 
 ``make signoff`` ran in one piece in a clean clone of commit ae3bd94, under an empty build
-folder, on this project's kind of machine (15 cores, 48,330 MB). The clone was not touched while
-it ran. Two earlier starts of the same target are listed at the end; each was stopped and the
-cause mended before this one began.
+folder, on this project's kind of machine (15 cores, 48,330 MB), from 10:21:23 to 15:03:24
+(4:42:01): the flow, both ECO rounds, the views, the sign-off run, every own check and both
+read-backs. The clone was not touched while it ran. Two earlier starts of the same target were
+stopped and their causes mended before this one began: 6a5b54f stopped in the global-route
+repair with EST-0104 (runs/grt_repair_trial.rst), and 391bdc8 died of signal 11 in the
+global-route stage under jemalloc (runs/route_memory.rst).
+
+Result
+------
+
+The run's own table::
+
+    signoff-flow       PASS   signoff-flow: sign-off judges variant eco2
+    handoff-views      PASS
+    signoff-run        FAIL   SIGNOFF FAIL oei (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna
+    check-clock-SS     PASS   CLOCK SS PASS: insertion 332.9 ps (limit 350), skew 49.7 ps (limit 80)
+    check-clock-TT     PASS   CLOCK TT PASS: insertion 271.3 ps (limit 350), skew 43.0 ps (limit 80)
+    check-clock-FF     PASS   CLOCK FF PASS: insertion 240.4 ps (limit 350), skew 40.8 ps (limit 80)
+    check-slvt         PASS   SLVT share 23.2% of 127618 cells, ceiling 28%
+    check-reset-x      PASS   RESET X CHECK PASS on .../eco2/6_final.v
+    check-scan-shift   PASS   SCAN SHIFT CHECK PASS: 16 chains, 15752 flops on build/checks/scan_shift/eco2/6_final.v
+    check-floorplan    PASS   FLOORPLAN CHECK PASS
+    check-pace         FAIL   PACE FAIL
+    check-bump-sources PASS   BUMP SOURCES PASS: 360 feed points in signoff/oei.toml match the grid of ...
+    ir-map             PASS   IR PASS
+    ir-map-peak        FAIL   IR FAIL: the analysis stopped (exit 1): [ERROR PSM-0029] Cannot find instance u_boys/u_engine/g_misc...
+    handoff-readback   PASS   READBACK PASS
+    netlist-readback   PASS   NETLIST READBACK PASS: .../handoff/oei.v with oei_<corner>.spef and oei_<mode>.sdc, 6 sessions
+
+* Sign-off failed only ``rebuilt``: the committed Liberty models were release 1.0's, and the
+  new tree changes every clock arc (for example the clock pin's capacitance 5.07 fF against
+  2.61 fF at SS). The abstract was equal. 783d1f1 commits the run's models; ``signoff run
+  --only rebuilt -D variant=eco2`` on the same build folder then passed (4 of 4 items). A run of
+  ``make signoff`` from a clean clone of that commit has not been made, so SIGNOFF PASS from one
+  piece is still to be shown.
+* Every other group passed: slack 36 of 36 (setup +13.4 ps at SS, ``rs_ready`` into
+  ``u_result_out/rs_data[44]``; hold +12.0 ps at FF in both modes, +30.1 at SS, +18.5 at TT),
+  electrical 13 of 13 (worst slew 265.9 ps at SS against 320, worst load 22.56 fF against
+  23.04), clocks 13 of 13, equiv and rtl 6 of 6 each, DRC, LVS, routing (0 violations), IR
+  (1.77%), gate-level bench, bench, coverage and mutants. ``record`` wrote 18 figures
+  (runs/signoff.csv).
+* ``check-pace`` is R7, the listed miss.
+* ``ir-map-peak`` ran beside the sign-off run before the sign-off power table existed and
+  stopped; ``ir-map`` at 1.0 times passed two minutes later. b313d2e runs both IR maps after the
+  sign-off run. The 1.25 times figure of this block was not read.
+* The netlist read-back in functional mode agreed with sign-off within 0.55 ps::
+
+      func   SS         12.94     13.36     30.06     30.06  unannotated 0, unconstrained 2
+      func   TT        164.71    164.41     18.47     18.47  unannotated 0, unconstrained 2
+      func   FF        247.18    246.63     11.98     11.98  unannotated 0, unconstrained 2
+      shift  SS        191.49    191.49     29.17     27.80  (not compared)
+      shift  TT        393.97    393.97     20.43     16.38  (not compared)
+      shift  FF        509.07    509.07     12.31     11.98  (not compared)
+
+* The step table printed ``sign-off variant: none``, read before the flow had written the file;
+  783d1f1 reads it when the table is printed.
+
+Memory: every detailed route of the run left more than 8 GiB free. The peaks were 21.2 GB (base,
+12 threads), 19.4 GB (first ECO round, 6 threads) and 19.4 GB (second round, 6 threads).
 
 Flow
 ----
@@ -173,3 +229,7 @@ RTL checks pass on the routed netlist with the cloned clock gates. ``rebuilt`` f
 this run had no hand-off views, and ``record`` because the recorded figures are release 1.0's
 (a sign-off run with ``--record`` on the final block rewrites them). Power reads 123.47 mW at
 TT, 11.40 mW of it in the clock, against 126.31 mW on release 1.0. IR drop reads 1.76%.
+
+The second round's route session took 34 minutes (13:39 to 14:13 by its files; detailed route
+27:46, peak 19,441 MB) to no violation, and the step ``signoff-flow`` ended at 14:22:24, 4:01
+after the start.
