@@ -4,7 +4,7 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 **Release 1.0. The design is not signed off.** The sign-off command passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, runs/signoff_sixth.rst; the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, runs/release.rst), but three of the project's own checks fail, so `make signoff` does not pass. The clock tree misses its insertion delay (367.6 ps at SS against 350) and skew (92.6 ps against 80) after eight attempts, and the lanes wait on the Boys unit (R7, 301 missed body starts). Each stands in `signoff/pending` with its figure and under Open items. As the specification provides for targets missed after several attempts, the hand-off and this release go on from the best routed database, the sixth pass's `eco2` block. Release 1.0 is commit 038ff38.
 
-**Towards release 1.1.** The clock tree is now built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed in `make signoff` of ae3bd94 from a clean clone, it meets both clock targets at every corner: insertion 332.8 / 271.3 / 240.3 ps and skew 49.8 / 43.1 / 40.9 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS; runs/release_1_1.rst). The flow now repairs timing after global routing and routes once; the base detailed route took 35:53 on 12 threads with a peak of 21.2 GB (release 1.0: 2:03:09 and 48.7 GB), and an ECO round runs only where the routed block misses. That run's ECO round and sign-off had not ended when this was written, so the table below still gives release 1.0's figures and the block is not yet signed off (Open items).
+**Towards release 1.1.** `make signoff` now completes in one piece from a clean clone: the run of ae3bd94 took 4:42 on a 48 GB machine, every detailed route left more than 8 GiB free (peaks 21.2, 19.4 and 19.4 GB), and sign-off on its final block failed only `rebuilt`, because the committed Liberty models were release 1.0's (`SIGNOFF FAIL oei (not signed off): 27 passed; failed: rebuilt`; runs/release_1_1.rst). 783d1f1 commits that run's models, and `rebuilt` then passes on the same block; a clean `make signoff` of that commit, which should give SIGNOFF PASS, has not been run. The clock tree is now built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed, it meets both clock targets at every corner: insertion 332.9 / 271.3 / 240.4 ps and skew 49.7 / 43.0 / 40.8 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS). The flow repairs timing after global routing and routes once (35:53 against 2:03:09), and an ECO round runs only where the routed block misses. The table below still gives release 1.0's figures unless a row names release_1_1.
 
 ![release 1.1 candidate: the designed tree's routed block after the first ECO round of ae3bd94, cells coloured by unit](runs/layout_release_1_1.png)
 
@@ -14,9 +14,9 @@ RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). 
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup, func mode | no negative slack at SS | +6.7 ps at SS (inside lane 1's FMA), +166.5 ps at TT, +235.3 ps at FF | signoff_sixth (960cb18) |
-| setup, shift mode | no negative slack | +223.0 ps at SS | signoff_sixth (960cb18) |
-| hold, both modes | no negative slack at SS, TT and FF | +2.5 ps at FF (wk_data[44] into u_work_in/beat_data[44]; +3.5 ps in shift mode), +24.2 ps at SS, +14.0 ps at TT | signoff_sixth (960cb18) |
+| setup, func mode | no negative slack at SS | +13.4 ps at SS (rs_ready into u_result_out/rs_data[44]), +164.4 ps at TT, +246.6 ps at FF | release_1_1 (ae3bd94) |
+| setup, shift mode | no negative slack | +191.5 ps at SS | release_1_1 (ae3bd94) |
+| hold, both modes | no negative slack at SS, TT and FF | +12.0 ps at FF in both modes (inside lane 1's FMA), +30.1 ps at SS, +18.5 ps at TT | release_1_1 (ae3bd94) |
 | throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | signoff_sixth (960cb18) |
 | die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | signoff_sixth (960cb18) |
 | bench | 12 runs pass bit for bit | passes (16 of 16 items) | signoff_sixth (960cb18) |
@@ -25,18 +25,18 @@ RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). 
 | gate-level bench | every run on both netlists from 3 random starts and all ones | passes (24 of 24 items) | signoff_sixth (960cb18) |
 | final netlist against synthesized and RTL | proved equal | equal; the rtl check pairs every register | signoff_sixth (960cb18) |
 | lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, open | signoff_sixth (960cb18) |
-| cells | planned about 128,000 (the architecture's first estimate was 50,000), sign-off bar 150,000 | 127,819 synthesized, 128,344 placed | signoff_sixth (960cb18) |
-| SLVT share | at most 28% of cells | 22.7% of 128,344 cells | signoff_sixth (960cb18) |
+| cells | planned about 128,000 (the architecture's first estimate was 50,000), sign-off bar 150,000 | 127,819 synthesized, 127,618 placed | release_1_1 (ae3bd94) |
+| SLVT share | at most 28% of cells | 23.2% of 127,618 cells | release_1_1 (ae3bd94) |
 | utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 57.2% final, 1.00 | signoff_sixth (960cb18) |
-| core insertion delay | at most 350 ps | 367.6 ps at SS, 305.7 at TT, 275.7 at FF (routed, SPEF) | signoff_sixth (960cb18) |
-| core clock skew | at most 80 ps | 92.6 ps at SS, 93.2 at TT, 95.3 at FF (routed, SPEF); 106.3 / 95.6 / 94.2 on the fifth pass | signoff_sixth (960cb18), signoff_fifth (0596a86) |
+| core insertion delay | at most 350 ps | 332.9 ps at SS, 271.3 at TT, 240.4 at FF (routed, SPEF); release 1.0: 367.6 / 305.7 / 275.7 | release_1_1 (ae3bd94) |
+| core clock skew | at most 80 ps | 49.7 ps at SS, 43.0 at TT, 40.8 at FF (routed, SPEF); release 1.0: 92.6 / 93.2 / 95.3 | release_1_1 (ae3bd94) |
 | clock pin slew | at most 60 ps at TT | 56.595 ps, 0 of 15,752 pins over (sign-off's clocks check, 13 of 13 items) | signoff_sixth (960cb18) |
-| signal slew and load | 320 ps, Liberty capacitance | no pin over at any corner: worst slew 258.5 ps at SS, worst load 22.38 fF at FF against 23.04 (electrical, 13 of 13 items) | signoff_sixth (960cb18) |
+| signal slew and load | 320 ps, Liberty capacitance | no pin over at any corner: worst slew 265.9 ps at SS, worst load 22.56 fF at FF against 23.04 (electrical, 13 of 13 items) | release_1_1 (ae3bd94) |
 | global routing | no overflow | no overflow on M2 to M7 | route_sixth (014f010) |
-| detailed routing | no violation | 0 violations: 8 passes in the flow, 9 in the first ECO round, 7 in the second (a new session after DRT-1231) | route_sixth, signoff_sixth (960cb18) |
+| detailed routing | no violation | 0 violations: 6 passes in the flow, 10 in the first ECO round and the second ECO round to 0, each in one session | release_1_1 (ae3bd94) |
 | DRC | no class beyond a stock block's | passes on 106 of 529 windows | signoff_sixth (960cb18) |
 | LVS | no short or open | no short, no open | signoff_sixth (960cb18) |
-| power at the (d\|d) workload | estimate | 126.3 mW at TT, 79.8 mW of it in macros with their floors | signoff_sixth (960cb18) |
+| power at the (d\|d) workload | estimate | 123.5 mW at TT, 79.8 mW of it in macros with their floors, 11.4 mW in the clock | release_1_1 (ae3bd94) |
 | static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.74% VDD, 1.77% VSS; own map 1.27% VDD, 1.30% VSS | signoff_sixth (960cb18) |
 | static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.59% VDD, 1.62% VSS | signoff_sixth (960cb18) |
 | scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | signoff_sixth (960cb18) |
@@ -93,7 +93,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- `make signoff` in one piece: the run of ae3bd94 from a clean clone completed the flow in 2:14 (through the final report and the GDS) and went on into the first ECO round, which the routed block called for with hold at +0.5 ps against the 5 ps at which a round is skipped and 1,302 pins over the flow's 260 ps slew target (runs/release_1_1.rst). Beside it, sign-off on its routed base block, without ECO, passed slack (setup +14.8 ps at SS, hold +0.47 ps at FF, both modes), clocks, equiv, rtl, DRC, LVS, routing and IR, and failed electrical on 45 pins over 320 ps of slew and one over capacitance in the Boys engine, which the ECO round repairs, and rebuilt and record, which follow the views and the recorded figures of release 1.0. The run's own sign-off verdict is not in this release's figures yet. Since then the ECO gate counts slew against sign-off's 320 ps and the global-route hold margin is 15 ps (f9ea68f), so that the routed block needs no round; that has not been run.
+- SIGNOFF PASS from one piece: `make signoff` of ae3bd94 completed in one piece (4:42) with only `rebuilt` failing in sign-off, on release 1.0's committed models (runs/release_1_1.rst). Its models are committed (783d1f1) and `rebuilt` passes with them on that block, but a clean `make signoff` of a commit with them has not been run, so release 1.1 is not yet declared and the block is not signed off. In that run the IR map at 1.25 times the workload's power ran before the sign-off power table existed and stopped (PSM-0029); b313d2e orders it after the sign-off run, and this block's 1.25 times figure was not read. f9ea68f (ECO gate against 320 ps, global-route hold margin 15 ps) and b313d2e came after the run and have not been run through the flow.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
 - Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
