@@ -15,7 +15,10 @@ layout that ``make signoff`` built from a clean clone: the flow of commit 014f01
 routing, the first ECO round of 029eb29 and the second ECO round of 960cb18, which is variant
 ``eco2`` (``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``). The last column of each
 table gives the fifth pass on the same outline for comparison (flow of commit 0596a86 with its
-ECO stage, ``runs/signoff_fifth.rst``), on which the sign-off command still failed.
+ECO stage, ``runs/signoff_fifth.rst``), on which the sign-off command still failed. The section
+Clocks and the Liberty models committed in ``handoff/`` are already those of release 1.1's final
+block (``make signoff`` of commit ae3bd94, variant ``eco2``, ``runs/release_1_1.rst``), whose
+abstract equals release 1.0's; the port timing figures below are still release 1.0's.
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 - SIGNOFF PASS from one piece: `make signoff` of ae3bd94 completed in one piece (4:42) with only `rebuilt` failing in sign-off, on release 1.0's committed models (runs/release_1_1.rst). Its models are committed (783d1f1) and `rebuilt` passes with them on that block, but a clean `make signoff` of a commit with them has not been run, so release 1.1 is not yet declared and the block is not signed off. In that run the IR map at 1.25 times the workload's power ran before the sign-off power table existed and stopped (PSM-0029); b313d2e orders it after the sign-off run, and this block's 1.25 times figure was not read. f9ea68f (ECO gate against 320 ps, global-route hold margin 15 ps) and b313d2e came after the run and have not been run through the flow.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
 - The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
-- Hold meets by 2.5 ps at FF on an input port path, with sign-off's extraction; the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
+- Hold meets by 12.0 ps at FF on release 1.1's final block (runs/release_1_1.rst); on release 1.0 it met by 2.5 ps at FF on an input port path, and the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
 - The hand-off read-back did not load the netlists or the SDC copies, timed only mode `func` from the models, and routed no top to the abstract (runs/handoff_readback.rst). The timing models read hold 11 to 70 ps better than the flat layout, so a top must keep its own margin at the block's ports (doc/integration.rst, Port timing).
