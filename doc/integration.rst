@@ -685,8 +685,9 @@ figures are the block's.
 The abstract and the three models are also committed in ``handoff/``, each with a header that
 names its generator. ``make handoff-commit`` copies the built ones there, and sign-off compares
 the committed copies with the views of the build folder (``[[rebuilt]]`` in
-``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed copies are from
-the layout of the sixth pass (variant ``eco2``).
+``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed models are from
+the final block of release 1.1's ``make signoff`` (commit ae3bd94, variant ``eco2``); the
+abstract is the same as the sixth pass's.
 
 The kit's SRAM and register file models are typical only (TT, 0.7 V, 25 C), so every figure that
 depends on macro timing at SS or FF, and hence each Liberty model, is an estimate on that model.

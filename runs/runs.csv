@@ -59,3 +59,4 @@ grt_repair_trial,global-route stage with timing repair on the designed tree's cl
 netlist_readback_1_0,final netlist and SDC copies of release 1.0's views read back in OpenSTA: NETLIST READBACK PASS (functional mode within 0.65 ps of sign-off),,,,,,,netlist_readback.rst
 release_1_1_flow,make signoff of ae3bd94 from a clean clone: flow through the routed block (detailed route 35:53 on 12 threads; peak 21.2 GB),0.0156,0.0,,0,0,,release_1_1.rst
 release_1_1_eco,first ECO round of that run (route 43 min on 6 threads; peak 19.4 GB; slack as the second round read it before rerouting),0.0157,,0.0051,,0,,release_1_1.rst
+release_1_1_signoff,make signoff of ae3bd94 in one piece (4:42) on its second ECO block (eco2): SIGNOFF FAIL on rebuilt alone (release 1.0's models); rebuilt passes with the run's models (783d1f1),0.0134,,0.0120,,0,17148,release_1_1.rst
