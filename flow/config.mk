@@ -86,9 +86,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # flow/grt_finish.tcl repairs setup and hold with the global route's parasitics, with these
 # margins in ps (the reasons are given there). With 8 ps of hold margin, release 1.1's make
 # signoff read hold +6.99 ps after global routing and +0.5 ps on the routed block (the ECO's
-# reading, against the 5 ps at which it skips a round), so routing took 6.5 ps of hold here.
+# reading, against the 5 ps at which it skips a round), so routing took 6.5 ps of hold here and
+# the first ECO round ran. A larger margin might save that round, but it gives another layout,
+# and the release's hand-off models are those of the block built with 8 ps.
 export GRT_SETUP_MARGIN = 5
-export GRT_HOLD_MARGIN = 15
+export GRT_HOLD_MARGIN = 8
 export PRE_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OEI_FLOW)/grt_finish.tcl
 export MIN_ROUTING_LAYER = M2

@@ -23,15 +23,15 @@ puts "eco: before, setup $setup_before, hold $hold_before"
 # 5_eco_none.txt and writes no block. Read this way, hold lay up to 4.5 ps above sign-off's
 # reading of the same block (+3.7 ps against -0.8 ps at FF on the sixth pass's first ECO block,
 # runs/signoff_sixth.rst), and setup below it (+1.5 ps against +9.4 ps). Slew is counted
-# against sign-off's limit, the library's 320 ps, not against the 260 ps that the flow's SDC
-# gives the repairs: on release 1.1's routed block 1,302 pins were over 260 ps.
-set_max_transition 320 [current_design]
+# against the flow's 260 ps target (constraints/oei_flow.sdc, SLEW MARGIN), 60 ps inside
+# sign-off's 320 ps: release 1.1's routed block had 1,302 pins over it and its first ECO block
+# 52, and each called a round. Counted against 320 ps, the second round might not run; but the
+# release's hand-off models come from the block with both rounds, and no run has judged the
+# block without the second.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
-puts "eco: before, $violators pins over sign-off's slew or capacitance limits"
-# Back to the flow's target for the repairs (constraints/oei_flow.sdc, SLEW MARGIN).
-set_max_transition 260 [current_design]
+puts "eco: before, $violators slew and capacitance violators"
 if {$setup_before >= $::env(ECO_SKIP_SETUP) && $hold_before >= $::env(ECO_SKIP_HOLD) && $violators == 0} {
   set stream [open $::env(RESULTS_DIR)/5_eco_none.txt w]
   puts $stream "setup $setup_before ps, hold $hold_before ps, $violators slew and capacitance violators"

@@ -7,7 +7,7 @@
 # the worst setup slack was -64.5 ps after global routing and -36.9 ps once routed and extracted,
 # and the worst hold slack -48.4 and -38.7 ps (runs/route_sixth.rst): routing gave setup about
 # 28 ps and hold about 10 ps. On the designed tree it took 6.5 ps of hold instead (+6.99 ps after
-# global routing, +0.5 ps routed, runs/release_1_1.rst), hence the hold margin in flow/config.mk.
+# global routing, +0.5 ps routed, runs/release_1_1.rst); flow/config.mk says why the margin stays.
 # The repairs run before the slew repair below and in the stock order: repair_timing outside an
 # incremental global route, then legalization inside one. Run after the slew repair's incremental
 # route, inside another, repair_timing stopped with EST-0104 (inconsistent parasitics state).
