@@ -16,9 +16,9 @@ routing, the first ECO round of 029eb29 and the second ECO round of 960cb18, whi
 ``eco2`` (``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``). The last column of each
 table gives the fifth pass on the same outline for comparison (flow of commit 0596a86 with its
 ECO stage, ``runs/signoff_fifth.rst``), on which the sign-off command still failed. The section
-Clocks and the Liberty models committed in ``handoff/`` are already those of release 1.1's final
-block (``make signoff`` of commit ae3bd94, variant ``eco2``, ``runs/release_1_1.rst``), whose
-abstract equals release 1.0's; the port timing figures below are still release 1.0's.
+Clocks, the section Port timing and the Liberty models committed in ``handoff/`` are already
+those of release 1.1's final block (``make signoff`` of commit ae3bd94, variant ``eco2``,
+``runs/release_1_1.rst``), whose abstract equals release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +318,11 @@ moved by the mean arrival ``A`` from the model header:
 
 The table gives the worst port slack of each group in functional mode, from the Liberty models
 in a top of one instance set up as above, and from the flat layout with its SPEF and the
-functional SDC (``runs/handoff_readback.rst``). Setup is worst at SS and hold at FF, and the
-record gives every corner. The scan ports carry no data in functional mode and keep half of the
-core period.
+functional SDC: ``make handoff-readback`` on the final block (``eco2``) of release 1.1's
+``make signoff`` (runs/release_1_1.rst, section Hand-off read-back, which gives every corner).
+Setup is worst at SS and hold at FF. The last column is release 1.0's flat layout
+(runs/handoff_readback.rst). The scan ports carry no data in functional mode and keep half of
+the core period.
 
 .. list-table::
    :header-rows: 1
@@ -333,73 +335,74 @@ core period.
      - Setup SS, flat (ps)
      - Hold FF, model (ps)
      - Hold FF, flat (ps)
-     - Fifth pass, flat: setup SS / hold FF (ps)
+     - Release 1.0, flat: setup SS / hold FF (ps)
    * - ``wk_valid``, ``wk_kind``, ``wk_data``
-     - ``clk``
+     - clk
      - 0.48
-     - 90.5
-     - 20.4
-     - 32.5
-     - 2.5
-     - 12.1 / 5.2
+     - 179.8
+     - 119.1
+     - 49.7
+     - 20.1
+     - 20.4 / 2.5
    * - ``rs_ready``
-     - ``clk``
+     - clk
      - 0.48
-     - 87.3
-     - 17.0
-     - 60.3
-     - 30.7
-     - 9.6 / 35.8
+     - 81.3
+     - 13.4
+     - 52.2
+     - 22.0
+     - 17.0 / 30.7
    * - ``wk_ready``, ``rs_valid``, ``rs_last``, ``rs_tag``, ``rs_data``
-     - ``clk``
+     - clk
      - 0.48
-     - 253.9
-     - 273.1
-     - 62.2
-     - 43.4
-     - 276.4 / 35.7
+     - 244.7
+     - 263.9
+     - 84.3
+     - 62.0
+     - 273.1 / 43.4
    * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``
-     - ``reg_clk``
+     - reg_clk
      - 5.0
-     - 4497.8
-     - 4453.1
-     - 26.8
-     - 14.0
-     - 4451.4 / 11.2
+     - 4482.9
+     - 4445.0
+     - 28.0
+     - 13.8
+     - 4453.1 / 14.0
    * - ``rp_ack``, ``rp_rdata``
-     - ``reg_clk``
+     - reg_clk
      - 5.0
-     - 4780.8
-     - 4804.3
-     - 72.4
-     - 51.5
-     - 4805.3 / 52.2
+     - 4792.9
+     - 4809.3
+     - 68.7
+     - 51.2
+     - 4804.3 / 51.5
    * - ``scan_in``
-     - ``clk``
+     - clk
      - 0.533
-     - 193.3
-     - 126.1
-     - 32.9
-     - 3.6
-     - 111.5 / 4.8
+     - 230.1
+     - 173.0
+     - 37.4
+     - 13.2
+     - 126.1 / 3.6
    * - ``scan_out``
-     - ``clk``
+     - clk
      - 0.533
-     - 113.8
-     - 117.3
-     - 108.4
-     - 87.2
-     - 122.5 / 81.3
+     - 135.4
+     - 140.5
+     - 89.9
+     - 71.5
+     - 117.3 / 87.2
 
 Every group meets its budget from the models and on the flat layout at every corner. The least
-margins on the flat layout are hold at FF, 2.5 ps on the work input (``wk_data[44]``, as in
-sign-off) and 3.6 ps on the scan inputs. The models read hold 11 to 70 ps better than the flat
-layout and input setup 15 to 71 ps better, because the timer sets the SDC's derates aside while
-it writes a model and keeps only the latest arrival on each clocked output arc. On an earlier
-layout (d0bcbe7) the flat layout missed hold at FF on the work input and the scan inputs, which
-the models did not show. The top must therefore apply its own OCV to the block's arcs and keep
-about 80 ps of hold margin at its ports. On the sixth pass every port that has a budget has a
-hold check in the models and on the flat layout.
+margins on the flat layout are setup at SS, 13.4 ps on ``rs_ready`` (into ``rs_data[44]``, as in
+sign-off), and hold at FF, 13.2 ps on the scan inputs and 13.8 ps on the register port's inputs;
+release 1.0's least hold margin, 2.5 ps on ``wk_data[44]``, is now 20.1 ps. The models read hold
+14 to 65 ps better than the flat layout and input setup 14 to 68 ps better, and output setup 2 to
+27 ps worse, because the timer sets the SDC's derates aside while it writes a model and keeps
+only the latest arrival on each clocked output arc. On an earlier layout (d0bcbe7) the flat
+layout missed hold at FF on the work input and the scan inputs, which the models did not show.
+The top must therefore apply its own OCV to the block's arcs and keep about 80 ps of hold margin
+at its ports. Every port that has a budget has a hold check in the models and on the flat layout.
 ``rst_n`` and ``reg_rst_n`` have no budget. Each enters a two-flop synchronizer, and the block
 bounds the skew between the first stages by one core period.
 

@@ -46,7 +46,14 @@ The run's own table::
 * ``check-pace`` is R7, the listed miss.
 * ``ir-map-peak`` ran beside the sign-off run before the sign-off power table existed and
   stopped; ``ir-map`` at 1.0 times passed two minutes later. b313d2e runs both IR maps after the
-  sign-off run. The 1.25 times figure of this block was not read.
+  sign-off run. ``make ir-map-peak FLOW_VARIANT=eco2``, run afterwards in the same clone with
+  the run's power table (216 s, 3.5 GB, 4 threads), passed::
+
+      VDD worst 11.02 mV (1.57%) at u_sequencer/u_lanes/u_scratch.u_scratch_mem[0].u_bank/u_macro (92.6, 16.1), bumps deliver 176.1 mA
+      VSS worst 11.27 mV (1.61%) at u_sequencer/u_lanes/u_scratch.u_scratch_mem[3].u_bank/u_macro (131.0, 16.1), bumps deliver 176.1 mA
+      IR PASS
+
+  The figures are estimates: the macros have abstract views with typical power only.
 * The netlist read-back in functional mode agreed with sign-off within 0.55 ps::
 
       func   SS         12.94     13.36     30.06     30.06  unannotated 0, unconstrained 2
@@ -196,8 +203,63 @@ The second round's repair session read the first ECO block with its own parasiti
     eco: 3196 nets touched, 2044 of them unrouted
 
 Setup and hold met the gate; the 52 pins over the flow's 260 ps slew target called for the round.
-Counted against sign-off's 320 ps, as the gate does since f9ea68f, they may not have; that count
-was not made on this block.
+Counted against sign-off's 320 ps, as the gate did in f9ea68f, they may not have; that count was
+not made on this block. 0acd6ea puts the gate back on the 260 ps target, so that the release's
+block keeps both rounds and the hand-off models that came from it.
+
+Hand-off read-back
+------------------
+
+``make handoff-readback`` (``scripts/handoff_readback.py``) read the views of the final block
+(``eco2``) beside the platform: the abstract and each model in a top of one instance, one corner a
+session, the flat layout with its SPEF and the functional SDC, and the GDS in KLayout. Its
+report, less the first line (the views' folder)::
+
+    ABSTRACT (oei.lef)
+    outline    223.56 x 223.29 um, class BLOCK
+    north      407 signal pins on M5, 43.212 to 149.196 um along the edge
+    south       34 signal pins on M5, 12.012 to 184.812 um along the edge
+    west        87 signal pins on M4, 7.884 to 133.260 um along the edge
+    VDD         34 M9 pin shapes, 1.92 to 1.92 um wide
+    VSS         35 M9 pin shapes, 1.92 to 1.92 um wide
+    bumps      16 pads wholly on the outline, each over 2 to 3 pin shapes of its own net
+    blocked    whole outline on M1, M2, M3, M4, M5, M6, M7, M8, M9, LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+
+    GDS (oei.gds)
+    top cell   oei, bounding box 0 0 223.56 223.29 um
+    labels     530 of 530 abstract pins labelled in the GDS on their own layer and shape
+    empty      3 cells without shapes: fakeram7_64x256, fakeram_256x128, fakeregfile_64x64
+
+    PORT SLACK (ps) against the budgets, from the models in a top of one instance, and the model
+    less the flat layout's slack at the same ports (worst and best port of each group)
+    corner group             clock    budget ns ports    setup     hold  flat setup  flat hold   setup vs flat    hold vs flat
+    SS     work input        clk           0.48   259    179.8    111.1       119.1       68.9      +51 to +61      +40 to +49
+    SS     rs_ready          clk           0.48     1     81.3    124.6        13.4       85.6      +68 to +68      +39 to +39
+    SS     router outputs    clk           0.48   147    244.7    151.3       263.9      111.9      -27 to -19      +38 to +65
+    SS     register inputs   reg_clk          5    50   4482.9     72.3      4445.0       46.8      +23 to +38      +18 to +32
+    SS     register outputs  reg_clk          5    33   4792.9    140.2      4809.3      107.0      -17 to -16      +31 to +35
+    SS     scan inputs       clk         0.5333    16    230.1     69.9       173.0       34.4      +48 to +65      +28 to +46
+    SS     scan outputs      clk         0.5333    16    135.4    171.2       140.5      137.2       -17 to -5      +34 to +60
+    SS     mean arrival clk 271.9 ps, reg_clk 137.4 ps; not budgeted: reg_rst_n, rst_n
+    TT     work input        clk           0.48   259    276.3     70.8       228.9       37.3      +39 to +47      +34 to +38
+    TT     rs_ready          clk           0.48     1    215.0     80.4       164.4       47.0      +51 to +51      +33 to +33
+    TT     router outputs    clk           0.48   147    343.4    108.6       356.6       80.1      -18 to -13      +28 to +49
+    TT     register inputs   reg_clk          5    50   4627.7     44.4      4600.0       26.3      +17 to +28      +15 to +23
+    TT     register outputs  reg_clk          5    33   4849.4     95.1      4860.1       71.8      -11 to -11      +22 to +25
+    TT     scan inputs       clk         0.5333    16    288.8     50.1       244.9       25.6      +37 to +45      +25 to +38
+    TT     scan outputs      clk         0.5333    16    222.1    119.7       225.1       95.8       -12 to -3      +24 to +43
+    TT     mean arrival clk 223.1 ps, reg_clk 105.5 ps; not budgeted: reg_rst_n, rst_n
+    FF     work input        clk           0.48   259    324.7     49.7       284.3       20.1      +33 to +40      +30 to +32
+    FF     rs_ready          clk           0.48     1    288.4     52.2       246.6       22.0      +42 to +42      +30 to +30
+    FF     router outputs    clk           0.48   147    394.7     84.3       405.3       62.0      -14 to -10      +21 to +40
+    FF     register inputs   reg_clk          5    50   4703.4     28.0      4680.9       13.8      +14 to +23      +14 to +18
+    FF     register outputs  reg_clk          5    33   4881.5     68.7      4889.3       51.2        -8 to -8      +17 to +19
+    FF     scan inputs       clk         0.5333    16    322.4     37.4       284.8       13.2      +31 to +38      +24 to +34
+    FF     scan outputs      clk         0.5333    16    274.6     89.9       277.0       71.5        -9 to -2      +18 to +33
+    FF     mean arrival clk 198.4 ps, reg_clk 88.3 ps; not budgeted: reg_rst_n, rst_n
+
+
+    READBACK PASS
 
 Sign-off on the routed base block
 ---------------------------------
