@@ -8,17 +8,16 @@ outline, so no chip wire may cross it. Power comes only from bumps above the blo
 registers are specified in *Bengbu-OEI interface*, and the targets in *Bengbu-OEI
 specification*, section Targets.
 
-These notes describe release 1.0. The block is not signed off: the sign-off command passes on it
-(``SIGNOFF PASS oei``), but the clock tree misses its insertion delay and skew targets and the
-lane pace check fails, as the README lists. The figures below come from the sixth pass, the
-layout that ``make signoff`` built from a clean clone: the flow of commit 014f010 through
-routing, the first ECO round of 029eb29 and the second ECO round of 960cb18, which is variant
-``eco2`` (``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``). The last column of each
-table gives the fifth pass on the same outline for comparison (flow of commit 0596a86 with its
-ECO stage, ``runs/signoff_fifth.rst``), on which the sign-off command still failed. The section
-Clocks, the section Port timing and the Liberty models committed in ``handoff/`` are already
-those of release 1.1's final block (``make signoff`` of commit ae3bd94, variant ``eco2``,
-``runs/release_1_1.rst``), whose abstract equals release 1.0's.
+These notes describe release 1.1. Its final block is variant ``eco2`` of ``make signoff`` of
+commit 0acd6ea (``runs/release_1_1_final.rst``), on which the sign-off command passes
+(``SIGNOFF PASS oei``) and every own check passes except the lane pace check (R7), as the README
+lists. That run repeats the one-piece run of ae3bd94 (``runs/release_1_1.rst``) database for
+database, so a figure from either run is one of the same block. The outline, the pins and the
+abstract are those of release 1.0, the sixth pass (flow of commit 014f010, ECO rounds of 029eb29
+and 960cb18, ``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``), and the table below and
+the section Pins come from them; its last column gives the fifth pass on the same outline (flow
+of commit 0596a86, ``runs/signoff_fifth.rst``). The sections Clocks, Port timing and Power and
+bumps, and the Liberty models committed in ``handoff/``, are release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +244,8 @@ and macro leaves, every sink seven cells from the pin. The table gives it on the
 release 1.1's ``make signoff`` (commit ae3bd94, second ECO round, variant ``eco2``): insertion,
 skew and earliest arrival from the run's clock steps (``scripts/clock_report.tcl`` with the
 block's SPEF, one corner a session), and the mean arrival from the header of each Liberty model
-of the run's hand-off views (``runs/release_1_1.rst``). The last column gives release 1.0's
+of the run's hand-off views (``runs/release_1_1.rst``; ``make signoff`` of 0acd6ea read the same,
+``runs/release_1_1_final.rst``). The last column gives release 1.0's
 routed tree (the sixth pass's ``eco2`` block, ``runs/signoff_sixth.rst``).
 
 .. list-table::
@@ -292,8 +292,9 @@ every corner.
 final block is 137.4 ps at SS, 105.5 ps at TT and 88.3 ps at FF (110.9, 86.3 and 73.2 ps on
 release 1.0's). The only crossing between the two clocks is
 inside the register port, and it requires ``clk`` to run more than four times as fast as
-``reg_clk`` in functional mode. The pin loads in the SS model of the sixth pass are 5.1 fF on
-``clk`` and 7.3 fF on ``reg_clk``, which their drivers in the chip must be sized for. In scan
+``reg_clk`` in functional mode. The pin loads in release 1.1's SS model are 2.6 fF on ``clk``
+and 1.4 fF on ``reg_clk`` (5.1 and 7.3 fF in release 1.0's), which their drivers in the chip
+must be sized for. In scan
 shift ``clk`` runs at 100 MHz and clocks every flip-flop, including the register port, so
 ``reg_clk`` may be stopped.
 
@@ -484,9 +485,9 @@ Scan
      - as above
 
 The block has full scan on 16 chains, stitched by the flow after placement, from ``scan_in[i]``
-to ``scan_out[i]``. On the sixth pass the chains hold 15,752 flip-flops, 984 or 985 a chain, put
-in order by clock leaf after the tree, and the shift simulation of ``scripts/scan_shift_check.py``
-passes through every chain (``runs/signoff_sixth.rst``). In shift mode the test clock mux
+to ``scan_out[i]``. On release 1.1's final block the chains hold 15,752 flip-flops, 984 or 985 a
+chain, put in order by clock leaf after the tree, and the shift simulation of
+``scripts/scan_shift_check.py`` passes through every chain (``runs/release_1_1_final.rst``). In shift mode the test clock mux
 moves the register port onto ``clk``, so the chains need no lockup latches. Each chain ends on a
 flip-flop with a synchronous core reset. The clock gates take ``scan_en`` as their test enable.
 Sign-off times the two modes, functional and shift. Capture cycles in scan mode are not timed.
@@ -511,11 +512,11 @@ the chip level on top. The peak workload is the sustained (d|d) run of the testb
 with every macro at no less than 4 mW (single port) or 1.5 mW (two ports).
 
 The current of each bump and the worst drop near it come from ``scripts/ir_map.py --scale 1.25
---limit-pct 3.0`` (``make ir-map-peak``) on the layout of the sixth pass
-(``runs/signoff_sixth.rst``), whose grid has macro grids over the memories and denser core
-straps on M5 and M7 (``runs/ir_grid_trial.rst``), and, in the last column, on the layout of the
-fifth pass, which has the same grid. These are estimates, since the macros have abstract views
-with typical power only.
+--limit-pct 3.0`` (``make ir-map-peak``) on release 1.1's final block, in its ``make signoff``
+(``runs/release_1_1_final.rst``), and, in the last column, on release 1.0's (the sixth pass,
+``runs/signoff_sixth.rst``). Both have the same grid, with macro grids over the memories and
+denser core straps on M5 and M7 (``runs/ir_grid_trial.rst``). These are estimates, since the
+macros have abstract views with typical power only.
 
 .. list-table::
    :header-rows: 1
@@ -525,104 +526,105 @@ with typical power only.
      - Net
      - Current (mA)
      - Worst drop nearest it (mV)
-     - Fifth pass: current (mA) / worst drop (mV)
+     - Release 1.0: current (mA) / worst drop (mV)
    * - 25, 25
      - VDD
-     - 12.80
-     - 8.10
-     - 12.70 / 8.20
+     - 12.26
+     - 7.76
+     - 12.80 / 8.10
    * - 75, 25
      - VSS
-     - 29.33
-     - 10.17
-     - 29.18 / 10.05
+     - 28.66
+     - 9.68
+     - 29.33 / 10.17
    * - 125, 25
      - VDD
-     - 41.05
-     - 11.14
-     - 40.96 / 11.11
+     - 40.44
+     - 11.02
+     - 41.05 / 11.14
    * - 175, 25
      - VSS
-     - 23.63
-     - 11.34
-     - 23.61 / 11.33
+     - 22.78
+     - 11.27
+     - 23.63 / 11.34
    * - 25, 75
      - VSS
-     - 10.65
-     - 5.71
-     - 10.57 / 5.97
+     - 10.27
+     - 5.27
+     - 10.65 / 5.71
    * - 75, 75
      - VDD
-     - 24.25
-     - 10.60
-     - 24.12 / 10.57
+     - 23.57
+     - 10.48
+     - 24.25 / 10.60
    * - 125, 75
      - VSS
-     - 39.53
-     - 9.81
-     - 39.44 / 9.74
+     - 38.74
+     - 10.07
+     - 39.53 / 9.81
    * - 175, 75
      - VDD
-     - 26.48
-     - 10.20
-     - 26.46 / 10.19
+     - 25.34
+     - 10.07
+     - 26.48 / 10.20
    * - 25, 125
      - VDD
-     - 10.84
-     - 4.62
-     - 10.79 / 4.63
+     - 10.71
+     - 4.59
+     - 10.84 / 4.62
    * - 75, 125
      - VSS
-     - 16.98
-     - 6.13
-     - 16.89 / 6.45
+     - 16.47
+     - 6.28
+     - 16.98 / 6.13
    * - 125, 125
      - VDD
-     - 20.01
-     - 8.91
-     - 19.95 / 8.71
+     - 19.35
+     - 8.60
+     - 20.01 / 8.91
    * - 175, 125
      - VSS
-     - 23.81
-     - 9.75
-     - 23.74 / 9.36
+     - 22.86
+     - 9.17
+     - 23.81 / 9.75
    * - 25, 175
      - VSS
-     - 12.80
-     - 5.21
-     - 12.79 / 5.70
+     - 12.63
+     - 6.95
+     - 12.80 / 5.21
    * - 75, 175
      - VDD
-     - 20.82
-     - 6.01
-     - 20.81 / 5.81
+     - 20.39
+     - 6.33
+     - 20.82 / 6.01
    * - 125, 175
      - VSS
-     - 24.41
-     - 9.40
-     - 24.37 / 9.29
+     - 23.73
+     - 9.00
+     - 24.41 / 9.40
    * - 175, 175
      - VDD
-     - 24.89
-     - 6.95
-     - 24.81 / 7.00
+     - 24.07
+     - 6.49
+     - 24.89 / 6.95
 
-At 1.25 times peak the block draws 126.8 mW (1.25 times 101.4 mW, with 8.1 mW that raises six of
-the twelve macros to their floors), so each rail carries 181.1 mA. The worst drop is 11.14 mV
-(1.59%) on VDD and 11.34 mV (1.62%) on VSS, at the scratch register files of the south cluster
-(``u_scratch_mem[0]`` and ``[3]``), so the block uses 53% of its 21 mV and leaves 9.7 mV on
-each rail. The bumps at (125, 25) and (125, 75) carry the most current, about 41 and 40 mA. At
-1.0 times peak the same map reads 1.27% on VDD and 1.30% on VSS. Sign-off's own solver, which
-counts each macro's floor on top of its own Liberty power, reads 1.74% on VDD and 1.77% on VSS
-at 1.0 times peak against the locked 2.4% (``runs/signoff_sixth.rst``). Every figure of this
-section is an estimate on the macros' abstract views with typical power only.
+At 1.25 times peak the block draws 123.3 mW (1.25 times 98.6 mW, with 8.1 mW that raises six of
+the twelve macros to their floors), so each rail carries 176.1 mA. The worst drop is 11.02 mV
+(1.57%) on VDD and 11.27 mV (1.61%) on VSS, at the scratch register files of the south cluster
+(``u_scratch_mem[0]`` and ``[3]``), so the block uses 54% of its 21 mV and leaves 9.7 mV on
+each rail. The bumps at (125, 25) and (125, 75) carry the most current, about 40 and 39 mA. At
+1.0 times peak the same map reads 1.26% on VDD and 1.29% on VSS. Sign-off's own solver, which
+counts each macro's floor on top of its own Liberty power, reads 1.73% on VDD and 1.77% on VSS
+at 1.0 times peak against the locked 2.4%. Release 1.0's block read 1.59% and 1.62% at 1.25
+times. Every figure of this section is an estimate on the macros' abstract views with typical
+power only.
 
-.. figure:: ../runs/ir_map_sixth_peak.png
+.. figure:: ../runs/ir_map_release_1_1_peak.png
    :width: 90%
 
-   Static drop on VDD and VSS at 1.25 times peak on the sixth pass, with the current of each
-   bump (``make ir-map-peak``). The white points are the feed points under each bump of the
-   panel's net, and grey areas hold no node of that net's grid (the macros).
+   Static drop on VDD and VSS at 1.25 times peak on release 1.1's final block, with the current
+   of each bump (``make ir-map-peak``). The white points are the feed points under each bump of
+   the panel's net, and grey areas hold no node of that net's grid (the macros).
 
 Hand-off views
 ==============
@@ -640,12 +642,13 @@ reads the final netlist and the SDC copies back in OpenSTA.
 The netlist read-back (``scripts/netlist_readback.py``) links ``oei.v`` against one corner's
 Liberty, reads that corner's SPEF and sources one mode's SDC copy, one session for each mode and
 corner, and sets the worst setup and hold slack beside the sign-off run's. In functional mode the
-two agree within 2 ps, or the read-back fails; on release 1.0's views they agreed within
-0.65 ps. Shift mode is read but not compared: with ``scan_en`` held at 1 by case analysis,
-OpenSTA passes no clock edge through a clock gate, so the registers behind the gates are untimed
-there and the mean arrival that the port budgets count from is taken over the other registers
-alone. On release 1.0's views this left 26,729 endpoints untimed and read the worst shift hold at
-FF as +1.00 ps where sign-off read +3.49 ps. A top that times shift mode in OpenSTA from the
+two agree within 2 ps, or the read-back fails; on release 1.1's views they agree within
+0.55 ps (``runs/release_1_1_final.rst``), on release 1.0's within 0.65 ps. Shift mode is read
+but not compared: with ``scan_en`` held at 1 by case analysis, OpenSTA passes no clock edge
+through a clock gate, so the registers behind the gates are untimed there and the mean arrival
+that the port budgets count from is taken over the other registers alone. This leaves 26,729
+endpoints untimed on the views of both releases; on release 1.1's the worst shift hold at FF
+reads +12.31 ps where sign-off reads +11.98 ps, on release 1.0's +1.00 ps against +3.49 ps. A top that times shift mode in OpenSTA from the
 SDC copy therefore leaves those registers untimed and moves its port budgets; sign-off's shift
 figures are the block's.
 
@@ -689,8 +692,9 @@ The abstract and the three models are also committed in ``handoff/``, each with 
 names its generator. ``make handoff-commit`` copies the built ones there, and sign-off compares
 the committed copies with the views of the build folder (``[[rebuilt]]`` in
 ``signoff/oei.toml``). GDS, netlists and SPEF are never committed. The committed models are from
-the final block of release 1.1's ``make signoff`` (commit ae3bd94, variant ``eco2``); the
-abstract is the same as the sixth pass's.
+the final block of release 1.1's ``make signoff`` (commit ae3bd94, variant ``eco2``), and equal
+byte for byte to those that ``make signoff`` of 0acd6ea rebuilt; the abstract is the same as the
+sixth pass's.
 
 The kit's SRAM and register file models are typical only (TT, 0.7 V, 25 C), so every figure that
 depends on macro timing at SS or FF, and hence each Liberty model, is an estimate on that model.

@@ -32,8 +32,8 @@ The run's own table::
     netlist-readback   PASS   NETLIST READBACK PASS: .../handoff/oei.v with oei_<corner>.spef and oei_<mode>.sdc, 6 sessions
 
 * Sign-off failed only ``rebuilt``: the committed Liberty models were release 1.0's, and the
-  new tree changes every clock arc (for example the clock pin's capacitance 5.07 fF against
-  2.61 fF at SS). The abstract was equal. 783d1f1 commits the run's models; ``signoff run
+  new tree changes every clock arc (for example the capacitance of pin ``clk`` at SS, 5.07 fF in
+  the committed model against 2.61 fF in the rebuilt one). The abstract was equal. 783d1f1 commits the run's models; ``signoff run
   --only rebuilt -D variant=eco2`` on the same build folder then passed (4 of 4 items). A run of
   ``make signoff`` from a clean clone of that commit has not been made, so SIGNOFF PASS from one
   piece is still to be shown.

@@ -60,3 +60,4 @@ netlist_readback_1_0,final netlist and SDC copies of release 1.0's views read ba
 release_1_1_flow,make signoff of ae3bd94 from a clean clone: flow through the routed block (detailed route 35:53 on 12 threads; peak 21.2 GB),0.0156,0.0,,0,0,,release_1_1.rst
 release_1_1_eco,first ECO round of that run (route 43 min on 6 threads; peak 19.4 GB; slack as the second round read it before rerouting),0.0157,,0.0051,,0,,release_1_1.rst
 release_1_1_signoff,make signoff of ae3bd94 in one piece (4:42) on its second ECO block (eco2): SIGNOFF FAIL on rebuilt alone (release 1.0's models); rebuilt passes with the run's models (783d1f1),0.0134,,0.0120,,0,17148,release_1_1.rst
+release_1_1_final,make signoff of 0acd6ea in one piece (3:41): SIGNOFF PASS on eco2 (28 passed); own checks pass except the R7 pace; every database equal to the ae3bd94 run,0.0134,0.0,0.0120,0,0,17148,release_1_1_final.rst

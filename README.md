@@ -2,47 +2,47 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**Release 1.0. The design is not signed off.** The sign-off command passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, runs/signoff_sixth.rst; the release run gives `SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, runs/release.rst), but three of the project's own checks fail, so `make signoff` does not pass. The clock tree misses its insertion delay (367.6 ps at SS against 350) and skew (92.6 ps against 80) after eight attempts, and the lanes wait on the Boys unit (R7, 301 missed body starts). Each stands in `signoff/pending` with its figure and under Open items. As the specification provides for targets missed after several attempts, the hand-off and this release go on from the best routed database, the sixth pass's `eco2` block. Release 1.0 is commit 038ff38.
+**Release 1.1. The block is signed off by the sign-off command; one own check, the lane pace (R7), stays a listed miss.** `make signoff` of commit 0acd6ea ran in one piece from a clean clone on a machine of this project's kind (15 cores, 48,330 MB) in 3:41:19: the flow, both ECO rounds, the hand-off views, the sign-off run, every own check, both IR maps and both read-backs (runs/release_1_1_final.rst). Sign-off passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`), with the views that the run rebuilt equal byte for byte to the committed ones. Every own check passes except the lane pace check (R7: 301 missed body starts, 16,401 lane wait cycles in the workload), which stands in `signoff/pending` and under Open items, so `make signoff` ends with that one step failed. The clock tree is built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed, it meets both clock targets at every corner: insertion 332.9 / 271.3 / 240.4 ps and skew 49.7 / 43.0 / 40.8 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS). The flow repairs timing after global routing and routes once, an ECO round runs only where the routed block misses, and every detailed route left more than 28 GB free (peaks 20.7, 19.4 and 19.4 GB at 12, 6 and 6 threads). The hand-off views were read back beside the platform (READBACK PASS), and the final netlist and SDC copies in OpenSTA (NETLIST READBACK PASS, functional mode within 0.55 ps of sign-off). Every database of the run equals that of the earlier one-piece run of ae3bd94 (runs/release_1_1.rst). The RTL and the outline are release 1.0's. Release 1.1 is the commit that records this run; the files that the run reads are those of 0acd6ea.
 
-**Towards release 1.1.** `make signoff` now completes in one piece from a clean clone: the run of ae3bd94 took 4:42 on a 48 GB machine, every detailed route left more than 8 GiB free (peaks 21.2, 19.4 and 19.4 GB), and sign-off on its final block failed only `rebuilt`, because the committed Liberty models were release 1.0's (`SIGNOFF FAIL oei (not signed off): 27 passed; failed: rebuilt`; runs/release_1_1.rst). 783d1f1 commits that run's models, and `rebuilt` then passes on the same block; a clean `make signoff` of that commit, which should give SIGNOFF PASS, has not been run. The clock tree is now built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed, it meets both clock targets at every corner: insertion 332.9 / 271.3 / 240.4 ps and skew 49.7 / 43.0 / 40.8 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS). The flow repairs timing after global routing and routes once (35:53 against 2:03:09), and an ECO round runs only where the routed block misses. The table below still gives release 1.0's figures unless a row names release_1_1.
+Release 1.0 (commit 038ff38) passed the sign-off command on its final block but missed the clock insertion delay (367.6 ps at SS) and skew (92.6 ps) targets and the lane pace check, and `make signoff` of it did not complete on a 48 GB machine (Open items).
 
-![release 1.1 candidate: the designed tree's routed block after the first ECO round of ae3bd94, cells coloured by unit](runs/layout_release_1_1.png)
+![release 1.1: the final block (eco2) of make signoff of 0acd6ea, cells coloured by unit](runs/layout_release_1_1.png)
 
 ## Targets and results
 
-RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from the sixth pass: the flow of 014f010 from a clean clone through routing, the first ECO round of 029eb29 and the second of 960cb18 (runs/route_sixth.rst, runs/signoff_sixth.rst), then `signoff run --record -D variant=eco2` and the own checks on that block (runs/signoff_sixth.rst), unless the run column names another.
+RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from release 1.1's `make signoff` of 0acd6ea in one piece (runs/release_1_1_final.rst): its sign-off run with `--record` on the final block `eco2` and its own checks.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup, func mode | no negative slack at SS | +13.4 ps at SS (rs_ready into u_result_out/rs_data[44]), +164.4 ps at TT, +246.6 ps at FF | release_1_1 (ae3bd94) |
-| setup, shift mode | no negative slack | +191.5 ps at SS | release_1_1 (ae3bd94) |
-| hold, both modes | no negative slack at SS, TT and FF | +12.0 ps at FF in both modes (inside lane 1's FMA), +30.1 ps at SS, +18.5 ps at TT | release_1_1 (ae3bd94) |
-| throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | signoff_sixth (960cb18) |
-| die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | signoff_sixth (960cb18) |
-| bench | 12 runs pass bit for bit | passes (16 of 16 items) | signoff_sixth (960cb18) |
-| coverage | 90% of lines and branches | 99.685% of lines, 99.743% of branches | signoff_sixth (960cb18) |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the 3 survivors proved equal at the ports or shown unchanged on every input | signoff_sixth (960cb18), mutants_third |
-| gate-level bench | every run on both netlists from 3 random starts and all ones | passes (24 of 24 items) | signoff_sixth (960cb18) |
-| final netlist against synthesized and RTL | proved equal | equal; the rtl check pairs every register | signoff_sixth (960cb18) |
-| lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, open | signoff_sixth (960cb18) |
-| cells | planned about 128,000 (the architecture's first estimate was 50,000), sign-off bar 150,000 | 127,819 synthesized, 127,618 placed | release_1_1 (ae3bd94) |
-| SLVT share | at most 28% of cells | 23.2% of 127,618 cells | release_1_1 (ae3bd94) |
-| utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 57.2% final, 1.00 | signoff_sixth (960cb18) |
-| core insertion delay | at most 350 ps | 332.9 ps at SS, 271.3 at TT, 240.4 at FF (routed, SPEF); release 1.0: 367.6 / 305.7 / 275.7 | release_1_1 (ae3bd94) |
-| core clock skew | at most 80 ps | 49.7 ps at SS, 43.0 at TT, 40.8 at FF (routed, SPEF); release 1.0: 92.6 / 93.2 / 95.3 | release_1_1 (ae3bd94) |
-| clock pin slew | at most 60 ps at TT | 56.595 ps, 0 of 15,752 pins over (sign-off's clocks check, 13 of 13 items) | signoff_sixth (960cb18) |
-| signal slew and load | 320 ps, Liberty capacitance | no pin over at any corner: worst slew 265.9 ps at SS, worst load 22.56 fF at FF against 23.04 (electrical, 13 of 13 items) | release_1_1 (ae3bd94) |
-| global routing | no overflow | no overflow on M2 to M7 | route_sixth (014f010) |
-| detailed routing | no violation | 0 violations: 6 passes in the flow, 10 in the first ECO round and the second ECO round to 0, each in one session | release_1_1 (ae3bd94) |
-| DRC | no class beyond a stock block's | passes on 106 of 529 windows | signoff_sixth (960cb18) |
-| LVS | no short or open | no short, no open | signoff_sixth (960cb18) |
-| power at the (d\|d) workload | estimate | 123.5 mW at TT, 79.8 mW of it in macros with their floors, 11.4 mW in the clock | release_1_1 (ae3bd94) |
-| static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.74% VDD, 1.77% VSS; own map 1.27% VDD, 1.30% VSS | signoff_sixth (960cb18) |
-| static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.59% VDD, 1.62% VSS | signoff_sixth (960cb18) |
-| scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | signoff_sixth (960cb18) |
-| reset four-state check (R3) | no unknown control output | passes | signoff_sixth (960cb18) |
-| hand-off views | built and read back | built from the sixth pass's eco2 block, committed, and equal to the rebuilt ones (rebuilt, 4 of 4 items); read back on the same block: READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: hold +2.5 ps at FF on wk_data[44], flat) | signoff_sixth (960cb18), handoff_readback (960cb18) |
-| release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20) | release (960cb18) |
+| setup, func mode | no negative slack at SS | +13.4 ps at SS (rs_ready into u_result_out/rs_data[44]), +164.4 ps at TT, +246.6 ps at FF | release_1_1_final (0acd6ea) |
+| setup, shift mode | no negative slack | +191.5 ps at SS | release_1_1_final (0acd6ea) |
+| hold, both modes | no negative slack at SS, TT and FF | +12.0 ps at FF in both modes (inside lane 1's FMA), +30.1 ps at SS, +18.5 ps at TT (func) | release_1_1_final (0acd6ea) |
+| throughput, (d\|d) lane-cycles per charge | at most 132 | 111.96 (37.32 cycles per charge at 3 lanes) | release_1_1_final (0acd6ea) |
+| die area | at most 49,925 um2 | 49,919 um2 (223.56 x 223.29 um) | release_1_1_final (0acd6ea) |
+| bench | 12 runs pass bit for bit | passes (16 of 16 items) | release_1_1_final (0acd6ea) |
+| coverage | 90% of lines and branches | 99.685% of lines, 99.743% of branches | release_1_1_final (0acd6ea) |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the 3 survivors proved equal at the ports or shown unchanged on every input (mutants_third) | release_1_1_final (0acd6ea) |
+| gate-level bench | every run on both netlists from 3 random starts and all ones | passes (24 of 24 items) | release_1_1_final (0acd6ea) |
+| final netlist against synthesized and RTL | proved equal | equal (equiv and rtl, 6 of 6 items each); the rtl check pairs every register | release_1_1_final (0acd6ea) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 301 missed body starts, 16,401 lane wait cycles; open, a listed miss | release_1_1_final (0acd6ea) |
+| cells | planned about 128,000 (the architecture's first estimate was 50,000), sign-off bar 150,000 | 127,819 synthesized, 127,618 placed | release_1_1_final (0acd6ea) |
+| SLVT share | at most 28% of cells | 23.2% of 127,618 cells | release_1_1_final (0acd6ea) |
+| utilization, aspect ratio | 53% start, at most 1.3 | 53.0% start, 56.9% final, 1.00 | release_1_1_final (0acd6ea) |
+| core insertion delay | at most 350 ps | 332.9 ps at SS, 271.3 at TT, 240.4 at FF (routed, SPEF); release 1.0: 367.6 / 305.7 / 275.7 | release_1_1_final (0acd6ea) |
+| core clock skew | at most 80 ps | 49.7 ps at SS, 43.0 at TT, 40.8 at FF (routed, SPEF); release 1.0: 92.6 / 93.2 / 95.3 | release_1_1_final (0acd6ea) |
+| clock pin slew | at most 60 ps at TT | 26.7 ps, 0 of 15,752 pins over (sign-off's clocks check, 13 of 13 items) | release_1_1_final (0acd6ea) |
+| signal slew and load | 320 ps, Liberty capacitance | no pin over at any corner: worst slew 265.9 ps at SS, worst load 22.56 fF at FF against 23.04 (electrical, 13 of 13 items) | release_1_1_final (0acd6ea) |
+| global routing | no overflow | no overflow on M2 to M7 (27.9% of the resources used) | release_1_1_final (0acd6ea) |
+| detailed routing | no violation | 0 violations: 6 passes in the flow, 10 in the first ECO round and 12 in the second, each in one session | release_1_1_final (0acd6ea) |
+| DRC | no class beyond a stock block's | passes, 0 violations (drc, 3 of 3 items) | release_1_1_final (0acd6ea) |
+| LVS | no short or open | no short, no open (lvs, 7 of 7 items) | release_1_1_final (0acd6ea) |
+| power at the (d\|d) workload | estimate | 123.5 mW at TT, 79.8 mW of it in macros with their floors, 11.4 mW in the clock | release_1_1_final (0acd6ea) |
+| static IR drop at workload power | at most 2.4% per rail, macros at their floors | estimate: sign-off 1.73% VDD, 1.77% VSS; own map 1.26% VDD, 1.29% VSS | release_1_1_final (0acd6ea) |
+| static IR drop at 1.25 times | at most 3% per rail | estimate: own map 1.57% VDD, 1.61% VSS | release_1_1_final (0acd6ea) |
+| scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | release_1_1_final (0acd6ea) |
+| reset four-state check (R3) | no unknown control output | passes | release_1_1_final (0acd6ea) |
+| hand-off views | built and read back | rebuilt equal byte for byte to the committed abstract and models (rebuilt, 4 of 4 items); READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: setup +13.4 ps at SS on rs_ready, hold +13.2 ps at FF on the scan inputs, flat); final netlist and SDC copies: NETLIST READBACK PASS | release_1_1_final (0acd6ea) |
+| release run | SIGNOFF PASS with --release | RELEASE_ROW | release_1_1_final (0acd6ea) |
 
 ## Release 1.0
 
@@ -93,13 +93,13 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- SIGNOFF PASS from one piece: `make signoff` of ae3bd94 completed in one piece (4:42) with only `rebuilt` failing in sign-off, on release 1.0's committed models (runs/release_1_1.rst). Its models are committed (783d1f1) and `rebuilt` passes with them on that block, but a clean `make signoff` of a commit with them has not been run, so release 1.1 is not yet declared and the block is not signed off. In that run the IR map at 1.25 times the workload's power ran before the sign-off power table existed and stopped (PSM-0029); b313d2e orders it after the sign-off run, and this block's 1.25 times figure was not read. f9ea68f (ECO gate against 320 ps, global-route hold margin 15 ps) and b313d2e came after the run and have not been run through the flow.
 - R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
-- The sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
-- Hold meets by 12.0 ps at FF on release 1.1's final block (runs/release_1_1.rst); on release 1.0 it met by 2.5 ps at FF on an input port path, and the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
+- Release 1.0: the sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
+- Hold meets by 12.0 ps at FF on release 1.1's final block (runs/release_1_1_final.rst); on release 1.0 it met by 2.5 ps at FF on an input port path, and the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only.
-- The hand-off read-back did not load the netlists or the SDC copies, timed only mode `func` from the models, and routed no top to the abstract (runs/handoff_readback.rst). The timing models read hold 11 to 70 ps better than the flat layout, so a top must keep its own margin at the block's ports (doc/integration.rst, Port timing).
+- The hand-off read-back timed only mode `func` from the models and routed no top to the abstract; the netlist read-back times shift mode but does not compare it, since OpenSTA leaves the 26,729 endpoints behind the clock gates untimed with `scan_en` held at 1 (runs/netlist_readback.rst). The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (doc/integration.rst, Port timing).
+- A global-route hold margin of 15 ps (in place of 8) and an ECO gate that counts slew against sign-off's 320 ps (in place of the flow's 260 ps target) might save one or both ECO rounds (about 40 minutes each in runs/release_1_1_final.rst). Each gives another layout and other models, and neither has been run; release 1.1 keeps the settings that built its models.
 - `make signoff` of release 1.0 did not complete on a machine of this project's kind (15 cores, 48,330 MB, no swap), run from a clean clone of 038ff38. The base detailed route reached 0 violations (47,604 after pass 0, as on the sixth pass) in 2:03:09 with `Peak memory: 48733972KB`, 740 MB short of the machine. The first ECO round's session (flow/eco.tcl, 12 threads) was then killed by the kernel for want of memory in pass 0 of its detailed route, after `Completing 50% with 8254 violations` (its memory line read 46,639.54 MB at 30% of pass 0, against 24,766 MB at 10%), and `make flow-eco-route` stopped with `eco: no routed block and no new pin without access`, so the ECO blocks, the views, the sign-off run and every own check after them failed for want of a database. The ECO stage reported the killed router as a missing pin-access case. The ECO stage now routes in a new session with jemalloc and reroutes nets cut on their own pins: both ECO rounds of release 1.0's block then routed in one session each (no DRT-1231), with peaks of 41,019 and 41,129 MB, which leave 7.2 to 7.3 GB of the machine, short of the 8 GiB goal. The router's batch sets most of the peak; on 6 threads the ECO's route session peaked at 39.7 GB in pass 0 (8.6 GB left), so the ECO routes are now pinned to 6 threads at twice the route time (runs/route_memory.rst, runs/eco_sessions.rst), and a complete route at that count has not been run on release 1.0's block. The designed tree's base route then peaked at 21.2 GB on 12 threads and its first ECO route at 19.4 GB in pass 0 on 6 threads (runs/release_1_1.rst).
-- The release run and the sign-off run ran in a clean clone at 6d3468f, whose flow and ECO stages were continued twice (runs/release.rst); `make signoff` was not repeated in one piece. Its flow was started again from a clean checkout of a02f9f2 at the same thread counts, and the routed block and the first ECO round's block came out equal to the sixth pass's (DEF, netlist and SPEF, runs/release.rst); the second ECO round matched up to its stop on the same pin without access, where the repeat was stopped, and the rest of it, the sign-off run and the own checks were not repeated. At the release commit, the flow's files differ from those that each stage ran with only in comments, and the make files and hand-off scripts also in the `make handoff` target and one SPEF per corner (with which the views were rebuilt and read back in the clone, unchanged); the files that sign-off reads are unchanged apart from the wording of two own rows' reasons in signoff/pending.
-- In the clone the `lock` check had no reference copy of the locked limits to compare with and was not applicable; in the working checkout `signoff run --only lock` passes (2 of 2 items), and CI runs it.
+- Release 1.0: the release run and the sign-off run ran in a clean clone at 6d3468f, whose flow and ECO stages were continued twice (runs/release.rst); `make signoff` was not repeated in one piece. Its flow was started again from a clean checkout of a02f9f2 at the same thread counts, and the routed block and the first ECO round's block came out equal to the sixth pass's (DEF, netlist and SPEF, runs/release.rst); the second ECO round matched up to its stop on the same pin without access, where the repeat was stopped, and the rest of it, the sign-off run and the own checks were not repeated. At the release commit, the flow's files differ from those that each stage ran with only in comments, and the make files and hand-off scripts also in the `make handoff` target and one SPEF per corner (with which the views were rebuilt and read back in the clone, unchanged); the files that sign-off reads are unchanged apart from the wording of two own rows' reasons in signoff/pending.
+- In the clones of both releases the `lock` check had no reference copy of the locked limits to compare with and was not applicable; in the working checkout `signoff run --only lock` passes (2 of 2 items), and CI runs it.
