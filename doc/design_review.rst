@@ -90,8 +90,11 @@ otherwise, and the reason is given.
        below them. An own trunk with the clock gates on its taps is still untried. The routed
        tree of the sixth pass (release 1.0) reads 367.6 ps and 92.6 ps at SS, 305.7 ps and
        93.2 ps at TT, 275.7 ps and 95.3 ps at FF (``runs/signoff_sixth.rst``);
-       ``runs/clock_attempts.rst`` lists eight attempts and what limits the tree.
-     - open
+       ``runs/clock_attempts.rst`` lists eight attempts and what limits the tree. Release 1.1
+       builds the tree by design, trunk and H levels to region taps (finding C1 onwards), and
+       ``make signoff`` of 0acd6ea reads it routed at 332.9 ps and 49.7 ps at SS, 271.3 ps and
+       43.0 ps at TT, 240.4 ps and 40.8 ps at FF (``runs/release_1_1_final.rst``).
+     - closed by run
    * - R6
      - About 1,800 macro input pins need about 50 ps of hold each at FF. At five buffers a pin
        the placed count lands near 60,000, and a size rule on placed cells would pick two
@@ -228,8 +231,11 @@ otherwise, and the reason is given.
      - The distances are corrected. The orientations stay R0 and MY, since the memories are not
        the latest sinks (the pair setup branch is). Mirroring them is left to the clock tree
        work.
-     - ``scripts/clock_report.tcl`` at SS, TT and FF on the routed tree.
-     - open
+     - ``scripts/clock_report.tcl`` at SS, TT and FF on the routed tree. On release 1.1's final
+       block, with the memories still R0 and MY, it passes at every corner (insertion 332.9 ps
+       and skew 49.7 ps at SS; the latest sink is a scratch bank's write clock, 332.9 ps), in
+       ``make signoff`` of 0acd6ea (``runs/release_1_1_final.rst``).
+     - closed by run
    * - R18
      - No pad lies within 40 um of the east and north edges, so the east Boys memory and the
        coefficient memory, 8 mW of the 24 mW single-port floor, are 90 to 110 um from their
