@@ -170,6 +170,19 @@ utilization 56.9%; 0 router violations, 0 DRC violations, no short and no open; 
 at TT (79.8 mW in macros with their floors, 11.4 mW in the clock); IR drop 1.73% on VDD and
 1.77% on VSS against 2.4%. Power and IR are estimates on the macros' typical-only views.
 
+Release run
+-----------
+
+After ``make signoff`` had ended, the release bars ran on the same block from the same clone,
+into a folder of their own, from 19:16 to 19:50::
+
+    signoff run signoff/oei.toml --release -j 8 -D variant=eco2 --out build/signoff/release
+
+Every group passed as in the sign-off run, with the record check added::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS oei: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
 IR maps
 -------
 

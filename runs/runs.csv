@@ -61,3 +61,4 @@ release_1_1_flow,make signoff of ae3bd94 from a clean clone: flow through the ro
 release_1_1_eco,first ECO round of that run (route 43 min on 6 threads; peak 19.4 GB; slack as the second round read it before rerouting),0.0157,,0.0051,,0,,release_1_1.rst
 release_1_1_signoff,make signoff of ae3bd94 in one piece (4:42) on its second ECO block (eco2): SIGNOFF FAIL on rebuilt alone (release 1.0's models); rebuilt passes with the run's models (783d1f1),0.0134,,0.0120,,0,17148,release_1_1.rst
 release_1_1_final,make signoff of 0acd6ea in one piece (3:41): SIGNOFF PASS on eco2 (28 passed); own checks pass except the R7 pace; every database equal to the ae3bd94 run,0.0134,0.0,0.0120,0,0,17148,release_1_1_final.rst
+release_1_1_release,signoff run --release on the eco2 block of make signoff of 0acd6ea: SIGNOFF PASS oei (29 passed; record 20 of 20),0.0134,,0.0120,,0,17148,release_1_1_final.rst

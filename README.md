@@ -2,7 +2,7 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**Release 1.1. The block is signed off by the sign-off command; one own check, the lane pace (R7), stays a listed miss.** `make signoff` of commit 0acd6ea ran in one piece from a clean clone on a machine of this project's kind (15 cores, 48,330 MB) in 3:41:19: the flow, both ECO rounds, the hand-off views, the sign-off run, every own check, both IR maps and both read-backs (runs/release_1_1_final.rst). Sign-off passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`), with the views that the run rebuilt equal byte for byte to the committed ones. Every own check passes except the lane pace check (R7: 301 missed body starts, 16,401 lane wait cycles in the workload), which stands in `signoff/pending` and under Open items, so `make signoff` ends with that one step failed. The clock tree is built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed, it meets both clock targets at every corner: insertion 332.9 / 271.3 / 240.4 ps and skew 49.7 / 43.0 / 40.8 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS). The flow repairs timing after global routing and routes once, an ECO round runs only where the routed block misses, and every detailed route left more than 28 GB free (peaks 20.7, 19.4 and 19.4 GB at 12, 6 and 6 threads). The hand-off views were read back beside the platform (READBACK PASS), and the final netlist and SDC copies in OpenSTA (NETLIST READBACK PASS, functional mode within 0.55 ps of sign-off). Every database of the run equals that of the earlier one-piece run of ae3bd94 (runs/release_1_1.rst). The RTL and the outline are release 1.0's. The commits after 0acd6ea change only this README, doc/ and runs/ other than runs/signoff.csv, none of which the flow, the sign-off run or the own checks read.
+**Release 1.1. The block is signed off by the sign-off command; one own check, the lane pace (R7), stays a listed miss.** `make signoff` of commit 0acd6ea ran in one piece from a clean clone on a machine of this project's kind (15 cores, 48,330 MB) in 3:41:19: the flow, both ECO rounds, the hand-off views, the sign-off run, every own check, both IR maps and both read-backs (runs/release_1_1_final.rst). Sign-off passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`), with the views that the run rebuilt equal byte for byte to the committed ones, and the release bars then passed on the same block (`signoff run --release`: `SIGNOFF PASS oei: 29 passed`, record 20 of 20). Every own check passes except the lane pace check (R7: 301 missed body starts, 16,401 lane wait cycles in the workload), which stands in `signoff/pending` and under Open items, so `make signoff` ends with that one step failed. The clock tree is built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed, it meets both clock targets at every corner: insertion 332.9 / 271.3 / 240.4 ps and skew 49.7 / 43.0 / 40.8 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS). The flow repairs timing after global routing and routes once, an ECO round runs only where the routed block misses, and every detailed route left more than 28 GB free (peaks 20.7, 19.4 and 19.4 GB at 12, 6 and 6 threads). The hand-off views were read back beside the platform (READBACK PASS), and the final netlist and SDC copies in OpenSTA (NETLIST READBACK PASS, functional mode within 0.55 ps of sign-off). Every database of the run equals that of the earlier one-piece run of ae3bd94 (runs/release_1_1.rst). The RTL and the outline are release 1.0's. The commits after 0acd6ea change only this README, doc/ and runs/ other than runs/signoff.csv, none of which the flow, the sign-off run or the own checks read.
 
 Release 1.0 (commit 038ff38) passed the sign-off command on its final block but missed the clock insertion delay (367.6 ps at SS) and skew (92.6 ps) targets and the lane pace check, and `make signoff` of it did not complete on a 48 GB machine (Open items).
 
@@ -42,7 +42,7 @@ RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). 
 | scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | release_1_1_final (0acd6ea) |
 | reset four-state check (R3) | no unknown control output | passes | release_1_1_final (0acd6ea) |
 | hand-off views | built and read back | rebuilt equal byte for byte to the committed abstract and models (rebuilt, 4 of 4 items); READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: setup +13.4 ps at SS on rs_ready, hold +13.2 ps at FF on the scan inputs, flat); final netlist and SDC copies: NETLIST READBACK PASS | release_1_1_final (0acd6ea) |
-| release run | SIGNOFF PASS with --release | RELEASE_ROW | release_1_1_final (0acd6ea) |
+| release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20), on the same block after the run | release_1_1_final (0acd6ea) |
 
 ## Release 1.0
 
