@@ -215,3 +215,11 @@ section Hand-off read-back; least flat margins: setup +13.4 ps at SS on ``rs_rea
 
 The layout picture ``layout_release_1_1.png`` (``scripts/layout_picture.py`` on the final
 ``eco2`` DEF) shows the final block, cells coloured by unit.
+
+CI
+--
+
+``.ci/run`` ran from a clean clone of 91e50b2 with an empty HOME on the idle machine and passed
+in 1,118 seconds (``CI rc=0``), ending with the bench's early sign-off::
+
+    SIGNOFF PARTIAL oei (not signed off): 4 passed; not applicable: lock; not run: ...
