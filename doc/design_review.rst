@@ -5,8 +5,10 @@ Bengbu-OEI design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. Each row gives the case that broke the plan, how the design settles it, the
 test or run that covers it, and whether that coverage has closed it. R13 and R14 came from a
-second review of the plan, and R15 to R24 from a review of the floorplan of RTL freeze (the
-smaller outline and the east Boys memory at the east edge). C1 to C14, in a table of their own
+second review of the plan, R15 to R24 from a review of the floorplan of RTL freeze (the
+smaller outline and the east Boys memory at the east edge), and R25 to R33 from a review of the
+specification of release 1.2 (the second Boys engine), which was given only the requirements and
+that specification. C1 to C14, in a table of their own
 below, came from a review of the designed clock tree. Any later change to the architecture is reviewed the same way and
 added here.
 
@@ -109,23 +111,22 @@ otherwise, and the reason is given.
      - closed by run
    * - R7
      - The Boys unit needs about 32 operations per charge with the charge weighting, against
-       the 30 cycles per charge that four lanes allow, so one FMA falls behind. As built, the
-       lanes need only 76 operations per (d|d) charge, so three lanes run a 6-charge body in
+       the 30 cycles per charge that four lanes allow, so one FMA falls behind. In release 1.1
+       the lanes need only 76 operations per (d|d) charge, so three lanes run a 6-charge body in
        152 cycles, while the front end and Boys unit deliver six charges in about 209 cycles
        (33 Boys operations per charge on one FMA). The lanes wait for packets in every (d|d)
        job.
      - serious
-     - The weighting is formed in the front end, and ``LANES`` stays 3. The engine then runs at
-       the Boys unit's pace, 37.32 cycles or 112 lane-cycles per (d|d) charge, inside the goal
-       of 132. The fix studied lets the joint front-end and Boys program issue Boys operations
-       on the front end's FMA, about 24.5 operations per charge on each. It needs a
-       register-aware scheduler, a second half of the packet buffer and about 46 to 54 Boys
-       registers, and has not been built.
-     - ``runs/bench_pace.rst``. ``+test=workload`` prints
-       ``FIGURE dd_cycles_per_charge 37.320`` and ``FIGURE lanes 3`` (goal met).
-       ``scripts/pace_check.sh`` binds the monitor ``tests/pace`` into
-       ``oei_issue`` and fails, with 301 body starts missed and 16,401 lane wait cycles.
-     - open
+     - Release 1.2 adds a second Boys engine, which takes the odd charge slots and runs the same
+       program one cycle later, a second half of the packet buffer, and loader row writes of
+       two words (specification, section Charge path). The charge path delivers six charges
+       every 140 cycles, so the lanes set the (d|d) pace. Joint issue on the front end's FMA
+       was compared and left, because its charge path would still take about 155 cycles a body.
+     - ``scripts/pace_check.sh`` on the workload: 0 body starts missed and 0 wait cycles, and
+       ``FIGURE dd_cycles_per_charge 28.556`` (85.7 lane-cycles, goal 132). The same script on
+       release 1.1's RTL (0acd6ea) fails with 301 and 16,401. ``model/pace.py`` shows that the
+       lanes set the (d|d) pace.
+     - open until the pace step of release 1.2's ``make signoff`` passes
    * - R8
      - S_000 of one charge is read again about 40 cycles after the previous charge's read, so
        an assertion of 12 cycles on every dependent read fires on every accumulation.
@@ -298,6 +299,94 @@ otherwise, and the reason is given.
      - The plan gives 84.06 um, three banks at a pitch of 28.032 um.
      - ``flow/macro_place.tcl`` log of the floorplan stage.
      - closed by run
+   * - R25
+     - A job that starts with the front end idle needs one run more than ``ceil(count / 6)``,
+       because T is formed a run ahead, and the specification left open which packet buffer
+       half such a run fills. If every run switched halves, the loader and the Boys unit would
+       fall out of step.
+     - serious
+     - The front end takes the next job into its group-ahead context, so back-to-back jobs take
+       ``ceil(count / 6)`` runs and only the first after idle takes one more. Only a run with a
+       current group switches halves. The specification states both.
+     - ``tests/scalar`` (jobs of 1, 6, 7, 12, 13, 127 and 128 charges back to back, with random
+       lane stalls and table accesses, every packet bit for bit) and ``+test=mixed``.
+     - closed by test
+   * - R26
+     - The second (d|d) body after idle has the least lead, since the front end has not run
+       ahead, and no stated rule bounded the loader's time in the first body.
+     - moderate
+     - The loader writes two words a row, three writes a packet. ``model/pace.py`` places that
+       body's packets against the first body's base-bank writes, which end at cycle 118 of 152,
+       and finds 5 to 11 cycles to spare. With five writes a packet the body would start 1 to 7
+       cycles late, as release 1.2's first trial did.
+     - ``model/pace.py``. ``scripts/pace_check.sh``, whose workload starts with the engine idle:
+       no missed body start.
+     - closed by test
+   * - R27
+     - If body parity restarted with each job, a job with an odd number of bodies would be
+       followed by a body on the same base rows, which the loader fills while the last body
+       still reads them.
+     - serious
+     - Parity is a count of bodies that runs on across jobs, in the loader and in the issue
+       unit. The specification states it.
+     - ``tests/lanes`` (jobs of 1, 6, 7, 17 and 30 charges in every class, 1 to 5 bodies) and
+       ``+test=mixed``, bit for bit.
+     - closed by test
+   * - R28
+     - Past the table the program must take the asymptotic operands for that slot only, and at
+       T = 0 the unused branch is NaN (infinite reciprocal square root), so any arithmetic blend
+       of the two cases would poison the block. The specification named no per-slot selection.
+     - serious
+     - Each engine keeps the flag of its slots from ``point``. ``D`` and ``H1`` are written by
+       predicated operations, so the unused branch is never written, and the table row reads as
+       zeros for a flagged slot. The specification states the mechanism and that ``H1 = C' v``
+       replaces the first Horner step.
+     - ``+test=edges`` (case ``boys_edges``) and ``tests/scalar``, whose directed Boys
+       arguments at 0 and at the table edge fall in even and odd slots, so on both engines.
+     - closed by test
+   * - R29
+     - A row register that skipped a read whenever it held the same row would keep stale data
+       after a core reset or a table write.
+     - moderate
+     - No row is matched at run time. The program generator leaves out a read only when the
+       engine's previous table operation in the same run was for the same slot, so every run
+       reads each slot's rows afresh. The host loads the table before it sends work.
+     - ``+test=reset_core``, ``+test=regport`` and ``tests/scalar`` (table reads while jobs
+       run).
+     - closed by test
+   * - R30
+     - Under result backpressure a short job's contraction could overwrite results that are
+       not yet sent.
+     - serious
+     - A contraction starts only when the result buffer has sent every beat of the previous job
+       (``rw_free`` in ``oei_contract``). The specification states it.
+     - ``+test=backpressure`` (random ``rs_ready`` and gaps in the work stream), bit for bit.
+     - closed by test
+   * - R31
+     - The table memories sit behind the Boys unit's clock gate, so a table access from the
+       register port with the unit idle would hang if the gate's enable covered only jobs.
+     - serious
+     - The unit's ``busy`` covers a pending table request and its read pipeline. The
+       specification states it.
+     - ``+test=regport`` (table load in and out of order with the engine idle) and
+       ``tests/scalar``.
+     - closed by test
+   * - R32
+     - The size section still gave the cell counts and FMA count of release 1.1, and the second
+       engine raises the starting utilization of the fixed outline well above 53%.
+     - moderate
+     - The size section gives release 1.2's synthesized counts, holds ``LANES`` at 3 and states
+       the starting utilization.
+     - ``runs/synth_release_1_2.rst``.
+     - closed by run
+   * - R33
+     - Charge-path figures mixed cycles per charge slot with cycles per charge, and the
+       one-half trial's figure did not follow from the stated packet time.
+     - minor
+     - The specification says what each figure counts and gives release 1.1's six cycles a
+       packet for the trial.
+     - ``model/pace.py`` and ``tests/scalar``.
+     - closed by test
 
 Clock tree review
 -----------------
@@ -362,14 +451,22 @@ trees*, read with placement parasitics.
      - Hook window check (the flow SDC passes ``clk`` through the mux), trial ``dt7``.
      - open: the port flops come 20 ps early in ``shift``
    * - C6
-     - With ``scan_en`` held at 1, OpenSTA passes no clock through an ICG, so sign-off's shift
-       mode loses the gated sinks.
+     - With ``scan_en`` held at 1, OpenSTA with the kit's Liberty passes no rising edge through an
+       ICG, because the condition on the gate's falling ``CLK`` to ``GCLK`` arc is then true and
+       replaces the default arc, so a shift-mode timing run loses the gated sinks.
      - moderate
-     - The flow's SDC leaves ``scan_en`` free, so the flow times and repairs the shift paths behind
-       every gate, and the hook fails on any sink without an arrival of ``clk``. The sign-off shift
-       SDC is unchanged.
-     - Hook (``no arrival of clk`` stops the stage).
-     - open for sign-off's shift mode
+     - Sign-off times from its own copy of the sequential Liberty without that condition, so its
+       shift mode keeps ``scan_en`` at 1 and still clocks every gated sink. The flow's SDC leaves
+       ``scan_en`` free, so the flow times and repairs the shift paths behind every gate. The
+       integration notes tell the chip team that a top timed from the SDC copy and the kit's
+       Liberty loses these registers.
+     - Sign-off's shift mode in release 1.1's ``make signoff``: all 15,752 scan flip-flops have a
+       ``clk`` arrival and a timed scan input at SS and FF, 13,763 of them behind the gates, and
+       the scan path from ``magnitude_q3[71]`` to ``magnitude_q3[74]`` in lane 2's FMA, behind
+       gate copies 42 and 45, holds by +53.2 ps at SS and +21.5 ps at FF. The worst hold is +27.8 ps at
+       SS and +11.98 ps at FF, both on scan paths through a gate. Hook (``no arrival of clk``
+       stops the stage).
+     - closed by run
    * - C7
      - North input registers up to 40 ps from the mean, and no check failed on it.
      - moderate

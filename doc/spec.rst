@@ -84,7 +84,7 @@ The top module is ``oei``. The package ``oei_pkg`` holds the sizes that the unit
      - Meaning
    * - ``LANES``
      - 3
-     - FMA lanes, allowed from 2 to 4 after trial synthesis
+     - FMA lanes, 2 or 3 within the size bar
    * - ``SLOTS``
      - 2
      - charges interleaved on each lane
@@ -129,7 +129,7 @@ The top module is ``oei``. The package ``oei_pkg`` holds the sizes that the unit
      - 4,000
    * - Boys unit
      - ``oei_boys``, ``oei_boys_rom``
-     - F_n from the table or the asymptotic form, charge packets
+     - F_n from the table or the asymptotic form on two engines, charge packets
      - 8,000
    * - lane array
      - ``oei_lanes``, ``oei_lane`` x ``LANES``, ``oei_issue``, ``oei_loader``, ``oei_body_rom``,
@@ -159,7 +159,8 @@ The top module is ``oei``. The package ``oei_pkg`` holds the sizes that the unit
      - 1,500
 
 The FP32 arithmetic of every unit is ``oei_fma`` (fused multiply-add, ``FMA_STAGES`` stages, no
-stall). The scalar engines share the engine core ``oei_fp_engine``, which adds ``oei_fp_misc``
+stall), seven in all at three lanes: one in pair setup, one in the front end, two in the Boys unit
+and one in each lane. The scalar engines share the engine core ``oei_fp_engine``, which adds ``oei_fp_misc``
 (table point, floor, exponent scaling and the seeds of 1/x and 1/sqrt(x), with the same
 latency). The lane array sits inside ``oei_sequencer``.
 
@@ -178,16 +179,18 @@ Data flows through the engine as follows:
 The front end and the Boys unit run a fixed program per run of charges and never stall inside
 it. Pair setup holds issue only at the start of a coefficient row, until the previous row has
 been accepted. The lanes never stall inside a body or a contraction, and between them either
-run back to back or wait with the pipeline empty. Flow control therefore lives only at job,
-run and row boundaries.
+run back to back or wait with the pipeline empty. A contraction starts only when the result
+buffer has sent every beat of the previous job, so backpressure on the result port holds the
+lanes after a job's last body, then fills both halves of the packet buffer and stops the front
+end at the start of a run. Flow control therefore lives only at job, run and row boundaries.
 
 Size
 ----
 
 The plan set ``LANES`` from the first synthesis, to the value whose synthesized cell count comes
-nearest 50,000. Every lane count is far above that figure, because the FP32 FMAs (about 6,300
-cells each, three in the scalar engines and one in each lane, so six at three lanes) and the
-program and schedule ROMs dominate the design:
+nearest 50,000. Every lane count is far above that figure, because the FP32 FMAs (about 6,400
+cells each) and the program and schedule ROMs dominate the design. The trial syntheses of
+release 1.1, with one Boys engine (``runs/lanes_sizing.rst``), differ only in ``LANES``:
 
 .. list-table::
    :header-rows: 1
@@ -206,25 +209,31 @@ program and schedule ROMs dominate the design:
      - 146,232
      - 17,619
 
-These trial syntheses (``runs/lanes_sizing.rst``) differ only in ``LANES``. The first synthesis,
-on earlier scalar RTL, gave 144,003 cells at three lanes and set the outline
-(``runs/synth_first.rst``).
-
 The rule would pick two lanes. We keep ``LANES`` at 3, as a deviation from that rule, for these
 reasons:
 
 * The requirements list six two-port scratch banks, 12 macros in all, which is two banks for
   each of three lanes.
 * The scalar engines run programs of six charges, sized for three lanes of two slots each.
-* At two lanes a body covers four charges, and the Boys unit's runs of six packets would stall
-  the lanes between bodies.
+* At two lanes a body covers four charges, and even the faster charge path of release 1.2
+  would set the pace of every class.
 
-The sign-off size bar allows the synthesized netlist 1.5 times the 100,000-cell ceiling in logic
-cells, buffers and ties aside, which every count above meets. Scan, the clock tree, hold buffers
-and repair add cells later. They are reported beside the synthesized count and kept down by
-design, for example by clocking macros early and tying write masks. The 12 macros have about
-1,800 input pins, and at about 50 ps of hold each at FF the buffers alone could add 7,000 to
-9,000 cells.
+Release 1.2's second Boys engine and second packet buffer half raise the synthesized netlist
+from 127,831 to 159,674 cells (``runs/synth_release_1_2.rst``). The Boys unit grows from about
+33,600 to 65,000 cells: about 21,600 for the second engine (its FMA, ``point`` and
+``rsqrt_seed``, 26 registers with their read and write ports) and about 10,500 in the unit's own
+logic (the second half of 48 packet words, the wider packet select and the second row
+register). The planned size is therefore about 160,000 cells at three lanes in place of
+128,000. Sign-off's size bar allows the synthesized netlist 1.5 times the 100,000-cell ceiling
+in logic cells, buffers and ties aside, and release 1.2 has 141,165 such cells. At four lanes
+the same change would give about 178,000 cells, beyond that bar, so ``LANES`` is now held at 3.
+
+The outline stays that of release 1.1 (the engine's slot on the chip), so the synthesized cells
+and macros, 29,152 um2 against 25,446, start at about 61% of the core instead of 53%. Scan, the
+clock tree, hold buffers and repair add cells later. They are reported beside the synthesized
+count and kept down by design, for example by clocking macros early and tying write masks. The
+12 macros have about 1,800 input pins, and at about 50 ps of hold each at FF the buffers alone
+could add 7,000 to 9,000 cells.
 
 Number format and rounding
 ==========================
@@ -271,7 +280,8 @@ Pair setup, the charge front end and the Boys unit are built on one engine core
 and registered in the issue cycle, the five pipeline stages follow, and the result is written
 back six cycles after issue. There is no bypass, so a dependent operation issues at least
 seven cycles after its producer. Write-back is in issue order. Each engine has its own register
-file and builds in only the special operations that its program uses:
+file and builds in only the special operations that its program uses. The Boys unit has two
+engines with one program (section Charge front end):
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +296,8 @@ file and builds in only the special operations that its program uses:
    * - charge front end
      - 9
      - none
-   * - Boys unit
-     - 30
+   * - Boys unit, each of two engines
+     - 26
      - ``point``, ``rsqrt_seed``
 
 ``oei_fp_misc`` holds the operations that are not an FMA:
@@ -379,8 +389,8 @@ Charge front end
 ================
 
 The front end and the Boys unit run one joint program in lockstep, over a run of
-``BODY_CHARGES`` (6) charges, in 201 cycles. A job is one pair slot against one block, and takes
-``ceil(count / 6)`` runs. In each run:
+``BODY_CHARGES`` (6) charges, in 132 cycles. A job is one pair slot against one block. In each
+run:
 
 * the front end forms, for the next six charges, ``X_PC = P.x - C.x`` (and Y, Z), ``|P - C|^2``
   and ``T = p |P - C|^2``, and hands T to the Boys unit, the only value carried from one run to
@@ -389,6 +399,12 @@ The front end and the Boys unit run one joint program in lockstep, over a run of
   ``w = q * pref`` and ``w'_n = w G_n``, with ``G_1 = m2p/3``, ``G_2 = m2p^2/5``,
   ``G_3 = m2p^3/7`` and ``G_4 = m2p^4`` formed once per run,
 * the Boys unit evaluates the current six charges and writes their packets.
+
+The front end takes the next job into its group-ahead context as soon as the current job has no
+group left to start, so the last run of a job forms T for the first group of the next job with
+that job's constants. Back-to-back jobs therefore take ``ceil(count / 6)`` runs each. A job that
+starts with the front end idle takes one run more, which has no current group, writes no packet
+and fills no half of the packet buffer.
 
 .. list-table::
    :header-rows: 1
@@ -402,18 +418,42 @@ The front end and the Boys unit run one joint program in lockstep, over a run of
      - ``R_n = w (-2p)^n F_n(T)`` for n = 0 to 4
 
 The Boys unit takes 33 operations per charge (31 FMA, ``point`` and ``rsqrt_seed``), and the front
-end 16. A table row (both memories) is read three cycles before its first use and skipped when
-the row register already holds it. The register port's table accesses take the memories in the
-cycles without a program read. A charge row is read four cycles before use. Charges past the
-block's count load as zero (x = y = z = q = 0), so every block is padded to a multiple of six
-with charges of weight 0, which add nothing to S. A run starts only when every packet of the
-previous run has been taken and both pipelines are empty.
+end 16. The Boys unit has two engines, each with its own FMA, register file, special operations
+and table row register. Engine 0 evaluates the even charge slots. Engine 1 runs the same program
+word one cycle later on the odd slot that follows, so the program generator schedules only engine
+0 (slots 0, 2 and 4) and gives a register to a value and to its twin of the next slot together.
+The front end's results for a slot go to the register file of that slot's engine.
 
-A run of 201 cycles for six charges is 33.5 cycles per charge. The hand-off of the last packet
-adds about 8 cycles a run, so the two engines deliver six charges in about 209 cycles, 34.8
-cycles per charge (measured by ``tests/scalar`` on five 128-charge jobs with the lanes always
-ready). That is inside the plan's 40 cycles per charge at three lanes, but slower than the
-lanes (section Throughput).
+Each engine keeps the table flag of its slots, set by ``point`` when T is past the table or NaN.
+The program handles both cases with predicated writes, so no value of the other case is ever
+combined with the result. ``D`` is written by ``point`` and written again with the reciprocal
+of 2T only when the flag is set, and the first Horner step is ``H1 = w5 d + w4`` in the table
+and ``H1 = C' v`` past it (the flag selects which of the two writes ``H1``). The four steps that
+follow are shared, giving ``C' v D^4`` past the table. At T = 0 the reciprocal square root is
+infinite and the unused values are NaN, but they are never written to ``D`` or ``H1``.
+
+A table row (both memories) is read three cycles before its first use into the row register of
+the engine that uses it, and reads as zeros when the slot's flag is set. The generator leaves
+out a read when the engine's previous table operation in the same run was for the same slot,
+so every run reads each slot's row afresh. It places engine 0's reads so that engine 1's, one
+cycle later, never share a cycle with them. The host loads the table before it sends work
+(*Bengbu-OEI interface*, section Register port). The
+register port's table accesses take the memories in the cycles without a program read. A charge
+row is read four cycles before use. Charges past the block's count load as zero
+(x = y = z = q = 0), so every block is padded to a multiple of six with charges of weight 0,
+which add nothing to S.
+
+The packet buffer has two halves of six packets. A run that has a current group fills one half
+while the lanes take the packets of the other, in slot order, and a run starts only when both
+pipelines are empty and the half that it will fill is empty. Only a run with a current group
+switches halves. The run length is set by the
+longest chain of one charge (18 dependent operations from T to ``R_0``, at least 126 cycles),
+not by the 99 operations that each Boys engine issues. With the start of the next run (about 8
+cycles) the front end and the Boys unit deliver six charges every 140 cycles, 23.3 cycles per
+charge slot, faster than the lanes in every class (section Throughput). ``tests/scalar``
+measures 23.16 cycles per packet over five back-to-back 128-charge jobs (660 packets, padding
+included) with the lanes always ready. Counted over real charges, a 128-charge job takes
+22 runs, 24.1 cycles per charge, and a block of six charges or fewer a whole run.
 
 Pair setup
 ==========
@@ -694,8 +734,11 @@ coefficient row read in that cycle.
 Rows 48 to 63 of the base bank hold the packets. The program names rows 56 to 63, and the issue
 unit flips row bit 3 on odd bodies, so the loader fills one half while a body reads the other.
 The loader writes ``R_n`` of slot s at base word ``q = 5s + n``, row ``56 + q/2``, word
-``q mod 2``, and X_PC, Y_PC, Z_PC into the lane's registers of that parity. It loads at most one
-body ahead.
+``q mod 2``, and X_PC, Y_PC, Z_PC into the lane's registers of that parity. It writes a packet in
+three row writes (two words at a time where both belong to the packet), each in a cycle that the
+lanes leave free on that bank, so a packet takes four cycles or more. It loads at most one body
+ahead. The parity is a count of bodies that runs on across jobs, so the body after an odd job
+reads the other half.
 
 The body ROM has 278 entries (8,618 bits). The contraction ROM at three lanes has 532 entries
 of 122 bits (64,904 bits). ``rtl/oei_body_rom.sv`` and ``rtl/oei_contract_rom.sv`` are generated
@@ -824,12 +867,16 @@ Clock gates are the kit's integrated clock gates behind ``oei_clock_gate``, with
 on ``scan_en``. A unit that idles gates its own clock with an enable that includes its ``busy``
 and ``rst``, so the gate is forced open while its domain is in reset. A closed gate would
 otherwise hide the synchronous reset from the registers behind it. The lane array, the Boys
-unit and each of the 36 words of the result buffer have their own gate.
+unit and each of the 36 words of the result buffer have their own gate. The Boys unit's
+``busy`` also covers a pending table request from the register port and its read, because the
+table memories sit behind that gate.
 
 The SDC that the flow reads leaves ``scan_en`` free. A case value of 1 on ``scan_en`` stops
 OpenSTA from passing a rising edge through an ICG, and the shift paths behind every gate would
 then go untimed and unrepaired. The sign-off SDC of each mode holds ``scan_en`` by case
-analysis.
+analysis. The sign-off timer still times the registers behind the gates in mode ``shift``,
+because it drops the ICG arc's condition (``(ENA) + (!ENA * SE)``) from its copy of the kit's
+Liberty, while OpenSTA with the kit's Liberty leaves them untimed.
 
 The two domains meet only in the register port. Accesses to core registers and the table cross
 from ``reg_clk`` to ``clk`` by a request and acknowledge handshake, and their answers cross back
@@ -1458,66 +1505,163 @@ most ``120 * 1.1 = 132``. The sustained (d|d) workload run of the testbench
 (``FIGURE dd_cycles_per_charge`` and ``FIGURE lanes``). At three lanes the goal is 44 cycles per
 charge.
 
-The lanes need only 76 operations per (d|d) charge, because the last level of the recursion is
-folded into the sums, so they are no longer the slow side. The two sides compare as follows at
-three lanes:
+The review also asks that the lanes never wait for the Boys unit in a (d|d) block (R7). The
+lanes need only 76 operations per (d|d) charge, because the last level of the recursion is
+folded into the sums, so a body of six charges takes 152 cycles, 25.3 cycles per charge. A (d|d)
+job of 128 charges takes 22 bodies, a contraction of 234 cycles and two drains of 12, 3,602
+cycles or 28.1 cycles per charge (``tests/lanes``, packets always ready). The charge path must
+therefore deliver six charges in less than 152 cycles.
+
+Charge path
+-----------
+
+Release 1.1 had one Boys engine. Its 33 operations per charge on one FMA gave a run of 201
+cycles, and the next run waited until the lanes had taken every packet of the last, so six
+charges took about 209 cycles (34.8 per charge). The engine ran at that pace: 37.32 cycles per
+charge on the workload, with 301 body starts missed and 16,401 lane wait cycles (of 71,654).
+
+Two fixes were compared. Both keep ``LANES`` = 3, the six scratch banks, the 12 macros, the
+interfaces and registers of *Bengbu-OEI interface*, and the outline.
+
+* Joint issue. The joint program issues Boys operations on the front end's FMA as well, with
+  registers allocated across both engines. The 49 operations per charge (33 Boys and 16 front
+  end) balance at about 24.5 per charge on each FMA.
+* Second Boys engine. A second engine with its own FMA takes every second charge slot, so each
+  Boys engine issues 16.5 operations per charge beside the front end's 16.
+
+Each fix also needs the second half of the packet buffer. With one half, the next run waits until
+the lanes have taken every packet of the last, and every charge's chain spans the whole run, so
+the packets complete only in the run's last cycles. Release 1.1's loader then needed six cycles
+a packet, so a trial of the second engine with one half delivered six charges every 166 cycles
+(132 for the run, 30 for the packets after the first, and the start), and the lanes missed 259
+body starts. The loader's row writes of two words (three a packet instead of five) shorten the
+placement further. That matters at the second body of the first job after the engine has been
+idle, when the front end has had no time to run ahead: ``model/pace.py`` places the packets of
+that body against the base-bank writes of the first and finds 5 to 11 cycles to spare over a
+range of pipeline offsets (a (d|d) body writes its base bank last in cycle 118 of 152). With
+five writes a packet the same body would start 1 to 7 cycles late.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 30 23 23 24
 
-   * - Side
-     - Cycles per charge
-     - Source
-   * - lanes, (d|d) job of 128 charges: 22 bodies of 152 cycles for six charges, contraction of
-       234 and two drains of 12 (3,602 cycles)
-     - 28.1 (84.42 lane-cycles)
-     - ``tests/lanes``, packets always ready
-   * - front end and Boys unit: six charges in about 209 cycles, 33 Boys operations per
-       charge on one FMA
+   * - Item
+     - Release 1.1
+     - Joint issue (studied)
+     - Second Boys engine (built)
+   * - charge path, cycles per six charges
+     - 201 run, about 209 with hand-off
+     - at least 147 issue cycles and the hand-off, about 155
+     - 132 run, 140 with hand-off
+   * - charge path, cycles per charge
      - 34.8
-     - ``tests/scalar``, lanes always ready
-   * - whole engine, ``+test=workload``
-     - 37.32 (112 lane-cycles)
-     - top-level testbench
+     - about 25.8
+     - 23.3 (23.16 measured)
+   * - (d|d) body of six charges
+     - 152, lanes wait
+     - 152, lanes still wait about 3 cycles a body
+     - 152, charge path 12 cycles ahead
+   * - Boys registers
+     - 30
+     - 46 to 54, read by both FMAs
+     - 2 x 26
+   * - added cells
+     - none
+     - about 13,000 (estimate): about 700 flops of registers and a wide cross-unit read mux, and
+       the packet buffer half as in the next column
+     - 31,800 synthesized: 21,600 for the engine (FMA, ``point``, ``rsqrt_seed``, 832 flops of
+       registers and their ports), 10,500 for 1,536 flops of packet buffer, the selects and the
+       second row register
+   * - new register-file-to-FMA paths at 937.5 MHz
+     - none
+     - the front end's operand registers read about 50 Boys registers and the table row across
+       the unit boundary, in one cycle
+     - none, each engine's read paths are those of release 1.1's Boys engine with 26 registers
+       in place of 30
+   * - SLVT share
+     - 23.2%
+     - more, on the new cross-unit read paths
+     - about the same
+   * - power at the (d|d) workload
+     - 123.5 mW (estimate)
+     - higher, with the lanes busier
+     - higher, with the lanes busier and one more FMA busy about 70% of the cycles
 
-The engine therefore runs at the Boys unit's pace. The workload run measured
-(``runs/bench_pace.rst``)::
+We built the second Boys engine. Joint issue would leave the charge path at about 155 cycles per
+body, above the 152 of a (d|d) body, so the lanes would still wait, and it adds the only new
+critical read paths. The second engine reuses the release 1.1 engine as it is, makes the lanes
+the slow side in (d|d) with 12 cycles to spare a body, and raises the cell count by a quarter
+(section Size), about 18,800 cells more than joint issue would.
 
-    FIGURE dd_cycles_per_charge 37.320
+Pace by class
+-------------
+
+The charge path runs at 23.3 cycles per charge in every class. The lanes set the pace only in
+(d|d), so the lanes wait for packets in the smaller classes, as they did in release 1.1, and
+those classes run faster than before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 26 24 26
+
+   * - Class
+     - L
+     - lanes, cycles per charge at 3 lanes (body period / 6)
+     - charge path, cycles per charge
+     - pace set by
+   * - (s|s)
+     - 0
+     - 3.3
+     - 23.3
+     - charge path
+   * - (p|s)
+     - 1
+     - 3.7
+     - 23.3
+     - charge path
+   * - (p|p), (d|s)
+     - 2
+     - 4.7
+     - 23.3
+     - charge path
+   * - (d|p)
+     - 3
+     - 12.0
+     - 23.3
+     - charge path
+   * - (d|d)
+     - 4
+     - 25.3
+     - 23.3
+     - lanes
+
+The workload uses (d|d) only, and the mixed case uses every class. The model prints this table
+(``python3 model/pace.py``) from the schedules of both generators.
+
+Measured
+--------
+
+The workload run gives::
+
+    FIGURE dd_cycles_per_charge 28.556
     FIGURE lanes 3
 
-The product is 112 lane-cycles per charge, which meets the goal of 132 with 15% to spare. The
-engine runs 2.5 cycles per charge slower than the Boys unit alone. We put that on the job
-changes, since the contraction and two drains of a job take 258 cycles, 2.0 per charge, but
-we have not measured how much of them the next job's runs hide. The other units have room to spare:
+The product is 85.7 lane-cycles per charge against the goal of 132, and 28.556 cycles per charge
+is within 0.5 of the lanes' own 28.1 with contraction and drains. ``scripts/pace_check.sh`` runs
+the workload with a monitor (``tests/pace``) bound into ``oei_issue``, which counts every body
+start that the lanes miss for want of packets after the first body of a job::
+
+    FIGURE dd_missed_body_starts 0
+    FIGURE dd_lane_wait_cycles 0
+    PACE PASS
+
+On release 1.1's RTL the same script reads 301 missed body starts and 16,401 wait cycles. The
+other units have room to spare:
 
 * A block arrives in 64 work beats, which take at least 128 cycles at one beat every second
   cycle, so it is loaded into the free half long before the other half is consumed.
-* Pair setup takes 381 cycles per pair, against about 4,800 cycles per (d|d) pair and block.
+* Pair setup takes 381 cycles per pair, against about 3,650 cycles per (d|d) pair and block.
 * A (d|d) pair and block gives nine result beats.
-
-Lane wait (open)
-----------------
-
-The review asked that the lanes never wait for the Boys unit in a (d|d) block. In this design
-they wait in every (d|d) job, because a body of six charges takes 152 cycles and the packets for
-the next six take about 209. ``scripts/pace_check.sh`` runs the workload with a monitor
-(``tests/pace``) bound into ``oei_issue``, which counts every body start missed for want of
-packets, and it fails on the current design::
-
-    FIGURE dd_missed_body_starts 301
-    FIGURE dd_lane_wait_cycles 16401
-    PACE FAIL
-
-The 16,401 wait cycles are 23% of the 71,654 cycles of the workload. The goal is met, so we keep
-the design and hold this as an open item.
-
-The fix that was studied lets the joint front-end and Boys program issue Boys operations on the
-front end's FMA. The 49 operations per charge (33 Boys and 16 front end) then balance at about
-24.5 per charge on each FMA, below the lanes' 25.3 cycles per charge. It needs a scheduler that
-allocates registers across both engines, a second half of the packet buffer, and about 46 to 54
-Boys registers instead of 30. It has not been built.
 
 Verification
 ============
@@ -1559,7 +1703,7 @@ sweeps) and ``tests/model`` (the model against the mpmath reference).
 
 These targets are measured by the project's own scripts:
 
-* ``scripts/pace_check.sh``, the lane wait of section Throughput, which fails at present,
+* ``scripts/pace_check.sh``, the lane wait of section Throughput,
 * ``scripts/scan_shift_check.py``, a shift simulation through every chain of the netlist,
 * ``scripts/reset_x_check.py``, a four-state simulation (Icarus) in which no control output is
   unknown after reset,
@@ -1573,8 +1717,13 @@ These targets are measured by the project's own scripts:
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 2d31d32, the last change to ``rtl/``. The first full layout
-pass is built from it, and line and branch coverage (99.7% of each) is checked in CI from here
-on. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing
-test, and the commit must state it. The lane wait of section Throughput, which
-``scripts/pace_check.sh`` fails, is such a reason and is still open.
+Release 1.1 was frozen as of commit 2d31d32. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and the commit must state it.
+
+Release 1.2 changes the RTL for review finding R7, on which ``scripts/pace_check.sh`` failed
+(301 missed body starts and 16,401 lane wait cycles on the workload). The change adds the Boys
+unit's second engine, the second half of its packet buffer and the loader's two-word row writes
+(section Charge path), and regenerates the front-end and Boys program ROMs. Every result is
+unchanged bit for bit, because each charge runs the same operations in the same order on the
+same inputs. The freeze of release 1.2 is declared once the review findings on the revised
+design are settled.

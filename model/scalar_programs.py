@@ -1,5 +1,6 @@
 import math
 import os
+import re
 import sys
 from fractions import Fraction
 
@@ -12,6 +13,9 @@ LATENCY = 7            # issue cycle to the first issue that can read the result
 TABLE_LEAD = 3         # Boys table read issued this many cycles before the op that uses the row
 CHARGE_LEAD = 4        # charge read issued this many cycles before the op that uses the row
 BODY_CHARGES = 6              # charges per program run (BODY_CHARGES)
+BOYS_ENGINES = 2              # Boys engines, one FMA each; engine e takes the slots s with s mod 2 = e
+BOYS_SKEW = 1                 # engine 1 runs engine 0's program this many cycles later
+STAGGER = 8                   # list-schedule priority step between the charge slots of one engine
 
 OPCODES = {"fma": 0, "point": 1, "floor": 2, "ldexp": 3, "rsqrt_seed": 4, "recip_seed": 5}
 
@@ -399,46 +403,66 @@ def schedule_setup():
     return Schedule(ops, max(op.issue for op in ops) + 1)
 
 
-def schedule_charge(stagger=8):
-    """Joint schedule of the front end and the Boys unit for one program run."""
-    boys = [op for s in range(BODY_CHARGES) for op in boys_program(s)]
+def boys_twin(name):
+    """Name of the value of slot s - 1 that shares the register of an odd slot's value."""
+    match = re.fullmatch(r"(.*?)(\d+)", name)
+    return f"{match.group(1)}{int(match.group(2)) - 1}"
+
+
+def schedule_charge(stagger=STAGGER):
+    """Joint schedule of the front end and the two Boys engines for one program run.
+
+    Boys engine 0 takes the even charge slots and engine 1 the odd ones. Engine 1 runs engine
+    0's program BOYS_SKEW cycles later on slot s + 1, so only engine 0's ops are scheduled and
+    each op of slot s + 1 issues BOYS_SKEW cycles after its twin of slot s.
+    """
+    programs = {s: boys_program(s) for s in range(BODY_CHARGES)}
+    for s, ops in programs.items():
+        for op in ops:
+            op.unit = s % BOYS_ENGINES
+    lead = [op for s in range(0, BODY_CHARGES, BOYS_ENGINES) for op in programs[s]]
     run = front_run_program()
     ahead = [op for s in range(BODY_CHARGES) for op in front_ahead_program(s)]
     current = [op for s in range(BODY_CHARGES) for op in front_current_program(s)]
     front_writers = _producers(run + ahead + current)
 
-    # Boys unit: forward list schedule, charge slots staggered
-    writers = _producers(boys)
-    position = {id(op): k for k, op in enumerate(boys)}
-    predecessors = {id(op): [] for op in boys}
-    successors = {id(op): [] for op in boys}
-    for op in boys:
+    # Boys engine 0: forward list schedule, charge slots staggered
+    writers = _producers(lead)
+    position = {id(op): k for k, op in enumerate(lead)}
+    predecessors = {id(op): [] for op in lead}
+    successors = {id(op): [] for op in lead}
+    for op in lead:
         for name in op.operands():
             for writer in writers.get(name, []):
                 if position[id(writer)] < position[id(op)]:
                     predecessors[id(op)].append((writer, LATENCY))
                     successors[id(writer)].append(op)
         if op.predicate != ALWAYS or op.row == "table":
-            point = next(x for x in boys if x.slot == op.slot and x.opcode == "point")
+            point = next(x for x in lead if x.slot == op.slot and x.opcode == "point")
             gap = WRITE_BACK + 1 + TABLE_LEAD if op.row == "table" else 1
             predecessors[id(op)].append((point, gap))
     for name, group in writers.items():
         for first, second in zip(group, group[1:]):
             predecessors[id(second)].append((first, 1))
     height = {}
-    for op in reversed(boys):
+    for op in reversed(lead):
         height[id(op)] = LATENCY + max([height[id(x)] for x in successors[id(op)]] or [0])
-    pending = list(boys)
+    pending = list(lead)
     cycle = 0
     while pending:
         ready = [op for op in pending
                  if all(x.issue is not None and x.issue + gap <= cycle
                         for x, gap in predecessors[id(op)])]
         if ready:
-            best = max(ready, key=lambda x: (height[id(x)] - stagger * x.slot, -position[id(x)]))
+            best = max(ready, key=lambda x: (height[id(x)] - stagger * (x.slot // BOYS_ENGINES),
+                                             -position[id(x)]))
             best.issue = cycle
             pending.remove(best)
         cycle += 1
+    for s in range(1, BODY_CHARGES, BOYS_ENGINES):
+        for op, twin in zip(programs[s], programs[s - 1]):
+            op.issue = twin.issue + BOYS_SKEW
+    boys = [op for s in range(BODY_CHARGES) for op in programs[s]]
     boys_end = max(op.issue for op in boys) + 1
 
     # Front end: the current group as late as its consumers allow, then the group ahead
@@ -532,13 +556,15 @@ def schedule_charge(stagger=8):
 # REGISTER ALLOCATION AND ROW READS
 # =============================================================================================
 
-def allocate(ops, engine, length, limit, holds=False, port_limits=None):
+def allocate(ops, engine, length, limit, holds=False, port_limits=None, rename=None):
     """Registers for every value that ops of one engine read. Returns {value: register}.
 
     An engine that holds issue (holds=True) reuses a register only from an op issued at or after
     the last read, because a hold between an earlier writer and the reader would let the write
     land first. port_limits restricts the values read on a port to the lowest registers, which
-    narrows that port's read mux. The most restricted values are placed first.
+    narrows that port's read mux. The most restricted values are placed first. rename maps a
+    value read by a second engine that runs the same program to the value whose register it
+    shares; the register then holds both lifetimes.
     """
     port_limits = port_limits or {}
     writers = _producers(ops)
@@ -552,28 +578,37 @@ def allocate(ops, engine, length, limit, holds=False, port_limits=None):
             if isinstance(name, str):
                 readers.setdefault(name, []).append(op)
                 reach[name] = min(reach.get(name, limit), port_limits.get(port, limit))
-    intervals = []
+    spans = {}
+    key_reach = {}
+    key_of = {}
     for name, users in readers.items():
         group = writers[name]
         start = min(x.issue for x in group) + (1 if holds else WRITE_BACK + 1)
         end = max(x.issue for x in users)
         if group[0].carried:
-            intervals.append((name, [(0, end), (start, length + WRITE_BACK)]))
+            own = [(0, end), (start, length + WRITE_BACK)]
         else:
             assert end >= start, name
-            intervals.append((name, [(start, end)]))
-    intervals.sort(key=lambda item: (reach[item[0]], len(item[1]) == 1, item[1][0][0]))
+            own = [(start, end)]
+        key = rename(name) if rename and getattr(users[0], "unit", 0) else name
+        key_of[name] = key
+        spans.setdefault(key, []).extend(own)
+        key_reach[key] = min(key_reach.get(key, limit), reach[name])
+    intervals = sorted(spans.items(), key=lambda item: (key_reach[item[0]], len(item[1]) == 1,
+                                                         item[1][0][0]))
     registers = [[] for _ in range(limit)]
     assignment = {}
-    for name, spans in intervals:
-        for number in range(reach[name]):
+    for key, key_spans in intervals:
+        for number in range(key_reach[key]):
             used = registers[number]
-            if all(e < s2 or e2 < s for s, e in spans for s2, e2 in used):
-                used.extend(spans)
-                assignment[name] = number
+            if all(e < s2 or e2 < s for s, e in key_spans for s2, e2 in used):
+                used.extend(key_spans)
+                assignment[key] = number
                 break
         else:
-            raise RuntimeError(f"{engine} needs more than {limit} registers for {name}")
+            raise RuntimeError(f"{engine} needs more than {limit} registers for {key}")
+    for name, key in key_of.items():
+        assignment[name] = assignment[key]
     return assignment
 
 
@@ -696,7 +731,7 @@ SETUP_REGISTERS = 16
 SETUP_INDEX_WIDTH = 6
 FRONT_REGISTERS = 9
 FRONT_INDEX_WIDTH = 5
-BOYS_REGISTERS = 30
+BOYS_REGISTERS = 26
 BOYS_INDEX_WIDTH = 6
 
 # Registers reached by the b and c read ports (port a reaches all)
@@ -758,9 +793,10 @@ def build_charge(rtl):
     front_assignment = allocate(ops, "front", schedule.length, FRONT_REGISTERS,
                                 port_limits=FRONT_PORTS)
     boys_assignment = allocate(ops, "boys", schedule.length, BOYS_REGISTERS,
-                               port_limits=BOYS_PORTS)
+                               port_limits=BOYS_PORTS, rename=boys_twin)
+    lead = [op for op in boys if op.unit == 0]
     front_constants = constants_of(front)
-    boys_constants = constants_of(boys)
+    boys_constants = constants_of(lead)
     front_encoder = Encoder(FRONT_REGISTERS, FRONT_EXTERNAL, front_constants, FRONT_INDEX_WIDTH)
     boys_encoder = Encoder(BOYS_REGISTERS, BOYS_EXTERNAL, boys_constants, BOYS_INDEX_WIDTH)
     front_width = (FRONT_REGISTERS - 1).bit_length()
@@ -769,7 +805,12 @@ def build_charge(rtl):
     front_readers = {name for op in front for name in op.operands()}
 
     charge_reads = row_reads(front, CHARGE_LEAD, lambda op: (op.group, op.slot))
-    table_reads = row_reads(boys, TABLE_LEAD, lambda op: op.slot)
+    # Each Boys engine has its own row register. Engine 1's reads follow engine 0's by
+    # BOYS_SKEW cycles on the next slot, and the two never share a cycle of the memories.
+    table_reads = row_reads(lead, TABLE_LEAD, lambda op: op.slot)
+    twin_reads = row_reads([op for op in boys if op.unit == 1], TABLE_LEAD, lambda op: op.slot)
+    assert twin_reads == {c + BOYS_SKEW: s + 1 for c, s in table_reads.items()}
+    assert not set(table_reads) & set(twin_reads), "two table reads in one cycle"
 
     front_fields = [("issue", 1), ("negate", 3), ("source_a", FRONT_INDEX_WIDTH),
                     ("source_b", FRONT_INDEX_WIDTH), ("source_c", FRONT_INDEX_WIDTH),
@@ -782,7 +823,7 @@ def build_charge(rtl):
                    ("packet_enable", 1), ("packet_word", 3), ("table_read", 1),
                    ("table_slot", 3)]
     front_by_cycle = {op.issue: op for op in front}
-    boys_by_cycle = {op.issue: op for op in boys}
+    boys_by_cycle = {op.issue: op for op in lead}
     front_words = []
     boys_words = []
     for cycle in range(schedule.length):
@@ -869,8 +910,9 @@ def report(setup, charge):
     print(f"charge run: {schedule.length} cycles for {BODY_CHARGES} charges")
     print(f"  front end: {len(front)} ops ({len(front) / BODY_CHARGES:.1f} per charge), "
           f"{len(set(front_assignment.values()))} registers, {len(charge_reads)} charge reads")
-    print(f"  Boys unit: {len(boys)} ops ({len(boys) / BODY_CHARGES:.1f} per charge), "
-          f"{len(set(boys_assignment.values()))} registers, {len(table_reads)} table reads")
+    print(f"  Boys unit: {len(boys)} ops ({len(boys) / BODY_CHARGES:.1f} per charge) on "
+          f"{BOYS_ENGINES} engines, {len(set(boys_assignment.values()))} registers each, "
+          f"{BOYS_ENGINES * len(table_reads)} table reads")
 
 
 def main():

@@ -1,4 +1,6 @@
 // Boys unit: F0..F4 and exp(-T) from the table, times the charge weights, one packet per charge.
+// Two engines share the program: engine 0 takes the even charge slots, and engine 1 runs the same
+// program word one cycle later on the odd slot after it.
 module oei_boys
   import oei_pkg::*;
 (
@@ -12,7 +14,7 @@ module oei_boys
   input  logic         lk_reg_enable,
   input  logic [4:0]   lk_reg_dest,
   input  logic         lk_packet_enable,
-  input  logic [2:0]   lk_packet_slot,
+  input  logic [2:0]   lk_packet_slot,  // charge slot of the front end's result (link and packet)
   input  logic [1:0]   lk_packet_word,
   input  logic [31:0]  lk_data,
   output logic         lk_ready,
@@ -33,7 +35,7 @@ module oei_boys
   output logic [127:0] tb_rdata
 );
 
-  localparam int REGISTERS = 30;
+  localparam int REGISTERS = 26;
   localparam int CONSTANTS = 16;
   localparam int TABLE_WORDS = 7;
 
@@ -130,14 +132,65 @@ module oei_boys
   );
 
   // ==========================================================================
+  // ENGINE 1 PROGRAM
+  // ==========================================================================
+
+  // Engine 1 issues engine 0's program word one cycle later, on the odd slot after engine 0's.
+  logic        word_valid1;
+  logic        issue1;
+  logic [2:0]  opcode1;
+  logic [2:0]  negate1;
+  logic [5:0]  source_a1;
+  logic [5:0]  source_b1;
+  logic [5:0]  source_c1;
+  logic        dest_enable1;
+  logic [4:0]  dest1;
+  logic [1:0]  predicate1;
+  logic [2:0]  slot1;
+  logic        packet_enable1;
+  logic [2:0]  packet_word1;
+  logic        table_read1;
+  logic [2:0]  table_slot1;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      word_valid1 <= 1'b0;
+    end
+    else begin
+      word_valid1 <= word_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    issue1 <= issue;
+    opcode1 <= opcode;
+    negate1 <= negate;
+    source_a1 <= source_a;
+    source_b1 <= source_b;
+    source_c1 <= source_c;
+    dest_enable1 <= dest_enable;
+    dest1 <= dest;
+    predicate1 <= predicate;
+    slot1 <= slot | 3'd1;
+    packet_enable1 <= packet_enable;
+    packet_word1 <= packet_word;
+    table_read1 <= table_read;
+    table_slot1 <= table_slot | 3'd1;
+  end
+
+  // ==========================================================================
   // TABLE POINTS PER SLOT
   // ==========================================================================
 
+  // Engine 0 writes the even slots and engine 1 the odd ones, so each slot has one writer.
   logic [7:0] point [BODY_CHARGES];
   logic [7:0] past;                     // T of the slot is past the table
-  logic       result_point;
-  logic [8:0] result_aux;
-  logic [2:0] result_slot;
+  logic       result_point0;
+  logic       result_point1;
+  logic [8:0] result_aux0;
+  logic [8:0] result_aux1;
+  logic [2:0] result_slot0;
+  logic [2:0] result_slot1;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -146,9 +199,14 @@ module oei_boys
         point[s] <= 8'd0;
       end
     end
-    else if (result_point) begin
-      past[result_slot] <= result_aux[8];
-      point[result_slot] <= result_aux[7:0];
+    else begin
+      for (int s = 0; s < BODY_CHARGES; s++) begin
+        if ((s % 2 == 0) ? (result_point0 & (result_slot0 == 3'(s)))
+                         : (result_point1 & (result_slot1 == 3'(s)))) begin
+          past[s] <= (s % 2 == 0) ? result_aux0[8] : result_aux1[8];
+          point[s] <= (s % 2 == 0) ? result_aux0[7:0] : result_aux1[7:0];
+        end
+      end
     end
   end
 
@@ -156,9 +214,15 @@ module oei_boys
   // TABLE MEMORIES
   // ==========================================================================
 
-  // The program reads a row three cycles before the op that uses it, and the register port takes
-  // the memories in any cycle without such a read. A row past the table is loaded as zeros.
+  // The program reads a row three cycles before the op that uses it, into the row register of
+  // the engine that reads it. The two engines never read in one cycle (the program generator
+  // places engine 0's reads so that engine 1's, a cycle later, fall in free cycles). The
+  // register port takes the memories in any cycle without a program read. A row past the table
+  // is loaded as zeros.
+  logic         engine_read0;
+  logic         engine_read1;
   logic         engine_read;
+  logic [2:0]   engine_slot;
   logic         engine_zero;
   logic         memory_ce0;
   logic         memory_ce1;
@@ -168,8 +232,11 @@ module oei_boys
   logic [127:0] memory_rdata0;
   logic [127:0] memory_rdata1;
 
-  assign engine_read = word_valid & table_read & current;
-  assign engine_zero = past[table_slot];
+  assign engine_read0 = word_valid & table_read & current;
+  assign engine_read1 = word_valid1 & table_read1 & current;
+  assign engine_read = engine_read0 | engine_read1;
+  assign engine_slot = engine_read0 ? table_slot : table_slot1;
+  assign engine_zero = past[engine_slot];
   assign tb_gnt = tb_req & !rst & !engine_read;
 
   always_ff @(posedge gated_clk) begin
@@ -191,7 +258,7 @@ module oei_boys
   end
 
   always_ff @(posedge gated_clk) begin
-    memory_address <= engine_read ? point[table_slot] : tb_point;
+    memory_address <= engine_read ? point[engine_slot] : tb_point;
     memory_wdata <= tb_wdata;
   end
 
@@ -216,9 +283,11 @@ module oei_boys
   // Read pipelines
   logic         row_load [2];
   logic         row_zero [2];
+  logic         row_engine [2];
   logic         tb_read [2];
   logic         tb_read_sel [2];
-  logic [223:0] row;
+  logic [223:0] row0;
+  logic [223:0] row1;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -238,10 +307,15 @@ module oei_boys
   always_ff @(posedge gated_clk) begin
     row_zero[0] <= engine_zero;
     row_zero[1] <= row_zero[0];
+    row_engine[0] <= !engine_read0;
+    row_engine[1] <= row_engine[0];
     tb_read_sel[0] <= tb_sel;
     tb_read_sel[1] <= tb_read_sel[0];
-    if (row_load[1]) begin
-      row <= row_zero[1] ? 224'd0 : {memory_rdata1[95:0], memory_rdata0};
+    if (row_load[1] & !row_engine[1]) begin
+      row0 <= row_zero[1] ? 224'd0 : {memory_rdata1[95:0], memory_rdata0};
+    end
+    if (row_load[1] & row_engine[1]) begin
+      row1 <= row_zero[1] ? 224'd0 : {memory_rdata1[95:0], memory_rdata0};
     end
   end
 
@@ -249,13 +323,18 @@ module oei_boys
   assign tb_rdata = tb_read_sel[1] ? memory_rdata1 : memory_rdata0;
 
   // ==========================================================================
-  // ENGINE
+  // ENGINES
   // ==========================================================================
 
-  logic        result_valid;
-  logic [31:0] result;
-  logic [3:0]  result_tag;
-  logic        engine_active;
+  // The front end's link writes go to the engine of the value's slot.
+  logic        result_valid0;
+  logic        result_valid1;
+  logic [31:0] result0;
+  logic [31:0] result1;
+  logic [3:0]  result_tag0;
+  logic [3:0]  result_tag1;
+  logic        engine_active0;
+  logic        engine_active1;
 
   oei_fp_engine #(
     .REGISTERS   (REGISTERS),
@@ -278,38 +357,83 @@ module oei_boys
     .predicate    (predicate),
     .slot         (slot),
     .tag          ({packet_enable & current, packet_word}),
-    .external     ({constants, row}),
+    .external     ({constants, row0}),
     .a_used       (a_used),
     .b_used       (b_used),
     .c_used       (c_used),
     .flags        (past),
-    .link_enable  (lk_reg_enable),
+    .link_enable  (lk_reg_enable & !lk_packet_slot[0]),
     .link_dest    (lk_reg_dest),
     .link_data    (lk_data),
-    .result_valid (result_valid),
-    .result       (result),
-    .result_aux   (result_aux),
-    .result_point (result_point),
-    .result_slot  (result_slot),
-    .result_tag   (result_tag),
-    .active       (engine_active)
+    .result_valid (result_valid0),
+    .result       (result0),
+    .result_aux   (result_aux0),
+    .result_point (result_point0),
+    .result_slot  (result_slot0),
+    .result_tag   (result_tag0),
+    .active       (engine_active0)
+  );
+
+  oei_fp_engine #(
+    .REGISTERS   (REGISTERS),
+    .INDEX_WIDTH (6),
+    .EXTERNAL    (TABLE_WORDS + CONSTANTS),
+    .TAG_WIDTH   (4),
+    .MISC_OPS    (5'b01001),
+    .HAS_LINK    (1'b1)
+  ) u_engine1 (
+    .clk          (gated_clk),
+    .rst          (rst),
+    .issue        (word_valid1 & issue1),
+    .opcode       (opcode1),
+    .negate       (negate1),
+    .source_a     (source_a1),
+    .source_b     (source_b1),
+    .source_c     (source_c1),
+    .dest_enable  (dest_enable1),
+    .dest         (dest1),
+    .predicate    (predicate1),
+    .slot         (slot1),
+    .tag          ({packet_enable1 & current, packet_word1}),
+    .external     ({constants, row1}),
+    .a_used       (a_used),
+    .b_used       (b_used),
+    .c_used       (c_used),
+    .flags        (past),
+    .link_enable  (lk_reg_enable & lk_packet_slot[0]),
+    .link_dest    (lk_reg_dest),
+    .link_data    (lk_data),
+    .result_valid (result_valid1),
+    .result       (result1),
+    .result_aux   (result_aux1),
+    .result_point (result_point1),
+    .result_slot  (result_slot1),
+    .result_tag   (result_tag1),
+    .active       (engine_active1)
   );
 
   // ==========================================================================
   // PACKET BUFFER
   // ==========================================================================
 
-  // A packet is complete once its eight words are written. Packets leave in slot order, and the
-  // next run starts only when every packet of this one has left. The front end writes words 0 to
-  // 2 and the engine words 3 to 7, so every word has a single writer.
-  logic [31:0] packet [BODY_CHARGES][8];
-  logic [7:0]  written [BODY_CHARGES];
+  // Two halves of six packets. A run that has a current group fills one half while the lanes take
+  // the packets of the other, and the next run starts only when the half that it will fill is
+  // empty. A packet is complete once its eight words are written, and packets leave in slot
+  // order, half after half. The front end writes words 0 to 2 and the slot's engine words 3 to 7,
+  // so every word has a single writer.
+  logic [31:0] packet [2][BODY_CHARGES][8];
+  logic [7:0]  written [2][BODY_CHARGES];
+  logic        fill_half;               // half that the next run with a current group fills
+  logic        run_half;                // half that the run in progress fills
+  logic        out_half;
   logic [2:0]  out_slot;
-  logic        engine_write;
+  logic        engine_write0;
+  logic        engine_write1;
   logic        front_write;
-  logic        packets_empty;
+  logic        fill_empty;
 
-  assign engine_write = result_valid & result_tag[3];
+  assign engine_write0 = result_valid0 & result_tag0[3];
+  assign engine_write1 = result_valid1 & result_tag1[3];
   assign front_write = lk_packet_enable;
 
   logic [7:0] word_write [BODY_CHARGES];
@@ -320,58 +444,88 @@ module oei_boys
         if (w < 3) begin
           word_write[s][w] = front_write & (lk_packet_slot == 3'(s)) & (lk_packet_word == 2'(w));
         end
+        else if (s % 2 == 0) begin
+          word_write[s][w] = engine_write0 & (result_slot0 == 3'(s)) & (result_tag0[2:0] == 3'(w));
+        end
         else begin
-          word_write[s][w] = engine_write & (result_slot == 3'(s)) & (result_tag[2:0] == 3'(w));
+          word_write[s][w] = engine_write1 & (result_slot1 == 3'(s)) & (result_tag1[2:0] == 3'(w));
         end
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int s = 0; s < BODY_CHARGES; s++) begin
-      for (int w = 0; w < 8; w++) begin
-        if (word_write[s][w]) begin
-          packet[s][w] <= (w < 3) ? lk_data : result;
+    for (int h = 0; h < 2; h++) begin
+      for (int s = 0; s < BODY_CHARGES; s++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (word_write[s][w] & (run_half == 1'(h))) begin
+            packet[h][s][w] <= (w < 3) ? lk_data : ((s % 2 == 0) ? result0 : result1);
+          end
         end
       end
     end
   end
 
-  assign pk_valid = written[out_slot] == 8'hFF;
+  assign pk_valid = written[out_half][out_slot] == 8'hFF;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      pk_data[32*w +: 32] = packet[out_slot][w];
+      pk_data[32*w +: 32] = packet[out_half][out_slot][w];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      fill_half <= 1'b0;
+      run_half <= 1'b0;
+      out_half <= 1'b0;
       out_slot <= 3'd0;
-      for (int s = 0; s < BODY_CHARGES; s++) begin
-        written[s] <= 8'd0;
+      for (int h = 0; h < 2; h++) begin
+        for (int s = 0; s < BODY_CHARGES; s++) begin
+          written[h][s] <= 8'd0;
+        end
       end
     end
     else begin
-      for (int s = 0; s < BODY_CHARGES; s++) begin
-        written[s] <= written[s] | word_write[s];
+      if (lk_start & lk_current) begin
+        run_half <= fill_half;
+        fill_half <= ~fill_half;
+      end
+      for (int h = 0; h < 2; h++) begin
+        for (int s = 0; s < BODY_CHARGES; s++) begin
+          if (run_half == 1'(h)) begin
+            written[h][s] <= written[h][s] | word_write[s];
+          end
+        end
       end
       if (pk_valid & pk_ready) begin
-        written[out_slot] <= 8'd0;
-        out_slot <= (out_slot == 3'(BODY_CHARGES - 1)) ? 3'd0 : out_slot + 3'd1;
+        written[out_half][out_slot] <= 8'd0;
+        if (out_slot == 3'(BODY_CHARGES - 1)) begin
+          out_slot <= 3'd0;
+          out_half <= ~out_half;
+        end
+        else begin
+          out_slot <= out_slot + 3'd1;
+        end
       end
     end
   end
 
+  logic packets_empty;
+
   always_comb begin
+    fill_empty = 1'b1;
     packets_empty = 1'b1;
     for (int s = 0; s < BODY_CHARGES; s++) begin
-      packets_empty = packets_empty & (written[s] == 8'd0);
+      fill_empty = fill_empty & (written[fill_half][s] == 8'd0);
+      packets_empty = packets_empty & (written[0][s] == 8'd0) & (written[1][s] == 8'd0);
     end
   end
 
-  assign lk_ready = !rst & !fetching & !word_valid & !engine_active & packets_empty;
-  assign busy = lk_start | fetching | word_valid | engine_active | !packets_empty | tb_req | tb_read[0] | tb_read[1] | row_load[0] | row_load[1];
+  assign lk_ready = !rst & !fetching & !word_valid & !word_valid1 & !engine_active0 & !engine_active1
+                  & fill_empty;
+  assign busy = lk_start | fetching | word_valid | word_valid1 | engine_active0 | engine_active1
+              | !packets_empty | tb_req | tb_read[0] | tb_read[1] | row_load[0] | row_load[1];
 
   // ==========================================================================
   // CHECKS
@@ -380,7 +534,14 @@ module oei_boys
   always_ff @(posedge gated_clk) begin
     if (!rst) begin
       assert (!(lk_start & !lk_ready)) else $error("oei_boys: run started while busy");
-      assert (!(engine_write & front_write & (result_slot == lk_packet_slot) & (result_tag[2:0] == {1'b0, lk_packet_word})))
+      assert (!(engine_read0 & engine_read1)) else $error("oei_boys: two table reads in one cycle");
+      for (int s = 0; s < BODY_CHARGES; s++) begin
+        assert (!((word_write[s] != 8'd0) & (written[run_half][s] == 8'hFF)))
+          else $error("oei_boys: packet word written over a complete packet");
+      end
+      assert (!(engine_write0 & front_write & (result_slot0 == lk_packet_slot) & (result_tag0[2:0] == {1'b0, lk_packet_word})))
+        else $error("oei_boys: two writes to one packet word");
+      assert (!(engine_write1 & front_write & (result_slot1 == lk_packet_slot) & (result_tag1[2:0] == {1'b0, lk_packet_word})))
         else $error("oei_boys: two writes to one packet word");
     end
   end

@@ -172,8 +172,8 @@ module oei_lanes
   logic                    load_valid;
   logic [BANK_BITS-1:0]    load_bank;
   logic [5:0]              load_row;
-  logic                    load_word;
-  logic [31:0]             load_data;
+  logic [1:0]              load_mask;
+  logic [63:0]             load_data;
   logic                    load_grant;
   logic [BANKS-1:0]        bank_write;
   logic [BANKS-1:0][5:0]   bank_write_row;
@@ -212,7 +212,7 @@ module oei_lanes
     .load_valid      (load_valid),
     .load_bank       (load_bank),
     .load_row        (load_row),
-    .load_word       (load_word),
+    .load_mask       (load_mask),
     .load_data       (load_data),
     .load_grant      (load_grant),
     .next_write      (next_write),
@@ -239,7 +239,7 @@ module oei_lanes
     .load_valid  (load_valid),
     .load_bank   (load_bank),
     .load_row    (load_row),
-    .load_word   (load_word),
+    .load_mask   (load_mask),
     .load_data   (load_data),
     .load_grant  (load_grant),
     .xyz_write   (xyz_write),

@@ -19,8 +19,8 @@ module oei_loader
   output logic                 load_valid,
   output logic [BANK_BITS-1:0] load_bank,
   output logic [5:0]           load_row,
-  output logic                 load_word,
-  output logic [31:0]          load_data,
+  output logic [1:0]           load_mask,            // words of the row written
+  output logic [63:0]          load_data,
   input  logic                 load_grant,
 
   // distances to the lanes
@@ -35,7 +35,7 @@ module oei_loader
   // BODY BOOKKEEPING
   logic       parity;                   // half being filled
   logic       held;                     // a packet is being placed
-  logic [2:0] level;                    // next base word of the held packet
+  logic [1:0] step;                     // next base row of the held packet
   logic [3:0] charge;                   // packets of this body already taken
   logic [1:0] lane;
   logic       slot;
@@ -51,7 +51,7 @@ module oei_loader
     if (rst) begin
       parity <= 1'b0;
       held <= 1'b0;
-      level <= '0;
+      step <= '0;
       charge <= '0;
       lane <= '0;
       slot <= 1'b0;
@@ -67,9 +67,9 @@ module oei_loader
 
       if (pk_valid & pk_ready) begin
         held <= 1'b1;
-        level <= '0;
+        step <= '0;
       end else if (held & load_grant) begin
-        if (level == 3'd4) begin
+        if (step == 2'd2) begin
           held <= 1'b0;
           if (charge == 4'(BODY_CHARGES - 1)) begin
             charge <= '0;
@@ -87,7 +87,7 @@ module oei_loader
             end
           end
         end
-        level <= level + 3'd1;
+        step <= step + 2'd1;
       end
     end
   end
@@ -99,20 +99,45 @@ module oei_loader
   end
 
   // BASE WORD PLACEMENT
-  // Word q = 5 * slot + level of a lane's base rows sits in row 56 + q / 2, word q % 2.
-  logic [3:0] base_index;
+  // Word q = 5 * slot + n of a lane's base rows holds R_n and sits in row 56 + q / 2, word q % 2.
+  // A packet takes three row writes: slot 0 writes rows 56 and 57 whole and word 0 of row 58,
+  // slot 1 word 1 of row 58 and rows 59 and 60 whole.
+  logic [31:0] r [5];
 
-  assign base_index = (slot ? 4'd5 : 4'd0) + {1'b0, level};
+  always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      r[n] = packet[96 + 32 * n +: 32];
+    end
+  end
+
   assign load_valid = held;
   assign load_bank = BANK_BITS'(2 * lane);
-  assign load_row = {3'b111, base_index[3:1]} ^ {2'b00, parity, 3'b000};
-  assign load_word = base_index[0];
-  assign load_data = packet[96 + 32 * level +: 32];
+  assign load_row = {3'b111, (slot ? 3'd2 : 3'd0) + {1'b0, step}} ^ {2'b00, parity, 3'b000};
+
+  always_comb begin
+    load_mask = 2'b11;
+    load_data = 64'd0;
+    case ({slot, step})
+      3'b000: load_data = {r[1], r[0]};
+      3'b001: load_data = {r[3], r[2]};
+      3'b010: begin
+        load_mask = 2'b01;
+        load_data = {32'd0, r[4]};
+      end
+      3'b100: begin
+        load_mask = 2'b10;
+        load_data = {r[0], 32'd0};
+      end
+      3'b101: load_data = {r[2], r[1]};
+      3'b110: load_data = {r[4], r[3]};
+      default: load_mask = 2'b00;
+    endcase
+  end
 
   // DISTANCES
   always_comb begin
     xyz_write = '0;
-    xyz_write[lane] = held & load_grant & (level == 3'd4);
+    xyz_write[lane] = held & load_grant & (step == 2'd2);
   end
 
   assign xyz_parity = parity;

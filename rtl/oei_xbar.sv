@@ -24,8 +24,8 @@ module oei_xbar
   input  logic                            load_valid,
   input  logic [BANK_BITS-1:0]            load_bank,
   input  logic [5:0]                      load_row,
-  input  logic                            load_word,
-  input  logic [31:0]                     load_data,
+  input  logic [1:0]                      load_mask,
+  input  logic [63:0]                     load_data,
   output logic                            load_grant,
   output logic [BANKS-1:0]                next_write,
   output logic [BANKS-1:0][5:0]           next_write_row,
@@ -65,8 +65,8 @@ module oei_xbar
       end
       if (~lane_write[k] & load_valid & (int'(load_bank) == k)) begin
         next_write_row[k] = load_row;
-        next_write_word[k] = {load_word, ~load_word};
-        next_write_data[k] = {load_data, load_data};
+        next_write_word[k] = load_mask;
+        next_write_data[k] = load_data;
       end
     end
     next_write = lane_write;

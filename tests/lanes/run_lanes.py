@@ -57,7 +57,7 @@ def make_case(work, lanes, seed, jobs, packet_gap, free_gap):
             f.write("\n".join(lines) + "\n")
 
 
-def build(work, lanes, rtl_dir):
+def build(work, lanes, rtl_dir, pace=False):
     pkg = open(os.path.join(ROOT, "rtl", "oei_pkg.sv")).read()
     pkg = re.sub(r"localparam int LANES = \d+;", "localparam int LANES = %d;" % lanes, pkg)
     with open(os.path.join(work, "oei_pkg.sv"), "w") as f:
@@ -66,6 +66,9 @@ def build(work, lanes, rtl_dir):
     sources += [os.path.join(rtl_dir if name.endswith("_rom.sv") else os.path.join(ROOT, "rtl"), name) for name in RTL]
     sources += [os.path.join(ROOT, "tb", "models", name) for name in MODELS]
     sources.append(os.path.join(HERE, "tb_lanes.sv"))
+    if pace:
+        sources += [os.path.join(ROOT, "tests", "pace", name)
+                    for name in ("oei_pace_monitor.sv", "oei_pace_bind.sv")]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "tb_lanes", "-Mdir", os.path.join(work, "obj")] + sources
     subprocess.run(command, check=True, cwd=work, stdout=subprocess.DEVNULL)
@@ -86,7 +89,8 @@ def main():
     parser.add_argument("--packet-gap", type=int, default=0)
     parser.add_argument("--free-gap", type=int, default=0)
     parser.add_argument("--without-dd", action="store_true", help="leave out (d|d) jobs")
-    parser.add_argument("--expect-error", help="pass only if the simulation reports this assertion text")
+    parser.add_argument("--expect-error", help="pass only if the simulation reports this text")
+    parser.add_argument("--pace", action="store_true", help="bind the lane pace monitor")
     args = parser.parse_args()
     work = os.path.abspath(os.path.join(args.work, "lanes%d" % args.lanes))
     os.makedirs(work, exist_ok=True)
@@ -100,7 +104,7 @@ def main():
         if args.without_dd:
             jobs = [job for job in jobs if job[:2] != (2, 2)]
     make_case(work, args.lanes, args.seed, jobs, args.packet_gap, args.free_gap)
-    build(work, args.lanes, args.rtl)
+    build(work, args.lanes, args.rtl, args.pace)
     log = run(work)
     with open(os.path.join(work, "sim.log"), "w") as f:
         f.write(log)
