@@ -490,7 +490,9 @@ chain, put in order by clock leaf after the tree, and the shift simulation of
 ``scripts/scan_shift_check.py`` passes through every chain (``runs/release_1_1_final.rst``). In shift mode the test clock mux
 moves the register port onto ``clk``, so the chains need no lockup latches. Each chain ends on a
 flip-flop with a synchronous core reset. The clock gates take ``scan_en`` as their test enable.
-Sign-off times the two modes, functional and shift. Capture cycles in scan mode are not timed.
+Sign-off times the two modes, functional and shift. In shift mode ``scan_en`` is held at 1 and
+every gate passes ``clk``, so sign-off times the scan input of all 15,752 flip-flops, the 13,763
+behind the gates included. Capture cycles in scan mode are not timed.
 
 Power and bumps
 ===============
@@ -644,13 +646,16 @@ Liberty, reads that corner's SPEF and sources one mode's SDC copy, one session f
 corner, and sets the worst setup and hold slack beside the sign-off run's. In functional mode the
 two agree within 2 ps, or the read-back fails; on release 1.1's views they agree within
 0.55 ps (``runs/release_1_1_final.rst``), on release 1.0's within 0.65 ps. Shift mode is read
-but not compared: with ``scan_en`` held at 1 by case analysis, OpenSTA passes no clock edge
-through a clock gate, so the registers behind the gates are untimed there and the mean arrival
+but not compared: with ``scan_en`` held at 1 by case analysis, OpenSTA with the kit's Liberty
+passes no rising edge through a clock gate, because the condition ``(ENA) + (!ENA * SE)`` on the
+gate's falling ``CLK`` to ``GCLK`` arc is then true and that arc replaces the default one. The
+registers behind the gates are untimed there, and the mean arrival
 that the port budgets count from is taken over the other registers alone. This leaves 26,729
 endpoints untimed on the views of both releases; on release 1.1's the worst shift hold at FF
 reads +12.31 ps where sign-off reads +11.98 ps, on release 1.0's +1.00 ps against +3.49 ps. A top that times shift mode in OpenSTA from the
-SDC copy therefore leaves those registers untimed and moves its port budgets; sign-off's shift
-figures are the block's.
+SDC copy and the kit's Liberty therefore leaves those registers untimed and moves its port
+budgets. Sign-off reads the Liberty with that condition removed, so its shift figures are the
+block's.
 
 .. list-table::
    :header-rows: 1

@@ -25,13 +25,21 @@ mode the netlist and SDC copy agree with sign-off within 0.65 ps at every corner
 unconstrained endpoints are the D inputs of the reset synchronizers' first stages
 (``u_core_reset_sync.u_sync.stage1``, ``u_reg_reset_sync.u_sync.stage1``), which are tied high.
 
-In shift mode the SDC copy holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through
-the clock gates (ICGx*), so the 26,729 endpoints behind them are untimed. The mean clock arrival
+In shift mode the SDC copy holds ``scan_en`` at 1. The kit's Liberty gives the falling ``CLK`` to
+``GCLK`` arc of every ICG the condition ``(ENA) + (!ENA * SE)``, which is then true, and OpenSTA
+uses that fall-only arc in place of the default one. No rising edge of ``clk`` leaves the clock
+gates (ICGx*), so the 26,729 endpoints behind them are untimed. The mean clock arrival
 that ``at_mean_arrival`` gives the port budgets is then taken over the other registers alone, and
 the worst shift hold at FF moves to the input port path ``wk_data[44]`` into
-``u_work_in/beat_data[44]/D``: +1.00 ps against sign-off's +3.49 ps. Sign-off times the gated
-registers in shift mode. The check now prints shift mode without comparing it, and
-doc/integration.rst, section Hand-off views, tells the chip team so. Result of the check as
+``u_work_in/beat_data[44]/D``: +1.00 ps against sign-off's +3.49 ps.
+
+Sign-off times the gated registers in shift mode, because it reads its own copy of the
+sequential Liberty with that condition removed (``build/signoff/oei/liberty``). In release 1.1's
+``make signoff`` its shift sessions at SS and FF give an arrival of ``clk`` at all 15,752 scan
+flip-flops, 13,763 of them behind the 243 ICG instances, and time the scan input of every one
+for setup and hold. Both worst shift hold paths are scan paths launched from a flip-flop behind a
+clock gate, +27.8 ps at SS and +11.98 ps at FF. The check now prints shift mode without
+comparing it, and doc/integration.rst, section Hand-off views, tells the chip team so. Result of the check as
 committed (cac8880 differs only in listing the unconstrained endpoints)::
 
     NETLIST READBACK PASS: .../handoff/oei.v with oei_<corner>.spef and oei_<mode>.sdc, 6 sessions

@@ -2,15 +2,13 @@
 
 Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelerator. It computes nuclear attraction and other point-charge integrals over Gaussian primitive pairs, up to d shells on each centre, by the McMurchie-Davidson method in FP32. The host sends primitive pairs and blocks of charges on a 256-bit work port and receives, for every pair and block, the Cartesian integral tensor on a 128-bit result port. Pair setup builds the Hermite coefficients once per pair, the charge front end and Boys unit form the Boys function values for each charge, and three FMA lanes run the Hermite Coulomb recursion through a banked scratch and contract the summed tensor. The block `oei` is hardened flat in ASAP7 at 937.5 MHz, with 12 SRAM macros and a power grid fed from package bumps.
 
-**Release 1.1. The block is signed off by the sign-off command; one own check, the lane pace (R7), stays a listed miss.** `make signoff` of commit 0acd6ea ran in one piece from a clean clone on a machine of this project's kind (15 cores, 48,330 MB) in 3:41:19: the flow, both ECO rounds, the hand-off views, the sign-off run, every own check, both IR maps and both read-backs (runs/release_1_1_final.rst). Sign-off passes on the final block (`SIGNOFF PASS oei: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`), with the views that the run rebuilt equal byte for byte to the committed ones, and the release bars then passed on the same block (`signoff run --release`: `SIGNOFF PASS oei: 29 passed`, record 20 of 20). Every own check passes except the lane pace check (R7: 301 missed body starts, 16,401 lane wait cycles in the workload), which stands in `signoff/pending` and under Open items, so `make signoff` ends with that one step failed. The clock tree is built by design (doc/spec.rst, section Clock tree; review findings C1 to C14 in doc/design_review.rst): a trunk and two H levels to taps, two-stage local trees placed by clustering, cloned clock gates and macro leaves, every sink seven cells from the pin. Routed, it meets both clock targets at every corner: insertion 332.9 / 271.3 / 240.4 ps and skew 49.7 / 43.0 / 40.8 ps at SS / TT / FF against 350 and 80, with 14.0 mW of clock power at TT (release 1.0: 367.6 ps and 92.6 ps at SS). The flow repairs timing after global routing and routes once, an ECO round runs only where the routed block misses, and every detailed route left more than 28 GB free (peaks 20.7, 19.4 and 19.4 GB at 12, 6 and 6 threads). The hand-off views were read back beside the platform (READBACK PASS), and the final netlist and SDC copies in OpenSTA (NETLIST READBACK PASS, functional mode within 0.55 ps of sign-off). Every database of the run equals that of the earlier one-piece run of ae3bd94 (runs/release_1_1.rst). The RTL and the outline are release 1.0's. The commits after 0acd6ea change only this README, doc/ and runs/ other than runs/signoff.csv, none of which the flow, the sign-off run or the own checks read.
-
-Release 1.0 (commit 038ff38) passed the sign-off command on its final block but missed the clock insertion delay (367.6 ps at SS) and skew (92.6 ps) targets and the lane pace check, and `make signoff` of it did not complete on a 48 GB machine (Open items).
-
 ![release 1.1: the final block (eco2) of make signoff of 0acd6ea, cells coloured by unit](runs/layout_release_1_1.png)
+
+Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
 ## Targets and results
 
-RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). The figures come from release 1.1's `make signoff` of 0acd6ea in one piece (runs/release_1_1_final.rst): its sign-off run with `--record` on the final block `eco2` and its own checks.
+RTL freeze is declared as of commit 2d31d32 (Bengbu-OEI specification, section RTL freeze). The figures come from the sign-off run with `--record` on the final block `eco2` of release 1.1's `make signoff` and from its own checks (runs/release_1_1_final.rst).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -43,10 +41,6 @@ RTL freeze is declared as of commit 2d31d32 (doc/spec.rst, section RTL freeze). 
 | reset four-state check (R3) | no unknown control output | passes | release_1_1_final (0acd6ea) |
 | hand-off views | built and read back | rebuilt equal byte for byte to the committed abstract and models (rebuilt, 4 of 4 items); READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: setup +13.4 ps at SS on rs_ready, hold +13.2 ps at FF on the scan inputs, flat); final netlist and SDC copies: NETLIST READBACK PASS | release_1_1_final (0acd6ea) |
 | release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20), on the same block after the run | release_1_1_final (0acd6ea) |
-
-## Release 1.0
-
-The sixth pass ran the steps of `make signoff` from a clean clone: the flow of commit 014f010 through routing, the first ECO round of 029eb29 and the second ECO round of 960cb18 (variant `eco2`, 12 ps of hold margin on the first round's own extracted parasitics), each routed to 0 violations (runs/route_sixth.rst). Setup and hold meet at SS, TT and FF in both modes (setup +6.7 ps at SS, hold +2.5 ps at FF), no pin is over its slew or capacitance limit, clock pin slew is 56.6 ps at TT against 60, and routing, DRC, LVS, rtl and the IR drop pass (1.74% on VDD and 1.77% on VSS against 2.4%, an estimate). The first ECO round alone had signed off FAIL on one hold path at FF (-0.7 ps). The release run on the same block (`signoff run signoff/oei.toml --release -D variant=eco2`, runs/release.rst, with the worst setup and hold paths at SS and FF) passed with the record check (20 of 20 figures). The hand-off views of this block were built by `make signoff` (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF at each corner, SDC), the abstract and the three models are committed in handoff/, and the abstract, the models and the GDS were read back beside the platform with READBACK PASS (runs/handoff_readback.rst; the netlists and SDC copies were not read), the IR map at 1.25 times the workload's power reads 1.59% on VDD and 1.62% on VSS against 3% (an estimate), and doc/integration.rst gives the chip team this block's pins, clocks, port timing, bumps, resets, register port, scan and views.
 
 ## Layout of the repository
 
@@ -93,13 +87,10 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built (doc/design_review.rst, R7); unlike the clock tree, this item has not had three attempts.
-- Release 1.0: the sixth pass's first ECO round stopped at its placement check (two moved hold cells locked off the sites) and ran again from the same routed block after the fix of 029eb29; the second round was added (960cb18) after the first round's block had signed off FAIL on one hold path, and ran from that block in the same clone; its same-session route stopped on DRT-1231 and `make flow-eco-route` finished it (runs/route_sixth.rst, runs/signoff_sixth.rst).
-- Hold meets by 12.0 ps at FF on release 1.1's final block (runs/release_1_1_final.rst); on release 1.0 it met by 2.5 ps at FF on an input port path, and the flow's own reading of hold was 4 to 8 ps lower than sign-off's on the sixth pass.
+- R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built. Unlike the clock tree, this item has not had three attempts (runs/bench_pace.rst; Bengbu-OEI design review, R7).
 - Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
-- Power and IR figures are estimates, since the macros have abstract views with typical power only.
-- The hand-off read-back timed only mode `func` from the models and routed no top to the abstract; the netlist read-back times shift mode but does not compare it, since OpenSTA leaves the 26,729 endpoints behind the clock gates untimed with `scan_en` held at 1 (runs/netlist_readback.rst). The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (doc/integration.rst, Port timing).
-- A global-route hold margin of 15 ps (in place of 8) and an ECO gate that counts slew against sign-off's 320 ps (in place of the flow's 260 ps target) might save one or both ECO rounds (about 40 minutes each in runs/release_1_1_final.rst). Each gives another layout and other models, and neither has been run; release 1.1 keeps the settings that built its models.
-- `make signoff` of release 1.0 did not complete on a machine of this project's kind (15 cores, 48,330 MB, no swap), run from a clean clone of 038ff38. The base detailed route reached 0 violations (47,604 after pass 0, as on the sixth pass) in 2:03:09 with `Peak memory: 48733972KB`, 740 MB short of the machine. The first ECO round's session (flow/eco.tcl, 12 threads) was then killed by the kernel for want of memory in pass 0 of its detailed route, after `Completing 50% with 8254 violations` (its memory line read 46,639.54 MB at 30% of pass 0, against 24,766 MB at 10%), and `make flow-eco-route` stopped with `eco: no routed block and no new pin without access`, so the ECO blocks, the views, the sign-off run and every own check after them failed for want of a database. The ECO stage reported the killed router as a missing pin-access case. The ECO stage now routes in a new session with jemalloc and reroutes nets cut on their own pins: both ECO rounds of release 1.0's block then routed in one session each (no DRT-1231), with peaks of 41,019 and 41,129 MB, which leave 7.2 to 7.3 GB of the machine, short of the 8 GiB goal. The router's batch sets most of the peak; on 6 threads the ECO's route session peaked at 39.7 GB in pass 0 (8.6 GB left), so the ECO routes are now pinned to 6 threads at twice the route time (runs/route_memory.rst, runs/eco_sessions.rst), and a complete route at that count has not been run on release 1.0's block. The designed tree's base route then peaked at 21.2 GB on 12 threads and its first ECO route at 19.4 GB in pass 0 on 6 threads (runs/release_1_1.rst).
-- Release 1.0: the release run and the sign-off run ran in a clean clone at 6d3468f, whose flow and ECO stages were continued twice (runs/release.rst); `make signoff` was not repeated in one piece. Its flow was started again from a clean checkout of a02f9f2 at the same thread counts, and the routed block and the first ECO round's block came out equal to the sixth pass's (DEF, netlist and SPEF, runs/release.rst); the second ECO round matched up to its stop on the same pin without access, where the repeat was stopped, and the rest of it, the sign-off run and the own checks were not repeated. At the release commit, the flow's files differ from those that each stage ran with only in comments, and the make files and hand-off scripts also in the `make handoff` target and one SPEF per corner (with which the views were rebuilt and read back in the clone, unchanged); the files that sign-off reads are unchanged apart from the wording of two own rows' reasons in signoff/pending.
-- In the clones of both releases the `lock` check had no reference copy of the locked limits to compare with and was not applicable; in the working checkout `signoff run --only lock` passes (2 of 2 items), and CI runs it.
+- Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
+- Power and IR figures are estimates, since the macros have abstract views with typical power only (runs/release_1_1_final.rst).
+- The hand-off read-back timed only mode `func` from the models and routed no top to the abstract. The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (runs/handoff_readback.rst; Bengbu-OEI integration notes, section Port timing).
+- The netlist read-back times shift mode but does not compare it, since OpenSTA leaves the 26,729 endpoints behind the clock gates untimed with `scan_en` held at 1 (runs/netlist_readback.rst).
+- A global-route hold margin of 15 ps (in place of 8) and an ECO gate that counts slew against sign-off's 320 ps (in place of the flow's 260 ps target) might save one or both ECO rounds (about 40 minutes each). Each gives another layout and other models, and neither has been run, so release 1.1 keeps the settings that built its models (runs/release_1_1_final.rst).
