@@ -1725,5 +1725,8 @@ Release 1.2 changes the RTL for review finding R7, on which ``scripts/pace_check
 unit's second engine, the second half of its packet buffer and the loader's two-word row writes
 (section Charge path), and regenerates the front-end and Boys program ROMs. Every result is
 unchanged bit for bit, because each charge runs the same operations in the same order on the
-same inputs. The freeze of release 1.2 is declared once the review findings on the revised
-design are settled.
+same inputs. The review findings on the revised specification (R25 to R33 in *Bengbu-OEI
+design review*) needed no change to the RTL.
+
+The RTL of release 1.2 is frozen as of commit ecee94b, the last change to ``rtl/``. Its first
+synthesis and placement are recorded in ``runs/synth_release_1_2.rst``.

@@ -81,5 +81,38 @@ bits. The second engine's register file has 26 registers against 30 in release 1
 each engine holds three charge slots.
 
 The starting utilization of the fixed outline is 61.1%, against the 53% that the outline was
-drawn for and release 1.1's 53.4%. Placement, the clock tree and routing of this netlist are
-recorded in the runs that follow.
+drawn for and release 1.1's 53.4%.
+
+Placement
+---------
+
+Detailed placement of the same run, at SS with the scan flip-flops, clock gates, 5% OCV and the
+flow SDC's uncertainty, with ideal clocks (``3_detailed_place.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (0acd6ea)
+     - Release 1.2 (s12a)
+   * - setup worst slack
+     - -15.1 ps
+     - +58.5 ps
+   * - hold worst slack, before the tree's hold repair
+     - -12.0 ps
+     - -11.8 ps
+   * - hold violations, before the tree's hold repair
+     - 693
+     - 771
+   * - slew violations
+     - 0
+     - 10
+   * - cell area and utilization after placement
+     - 26,626 um2, 55%
+     - 30,530 um2, 64%
+
+Setup is inside 5% of the period (53 ps) before anything is routed, and better than release
+1.1's, since the new logic is two copies of paths that closed before. The hold and slew
+violations are of the kind that the clock tree stage and global routing repair. The clock tree
+and routing were not run on this variant.

@@ -8,7 +8,7 @@ Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run
 
 ## Targets and results
 
-RTL freeze is declared as of commit 2d31d32 (Bengbu-OEI specification, section RTL freeze). The figures come from the sign-off run with `--record` on the final block `eco2` of release 1.1's `make signoff` and from its own checks (runs/release_1_1_final.rst).
+RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze). The figures come from the sign-off run with `--record` on the final block `eco2` of release 1.1's `make signoff` and from its own checks (runs/release_1_1_final.rst).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
