@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF := signoff run signoff/oei.toml -j $(THREADS)
 
-.PHONY: all cases bench mutants proofs ci signoff early handoff clean
+.PHONY: all cases bench unit mutants proofs ci signoff early handoff clean
 
 all: handoff
 
@@ -15,6 +15,13 @@ cases:
 # FUNCTION
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# Unit tests, the pace model and the lane pace check on the workload
+unit:
+	$(PYTHON) tests/scalar/run_tests.py
+	sh tests/lanes/run_all.sh
+	$(PYTHON) model/pace.py
+	scripts/pace_check.sh
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants

@@ -26,10 +26,11 @@ MODELS = ["fakeram_256x128.sv", "ICGx1_ASAP7_75t_R.sv"]
 # BUILD AND RUN
 # =============================================================================================
 
-def build(top):
-    directory = os.path.join(BUILD, top)
+def build(top, folder=None, replace=None):
+    directory = os.path.join(BUILD, folder or top)
     os.makedirs(directory, exist_ok=True)
-    sources = [os.path.join(ROOT, "rtl", name) for name in RTL]
+    replace = replace or {}
+    sources = [replace.get(name, os.path.join(ROOT, "rtl", name)) for name in RTL]
     sources += [os.path.join(ROOT, "tb", "models", name) for name in MODELS]
     sources.append(os.path.join(HERE, top + ".sv"))
     command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", top,
@@ -157,6 +158,36 @@ def test_misc(binary, corrupt):
                       f" expected {result:08x}/{aux:03x}")
             errors += 1
     return len(vectors), errors
+
+
+# =============================================================================================
+# ENGINE PIPELINE
+# =============================================================================================
+
+def mutated_engine():
+    """Copy of oei_fp_engine.sv whose active term for stage 5 reads stage 1 (index bit 2
+    inverted), so active drops in a cycle where only the last stage holds an operation."""
+    with open(os.path.join(ROOT, "rtl", "oei_fp_engine.sv")) as handle:
+        text = handle.read()
+    term = "active = active | stage_valid[i];"
+    if text.count(term) != 1:
+        raise RuntimeError(f"oei_fp_engine.sv: '{term}' is not there exactly once")
+    text = text.replace(term, "active = active | stage_valid[i ^ ((i == 5) ? 4 : 0)];")
+    directory = os.path.join(BUILD, "engine_mutant")
+    os.makedirs(directory, exist_ok=True)
+    path = os.path.join(directory, "oei_fp_engine.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def test_engine(binary, name):
+    directory = os.path.join(BUILD, name)
+    run(binary, directory, [])
+    with open(os.path.join(directory, "engine_out.txt")) as handle:
+        fields = handle.read().split()
+    summary = dict(zip(fields[0::2], (int(value) for value in fields[1::2])))
+    return summary
 
 
 # =============================================================================================
@@ -344,7 +375,7 @@ def throughput(binary):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--only", choices=["misc", "setup", "charge"])
+    parser.add_argument("--only", choices=["misc", "engine", "setup", "charge"])
     arguments = parser.parse_args()
     failed = False
 
@@ -360,6 +391,15 @@ def main():
         count, errors = test_misc(binary, False)
         _, bad = test_misc(binary, True)
         check("oei_fp_misc", errors, bad, f"{count} vectors")
+    if arguments.only in (None, "engine"):
+        binary = build("tb_fp_engine")
+        good = test_engine(binary, "engine")
+        binary = build("tb_fp_engine", "tb_fp_engine_mutant",
+                       {"oei_fp_engine.sv": mutated_engine()})
+        bad = test_engine(binary, "engine_bad")
+        check("oei_fp_engine", good["mismatches"], bad["mismatches"],
+              f"{good['operations']} operations in {good['cycles']} cycles, "
+              f"{good['tail']} cycles with only the last stage busy, {good['resets']} resets")
     if arguments.only in (None, "setup"):
         binary = build("tb_pair_setup")
         count, errors, cycles = test_pair_setup(binary, False)

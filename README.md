@@ -65,8 +65,9 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, coverage and mutants beside the flow through global placement, the floorplan check and the early sign-off run |
+| `.ci/run` | the test command: lock, design, bench, coverage and mutants beside the flow through global placement, the floorplan check, the early sign-off run and `make unit` |
 | `make bench` | `signoff run signoff/oei.toml --only lock,design,bench` |
+| `make unit` | unit tests of the scalar engines (`tests/scalar`) and the lane array (`tests/lanes`), the pace model (`model/pace.py`) and the lane pace check on the workload |
 | `make cases` | regenerates tests/cases/ from the model (about 3 minutes) |
 | `make flow-place`, `make flow-cts`, `make flow-route`, `make flow-final` | synthesis to placement, the clock tree with timing repair, routing, and the final report with the GDS |
 | `make flow-clock-report` | insertion and skew of the tree at SS, TT and FF |
