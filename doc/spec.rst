@@ -1070,7 +1070,11 @@ Regions and local trees
 A sink belongs to the grid cell in which it lies, except in the north row of macros (y from
 137.1 um up). There a channel between two macros is never split across a macro, and a sink goes
 to the nearest region centre of its own row that stands in its channel. This puts the middle
-channel in column 1 and splits the Boys channel at 173.9 um between columns 2 and 3.
+channel in column 1 and splits the Boys channel at 173.9 um between columns 2 and 3. The centres
+of regions 12 and 22 fall on north macros and move east into the channels, so the sinks of those
+two regions south of the north row go to centres of their own (12s and 22s), 6 um below the
+macros at the grid column's centre. In release 1.2 the Boys unit spread to the west end of
+region 12, 43 um from its moved centre, and those sinks came 5 ps past the sizing window at SS.
 
 Each region builds its local tree by the same rules:
 
@@ -1229,9 +1233,13 @@ its gate's enable and test enable nets, and the original instance keeps one grou
 name. Each enable net then fans out to tens of copies across the core, and the flow's repair
 buffers and times it like any other signal.
 
-The 36 result word gates are never split. Each goes whole to the region that holds most of its
-32 sinks and is placed at the centre of its leaves like any other first stage, not at the tap.
-Every gate is sized to arrival like a buffer (ICGx1 to ICGx5).
+A result word gate whose 32 sinks lie in one region goes whole to it and is placed at the centre
+of its leaves like any other first stage, not at the tap. A word whose sinks lie in more than one
+region is split by region like the large gates, and every first stage of a gate after its first
+is a copy. In release 1.2 the placer spread some words over up to 54 um across two regions, and
+one gate then drove seven leaves from a point 50 um from most of them, up to 408.8 ps at SS
+before the change and 390.0 ps after it. Every gate is sized to arrival like a buffer (ICGx1 to
+ICGx5).
 
 Cloning was proven before the tree was built on it. The four large gates of release 1.0's final
 database were cloned by these rules (121 copies, each taking up to 6 of the builder's leaf

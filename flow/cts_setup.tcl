@@ -190,10 +190,31 @@ foreach box [lsort -integer -index 0 $north_macros] {
   lappend channel_edges [lindex $box 0] [lindex $box 2]
 }
 lappend channel_edges $core_x1
+# A region centre that moved off a north macro serves the channel sinks. The region's sinks south
+# of the north row get a centre of their own below the macros at the grid column's centre. In
+# release 1.2 the Boys unit spread to the west end of region 12, 43 um from its moved centre, and
+# its sinks came up to 390 ps at SS against a window that ends at 385 ps.
+for {set column 0} {$column < 4} {incr column} {
+  for {set row 0} {$row < 4} {incr row} {
+    lassign [dict get $taps $column$row] x y moved
+    set grid_y [expr {$core_y0 + $height * (2 * $row + 1) / 8.0}]
+    set south_y [expr {$north_floor - 6 * $dbu}]
+    if {$moved == 0.0 || $grid_y < $north_floor - 6 * $dbu || $south_y < $core_y0 + $height * $row / 4.0} {
+      continue
+    }
+    set south_x [expr {$core_x0 + $width * (2 * $column + 1) / 8.0}]
+    if {[is_free $south_x $south_y]} {
+      dict set taps ${column}${row}s [list $south_x [expr {round($south_y)}] 0.0]
+    }
+  }
+}
 proc region_of {x y} {
   set row [grid_index $y $::core_y0 $::height]
   set column [grid_index $x $::core_x0 $::width]
   if {$y < $::north_floor} {
+    if {[dict exists $::taps ${column}${row}s]} {
+      return ${column}${row}s
+    }
     return $column$row
   }
   foreach {left right} $::channel_edges {
@@ -287,9 +308,14 @@ set leaf_limit 20
 set leaf_span [expr {20 * $dbu}]
 set stage_limit 6
 set stage_span [expr {200 * $dbu}]
+# A result word gate is split like the large gates once its sinks lie in more than one region.
+# At 64% utilization the placer spreads a word's 32 flip-flops over up to 54 um, and one gate
+# then drove seven leaves across two regions from a region centre 50 um away.
 set large_gates {}
 foreach gate $clock_gates {
-  if {[llength [dict get $sinks [$gate getName]]] > 64} {
+  set gate_sinks [dict get $sinks [$gate getName]]
+  set gate_regions [lsort -unique [lmap sink $gate_sinks {region_of {*}[lrange $sink 0 1]}]]
+  if {[llength $gate_sinks] > 64 || [llength $gate_regions] > 1} {
     lappend large_gates $gate
   }
 }
@@ -405,7 +431,7 @@ dict for {key clusters} $leaves {
       set stage [new_cell $stage_master clk_stage_$stage_index $x $y]
       set input A
       set output Y
-    } elseif {[lsearch -exact $large_gates $gate] >= 0 && [dict exists $gate_copies $branch]} {
+    } elseif {[dict exists $gate_copies $branch]} {
       set stage [new_cell $gate_master [$gate getName]_copy_$stage_index $x $y]
       foreach pin {ENA SE} {
         [$stage findITerm $pin] connect [[$gate findITerm $pin] getNet]
