@@ -73,5 +73,5 @@ Two floorplan trials with wider Boys channels (28%, 17% and 55% of the channel w
 14% and 62%, in place of 35%, 25% and 40%) brought the result output back under its pins, but
 the second Boys engine still lay in a band across the middle of the core, and both stopped in
 the clock tree stage on their own check that no distribution cell moves more than 5 um in
-legalization (8.0 and 10.7 um), because the taps of the new channels fell on crowded rows. The floorplan
-was left as it is.
+legalization (8.0 and 10.7 um). Which cells moved was not examined, and the floorplan was left
+as it is.
