@@ -14,6 +14,7 @@ UNITS = {
     "u_work_in": (230, 160, 40),
     "u_pair_setup": (220, 60, 60),
     "u_charge_front": (150, 90, 200),
+    "u_boys/u_engine1": (20, 30, 130),
     "u_boys": (60, 120, 230),
     "u_sequencer/u_lanes": (40, 180, 90),
     "u_sequencer": (160, 200, 60),

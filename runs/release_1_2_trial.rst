@@ -1,0 +1,82 @@
+First layout trial of release 1.2
+=================================
+
+``make signoff`` of cb654aa ran from a clean clone with the locked reference beside it, from
+21:31. It stopped in the clock tree stage (``runs/cts_release_1_2.rst``), so every later step
+failed for want of a database. After the clock tree fixes of 47939e8 the same clone ran
+``make flow-cts`` and ``make flow-route`` from its placed database. This record covers placement,
+the clock tree and global routing. Detailed routing, the ECO rounds, the views, sign-off and the
+own checks on the layout were not reached in this trial.
+
+.. image:: layout_release_1_2_trial.png
+
+Placement (cells coloured by unit, Boys engine 1 in dark blue) puts the second Boys engine in a
+band across the middle of the core, from the west end of region 12 to the coefficient memory,
+between the charge front end (violet, west) and the Boys memories. The result output (pink) moved
+into the front-end channel between the charge memory and Boys memory 0, and the front end below
+it. The north channels were sized for release 1.1's units (35%, 25% and 40% for 2,950, 1,740 and
+4,240 um2), and the Boys unit now has 7,760 um2 of cells.
+
+Stage figures, against release 1.1's ``make signoff`` (0acd6ea):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 trial
+   * - placement, setup worst slack at SS (ideal clocks)
+     - -15.1 ps
+     - +58.5 ps
+   * - utilization after placement
+     - 55%
+     - 64%
+   * - clock tree stage, sinks at SS (placement parasitics)
+     - 318.4 to 367.1 ps
+     - 327.1 to 384.1 ps
+   * - clock tree stage time
+     - 17:02
+     - 22:27
+   * - global route, usage of M2 to M7
+     - 27.9%, no overflow (4 extra iterations)
+     - 36.8%, no overflow (about 20 extra iterations)
+   * - global route wire length
+     - 1,155,428 um
+     - 1,518,240 um
+   * - setup worst slack before the repair after global routing
+     - -53.0 ps (54 endpoints)
+     - -301.9 ps (181 endpoints)
+   * - hold worst slack before that repair
+     - -7.4 ps (278 endpoints)
+     - -130.2 ps (2,705 endpoints)
+   * - after the repairs, setup and hold worst slack
+     - +11.5 ps and +7.0 ps
+     - -74.5 ps and -56.8 ps (setup TNS -114.7 ps)
+   * - slew and load violators after the repairs
+     - 0 of 16
+     - 108 of 1,488
+   * - global route stage time
+     - 17:43
+     - 44:48
+
+The worst setup path before the repair ends at an enable pin of a Boys clock gate copy
+(``u_boys/written[1][11]`` to ``u_boys/u_clock_gate.u_icg_copy_318``, -301.9 ps). The Boys gate's
+enable now ORs the written bits of both packet buffer halves, and its net reaches the gate
+copies of a unit that spreads across half the core. The repair stopped with ``Unable to repair
+all setup violations``. The worst hold path before the repair ends at a scratch bank
+(``bank_read_row[20]`` into ``u_scratch_mem[3]``, -130.2 ps), where the macro asks for 50 ps of
+hold.
+
+Release 1.2 therefore needs, before a layout can close:
+
+- a floorplan that gives the Boys unit and the result output room near their memories and pins
+  (the channel split of ``flow/macro_place.tcl``), so that the second engine does not spread
+  across the core,
+- an early Boys clock gate enable with little logic after its flip-flops, or a registered one
+  with a wake-up term, so that the enable net of the gate copies has most of a cycle,
+- the repairs after global routing brought to no negative slack and no slew violator, as in
+  release 1.1.
+
+Two floorplan trials with wider Boys channels are described in ``runs/cts_release_1_2.rst``.
+Neither reached global routing.
