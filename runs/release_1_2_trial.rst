@@ -40,7 +40,7 @@ Stage figures, against release 1.1's ``make signoff`` (0acd6ea):
      - 22:27
    * - global route, usage of M2 to M7
      - 27.9%, no overflow (4 extra iterations)
-     - 36.8%, no overflow (about 20 extra iterations)
+     - 36.8%, no overflow (17 extra iterations)
    * - global route wire length
      - 1,155,428 um
      - 1,518,240 um
