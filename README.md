@@ -6,6 +6,8 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
+Release 1.2 is in progress. Its RTL (frozen at ecee94b) removes the cause of R7 with a second Boys engine, and passes the locked bench bit for bit and the pace check, but its first layout trial does not yet close timing after global routing (runs/release_1_2_trial.rst), so the layout figures below are still release 1.1's.
+
 ## Targets and results
 
 RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze). The figures come from the sign-off run with `--record` on the final block `eco2` of release 1.1's `make signoff` and from its own checks (runs/release_1_1_final.rst).
@@ -40,6 +42,20 @@ RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 
 | scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | release_1_1_final (0acd6ea) |
 | reset four-state check (R3) | no unknown control output | passes | release_1_1_final (0acd6ea) |
 | hand-off views | built and read back | rebuilt equal byte for byte to the committed abstract and models (rebuilt, 4 of 4 items); READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: setup +13.4 ps at SS on rs_ready, hold +13.2 ps at FF on the scan inputs, flat); final netlist and SDC copies: NETLIST READBACK PASS | release_1_1_final (0acd6ea) |
+
+### Release 1.2 so far
+
+| target | limit | measured | run (commit) |
+|---|---|---|---|
+| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16) | `make bench` (ecee94b) |
+| throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | `make bench` (ecee94b) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); closes with the release run | `scripts/pace_check.sh` (ecee94b) |
+| coverage | 90% of lines and branches, at least release 1.1's | 99.681% of lines, 99.734% of branches: the same 9 lines and 5 branches uncovered as in release 1.1, the percentages 0.004 and 0.009 points lower because the regenerated ROMs are shorter | runs/mutants_release_1_2.rst (ecee94b) |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 caught; the new survivor is caught by a unit test, the other two by the SBY proofs | runs/mutants_release_1_2.rst (ecee94b) |
+| cells | planned about 160,000, sign-off bar 150,000 logic cells | 159,674 synthesized, 141,165 logic cells | runs/synth_release_1_2.rst (ecee94b) |
+| utilization | 53% start | 61.1% start, 64% after placement | runs/synth_release_1_2.rst (ecee94b) |
+| clock tree stage window | 345 +- 40 ps at SS | 327.1 to 384.1 ps, none outside | runs/cts_release_1_2.rst (47939e8) |
+| global routing | no overflow | no overflow, 36.8% used; setup -74.5 ps and hold -56.8 ps after the repairs, 108 slew violators | runs/release_1_2_trial.rst (47939e8) |
 | release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20), on the same block after the run | release_1_1_final (0acd6ea) |
 
 ## Layout of the repository
@@ -88,8 +104,10 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- R7: the Boys unit sets the pace, so the lanes wait in (d|d) jobs (301 missed body starts, 16,401 lane wait cycles in the workload), although the throughput goal is met (111.96 lane-cycles per charge against 132). The fix studied, Boys operations issued on the front end's FMA, needs a register-aware scheduler and a larger packet buffer and has not been built. Unlike the clock tree, this item has not had three attempts (runs/bench_pace.rst; Bengbu-OEI design review, R7).
-- Three mutants still survive in sign-off, which cannot decide them. SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and a check of all 2^32 inputs shows that the seed mutant changes no reciprocal (runs/mutants_third.rst, `make proofs`).
+- R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles). Release 1.2's RTL removes the cause (0 missed, 0 wait cycles, 28.556 cycles per charge), and the row in `signoff/pending` stays until release 1.2's `make signoff` passes that step (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst).
+- Release 1.2's layout does not close yet: after global routing setup is -74.5 ps and hold -56.8 ps with 108 slew violators. The second Boys engine spreads across the core at 64% utilization, and before the repairs the worst setup path ended at a Boys clock gate copy's enable. A floorplan with room for the Boys unit and an earlier gate enable come next (runs/release_1_2_trial.rst, runs/cts_release_1_2.rst).
+- Release 1.2's coverage is 0.004 and 0.009 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
+- Three mutants survive in sign-off on release 1.2's RTL, which cannot decide them. A unit test of `oei_fp_engine` catches the new one (engine 1's `active`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only (runs/release_1_1_final.rst).
 - The hand-off read-back timed only mode `func` from the models and routed no top to the abstract. The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (runs/handoff_readback.rst; Bengbu-OEI integration notes, section Port timing).
