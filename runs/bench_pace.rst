@@ -44,3 +44,33 @@ Lines from the runs (signoff run --only lock,design,bench, and scripts/pace_chec
     PACE FAIL
 
 Not run here: gate-level runs, coverage.
+
+Release 1.2
+-----------
+
+The release 1.2 RTL (ecee94b) gives the Boys unit a second engine, a second packet buffer half
+and two-word loader writes (Bengbu-OEI specification, section Charge path). The same script was
+run on it and, from a worktree of 0acd6ea, on release 1.1's RTL, with the same testbench, monitor
+and script:
+
+=============================  ===================  ====================
+figure                         release 1.1 RTL      release 1.2 RTL
+=============================  ===================  ====================
+dd_cycles_per_charge           37.320               28.556
+workload end (ns)              184,744.7            166,807.1
+missed (d|d) body starts       301                  0
+lane wait cycles in workload   16,401               0
+pace check                     PACE FAIL            PACE PASS
+=============================  ===================  ====================
+
+Two intermediate builds of release 1.2 missed body starts and are why the design has its last
+two parts. With the second engine and one packet buffer half the run reached 30.378 cycles per
+charge and 259 missed starts, since the next run waited for the lanes to take every packet. With
+both halves and five single-word loader writes a packet, it reached 28.568 and one missed start,
+at the second body of the first job, by 10 cycles. The locked bench passed bit for bit in all
+three builds. ``signoff run --only lock,design,bench`` on ecee94b::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 22 s
+    PASS  bench        16 of 16 items passed, 41 s
+    figures: bench_dd_cycles_per_charge=28.556 bench_lanes=3
