@@ -67,8 +67,9 @@ Two intermediate builds of release 1.2 missed body starts and are why the design
 two parts. With the second engine and one packet buffer half the run reached 30.378 cycles per
 charge and 259 missed starts, since the next run waited for the lanes to take every packet. With
 both halves and five single-word loader writes a packet, it reached 28.568 and one missed start,
-at the second body of the first job, by 10 cycles. The locked bench passed bit for bit in all
-three builds. ``signoff run --only lock,design,bench`` on ecee94b::
+at the second body of the first job, by 10 cycles. The workload run passed bit for bit in all
+three builds, and the whole locked bench on the last. ``signoff run --only lock,design,bench``
+on ecee94b::
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 22 s
