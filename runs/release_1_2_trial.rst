@@ -62,8 +62,9 @@ Stage figures, against release 1.1's ``make signoff`` (0acd6ea):
 
 The worst setup path before the repair ends at an enable pin of a Boys clock gate copy
 (``u_boys/written[1][11]`` to ``u_boys/u_clock_gate.u_icg_copy_318``, -301.9 ps). The Boys gate's
-enable now ORs the written bits of both packet buffer halves, and its net reaches the gate
-copies of a unit that spreads across half the core. The repair stopped with ``Unable to repair
+enable now ORs the written bits of both packet buffer halves, and its net reaches 134 gate cells
+spread from x = 38 to 217 um and y = 30 to 214 um (release 1.1: 65 from x = 99 to 208 um), one
+for every first stage of the unit's sinks. The repair stopped with ``Unable to repair
 all setup violations``. The worst hold path before the repair ends at a scratch bank
 (``bank_read_row[20]`` into ``u_scratch_mem[3]``, -130.2 ps), where the macro asks for 50 ps of
 hold.
@@ -74,7 +75,8 @@ Release 1.2 therefore needs, before a layout can close:
   (the channel split of ``flow/macro_place.tcl``), so that the second engine does not spread
   across the core,
 - an early Boys clock gate enable with little logic after its flip-flops, or a registered one
-  with a wake-up term, so that the enable net of the gate copies has most of a cycle,
+  with a wake-up term, or a gate of its own for each engine, so that the enable net of the gate
+  copies has most of a cycle,
 - the repairs after global routing brought to no negative slack and no slew violator, as in
   release 1.1.
 
