@@ -613,13 +613,18 @@ foreach cell $distribution_cells {
 }
 detailed_placement
 set worst_move 0
+set worst_cell ""
 foreach cell $distribution_cells {
   lassign [dict get $wanted [$cell getName]] x0 y0
   lassign [$cell getLocation] x1 y1
-  set worst_move [expr {max($worst_move, abs($x1 - $x0) + abs($y1 - $y0))}]
+  set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$move > $worst_move} {
+    set worst_move $move
+    set worst_cell [format "%s from (%.1f, %.1f) um" [$cell getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+  }
   $cell setPlacementStatus FIRM
 }
-puts [format "cts: distribution cells moved at most %.2f um by legalisation" [expr {$worst_move / double($dbu)}]]
+puts [format "cts: distribution cells moved at most %.2f um by legalisation (%s)" [expr {$worst_move / double($dbu)}] $worst_cell]
 if {$worst_move > 5 * $dbu} {
   error "cts: a distribution cell moved more than 5 um from its place"
 }

@@ -73,5 +73,8 @@ Two floorplan trials with wider Boys channels (28%, 17% and 55% of the channel w
 14% and 62%, in place of 35%, 25% and 40%) brought the result output back under its pins, but
 the second Boys engine still lay in a band across the middle of the core, and both stopped in
 the clock tree stage on their own check that no distribution cell moves more than 5 um in
-legalization (8.0 and 10.7 um). Which cells moved was not examined, and the floorplan was left
-as it is.
+legalization (8.0 and 10.7 um). The check now names the cell, and on the first trial it is the
+first-level buffer of the north-west quadrant: it stands at the centre of its four region
+centres, (61.5, 166.4) um, which falls on pair memory 1 once that memory moves west to 55.7 um.
+A floorplan change therefore needs the first-level points kept off the macros as well. The
+floorplan was left as it is.
