@@ -75,6 +75,6 @@ the second Boys engine still lay in a band across the middle of the core, and bo
 the clock tree stage on their own check that no distribution cell moves more than 5 um in
 legalization (8.0 and 10.7 um). The check now names the cell, and on the first trial it is the
 first-level buffer of the north-west quadrant: it stands at the centre of its four region
-centres, (61.5, 166.4) um, which falls on pair memory 1 once that memory moves west to 55.7 um.
+centres, (61.5, 166.4) um, which falls on pair memory 1 once that memory moves west to 56.9 um.
 A floorplan change therefore needs the first-level points kept off the macros as well. The
 floorplan was left as it is.
