@@ -10,7 +10,11 @@ Release 1.2 is in progress. Its RTL (frozen at ecee94b) removes the cause of R7 
 
 ## Targets and results
 
-RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze). The figures come from the sign-off run with `--record` on the final block `eco2` of release 1.1's `make signoff` and from its own checks (runs/release_1_1_final.rst).
+RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
+
+### Release 1.1
+
+The figures come from the sign-off run with `--record` on the final block `eco2` of release 1.1's `make signoff` and from its own checks (runs/release_1_1_final.rst).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -42,6 +46,7 @@ RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 
 | scan | 16 balanced chains | 16 chains of 984 or 985 flops (15,752), shift simulation passes | release_1_1_final (0acd6ea) |
 | reset four-state check (R3) | no unknown control output | passes | release_1_1_final (0acd6ea) |
 | hand-off views | built and read back | rebuilt equal byte for byte to the committed abstract and models (rebuilt, 4 of 4 items); READBACK PASS, every port group within its budget from the models and on the flat layout at SS, TT and FF (least: setup +13.4 ps at SS on rs_ready, hold +13.2 ps at FF on the scan inputs, flat); final netlist and SDC copies: NETLIST READBACK PASS | release_1_1_final (0acd6ea) |
+| release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20), on the same block after the run | release_1_1_final (0acd6ea) |
 
 ### Release 1.2 so far
 
@@ -56,7 +61,6 @@ RTL freeze of release 1.2 is declared as of commit ecee94b, and that of release 
 | utilization | 53% start | 61.1% start, 64% after placement | runs/synth_release_1_2.rst (ecee94b) |
 | clock tree stage window | 345 +- 40 ps at SS | 327.1 to 384.1 ps, none outside | runs/cts_release_1_2.rst (47939e8) |
 | global routing | no overflow | no overflow, 36.8% used; setup -74.5 ps and hold -56.8 ps after the repairs, 108 slew violators | runs/release_1_2_trial.rst (47939e8) |
-| release run | SIGNOFF PASS with --release | SIGNOFF PASS oei: 29 passed (record 20 of 20), on the same block after the run | release_1_1_final (0acd6ea) |
 
 ## Layout of the repository
 
