@@ -427,8 +427,8 @@ The front end's results for a slot go to the register file of that slot's engine
 Each engine keeps the table flag of its slots, set by ``point`` when T is past the table or NaN.
 The program handles both cases with predicated writes, so no value of the other case is ever
 combined with the result. ``D`` is written by ``point`` and written again with the reciprocal
-of 2T only when the flag is set, and the first Horner step is ``H1 = w5 d + w4`` in the table
-and ``H1 = C' v`` past it (the flag selects which of the two writes ``H1``). The four steps that
+of 2T only when the flag is set, and the first Horner step is ``H1 = d W5 + W4`` on table words
+5 and 4 in the table and ``H1 = C' v`` past it (the flag selects which of the two writes ``H1``). The four steps that
 follow are shared, giving ``C' v D^4`` past the table. At T = 0 the reciprocal square root is
 infinite and the unused values are NaN, but they are never written to ``D`` or ``H1``.
 
@@ -437,20 +437,19 @@ the engine that uses it, and reads as zeros when the slot's flag is set. The gen
 out a read when the engine's previous table operation in the same run was for the same slot,
 so every run reads each slot's row afresh. It places engine 0's reads so that engine 1's, one
 cycle later, never share a cycle with them. The host loads the table before it sends work
-(*Bengbu-OEI interface*, section Register port). The
-register port's table accesses take the memories in the cycles without a program read. A charge
-row is read four cycles before use. Charges past the block's count load as zero
+(*Bengbu-OEI interface*, section Pair groups). The register port's table accesses take the
+memories in the cycles without a program read. A charge row is read four cycles before use. Charges past the block's count load as zero
 (x = y = z = q = 0), so every block is padded to a multiple of six with charges of weight 0,
 which add nothing to S.
 
 The packet buffer has two halves of six packets. A run that has a current group fills one half
 while the lanes take the packets of the other, in slot order, and a run starts only when both
 pipelines are empty and the half that it will fill is empty. Only a run with a current group
-switches halves. The run length is set by the
-longest chain of one charge (18 dependent operations from T to ``R_0``, at least 126 cycles),
-not by the 99 operations that each Boys engine issues. With the start of the next run (about 8
-cycles) the front end and the Boys unit deliver six charges every 140 cycles, 23.3 cycles per
-charge slot, faster than the lanes in every class (section Throughput). ``tests/scalar``
+switches halves. The run length is set by the longest chain of one charge (18 dependent
+operations from T to ``R_0``, at least 126 cycles), not by the 99 operations that each Boys
+engine issues. With the start of the next run (about 8 cycles) the front end and the Boys unit
+deliver six charges every 140 cycles, 23.3 cycles per charge slot, faster than a (d|d) body of
+the lanes (25.3) and slower than the bodies of every smaller class (section Throughput). ``tests/scalar``
 measures 23.16 cycles per packet over five back-to-back 128-charge jobs (660 packets, padding
 included) with the lanes always ready. Counted over real charges, a 128-charge job takes
 22 runs, 24.1 cycles per charge, and a block of six charges or fewer a whole run.
