@@ -215,8 +215,8 @@ reasons:
 * The requirements list six two-port scratch banks, 12 macros in all, which is two banks for
   each of three lanes.
 * The scalar engines run programs of six charges, sized for three lanes of two slots each.
-* At two lanes a body covers four charges, and even the faster charge path of release 1.2
-  would set the pace of every class.
+* At two lanes a body covers four charges, while the runs of the front end and the Boys unit
+  deliver six, so runs and bodies fall out of step.
 
 Release 1.2's second Boys engine and second packet buffer half raise the synthesized netlist
 from 127,831 to 159,674 cells (``runs/synth_release_1_2.rst``). The Boys unit grows from about
