@@ -4,9 +4,9 @@ First layout trial of release 1.2
 ``make signoff`` of cb654aa ran from a clean clone with the locked reference beside it, from
 21:31. It stopped in the clock tree stage (``runs/cts_release_1_2.rst``), so every later step
 failed for want of a database. After the clock tree fixes of 47939e8 the same clone ran
-``make flow-cts`` and ``make flow-route`` from its placed database. This record covers placement,
-the clock tree and global routing. Detailed routing, the ECO rounds, the views, sign-off and the
-own checks on the layout were not reached in this trial.
+``make flow-cts``, ``make flow-route`` and ``make flow-final`` from its placed database. This
+record covers placement, the clock tree, routing and the flow's final report. The ECO rounds, the
+views, sign-off and the own checks on the layout were not run in this trial.
 
 .. image:: layout_release_1_2_trial.png
 
@@ -59,6 +59,18 @@ Stage figures, against release 1.1's ``make signoff`` (0acd6ea):
    * - global route stage time
      - 17:43
      - 44:48
+   * - detailed route (12 threads): passes, router time, router peak
+     - 6 passes, 22:58, 20,672 MB
+     - 7 passes to 0 violations (67,845 after pass 0), 35:26, 24,026 MB
+   * - final report (routed, extracted): setup worst slack and TNS
+     - +15.6 ps, 0
+     - -85.5 ps, -254.0 ps (10 endpoints)
+   * - final report: hold violations, worst hold path
+     - 1
+     - 48, -20.5 ps (``u_issue/write_row[15]`` to ``u_scratch.write_row[27]``)
+   * - final report: slew violations against the flow's target
+     - 1,301
+     - 1,977
 
 The worst setup path before the repair ends at an enable pin of a Boys clock gate copy
 (``u_boys/written[1][11]`` to ``u_boys/u_clock_gate.u_icg_copy_318``, -301.9 ps). The Boys gate's
@@ -69,6 +81,12 @@ all setup violations``. The worst hold path before the repair ends at a scratch 
 (``bank_read_row[20]`` into ``u_scratch_mem[3]``, -130.2 ps), where the macro asks for 50 ps of
 hold.
 
+Routed, the worst setup path runs from the packet buffer's slot select to the loader
+(``u_boys/out_slot[0]`` to ``u_loader.packet[133]``, -85.5 ps). The select now picks one packet of
+twelve, so ``out_slot`` fans out through three buffer levels to the 256 bits of a 12-way
+select, about 400 ps from the flop before the data leaves the Boys unit for the loader at the
+south edge. The detailed route left 24 GB of the machine free.
+
 Release 1.2 therefore needs, before a layout can close:
 
 - a floorplan that gives the Boys unit and the result output room near their memories and pins
@@ -77,6 +95,8 @@ Release 1.2 therefore needs, before a layout can close:
 - an early Boys clock gate enable with little logic after its flip-flops, or a registered one
   with a wake-up term, or a gate of its own for each engine, so that the enable net of the gate
   copies has most of a cycle,
+- a packet path with a register after the select, or a select decoded ahead into registered
+  one-hot enables, so that the trip to the loader has its own cycle,
 - the repairs after global routing brought to no negative slack and no slew violator, as in
   release 1.1.
 

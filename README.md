@@ -61,6 +61,7 @@ The figures come from the sign-off run with `--record` on the final block `eco2`
 | utilization | 53% start | 61.1% start, 64% after placement | runs/synth_release_1_2.rst (ecee94b) |
 | clock tree stage window | 345 +- 40 ps at SS | 327.1 to 384.1 ps, none outside | runs/cts_release_1_2.rst (47939e8) |
 | global routing | no overflow | no overflow, 36.8% used; setup -74.5 ps and hold -56.8 ps after the repairs, 108 slew violators | runs/release_1_2_trial.rst (47939e8) |
+| detailed routing, flow's final report | no violation, no negative slack | 0 violations after 7 passes (router peak 24,026 MB on 12 threads); setup -85.5 ps (packet select to the loader), 48 hold violations (-20.5 ps), before any ECO round | runs/release_1_2_trial.rst (47939e8) |
 
 ## Layout of the repository
 
@@ -109,7 +110,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 ## Open items
 
 - R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles). Release 1.2's RTL removes the cause (0 missed, 0 wait cycles, 28.556 cycles per charge), and the row in `signoff/pending` stays until release 1.2's `make signoff` passes that step (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst).
-- Release 1.2's layout does not close yet: after global routing setup is -74.5 ps and hold -56.8 ps with 108 slew violators. The second Boys engine spreads across the core at 64% utilization, and before the repairs the worst setup path ended at a Boys clock gate copy's enable. A floorplan with room for the Boys unit and an earlier gate enable come next (runs/release_1_2_trial.rst, runs/cts_release_1_2.rst).
+- Release 1.2's layout does not close yet. Routed, before any ECO round, setup is -85.5 ps on the packet select to the loader and 48 hold paths fail. The second Boys engine spreads across the core at 64% utilization, and before the global-route repairs the worst setup path ended at a Boys clock gate copy's enable. A floorplan with room for the Boys unit, an earlier gate enable and a registered packet path come next (runs/release_1_2_trial.rst, runs/cts_release_1_2.rst).
 - Release 1.2's coverage is 0.004 and 0.009 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
 - Three mutants survive in sign-off on release 1.2's RTL, which cannot decide them. A unit test of `oei_fp_engine` catches the new one (engine 1's `active`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
