@@ -63,5 +63,5 @@ release_1_1_signoff,make signoff of ae3bd94 in one piece (4:42) on its second EC
 release_1_1_final,make signoff of 0acd6ea in one piece (3:41): SIGNOFF PASS on eco2 (28 passed); own checks pass except the R7 pace; every database equal to the ae3bd94 run,0.0134,0.0,0.0120,0,0,17148,release_1_1_final.rst
 release_1_1_release,signoff run --release on the eco2 block of make signoff of 0acd6ea: SIGNOFF PASS oei (29 passed; record 20 of 20),0.0134,,0.0120,,0,17148,release_1_1_final.rst
 s12a,release 1.2 RTL (ecee94b) through placement: 159674 synthesized cells; 61.1% start and 64% placed utilization; setup +58.5 ps at SS with ideal clocks,0.0585,,-0.0118,,,,synth_release_1_2.rst
-release_1_2_trial,make signoff of cb654aa from a clean clone: stopped in the clock tree stage (503 sinks outside 345 +- 40 ps at SS); after 47939e8 the tree is inside its window and global routing has no overflow (36.8%) but -74.5 ps setup and -56.8 ps hold after the repairs,-0.0745,-0.1147,-0.0568,0,,,release_1_2_trial.rst
+release_1_2_trial,make signoff of cb654aa from a clean clone: stopped in the clock tree stage (503 sinks outside 345 +- 40 ps at SS); after 47939e8 the tree is inside its window; global route without overflow (36.8%); detailed route to 0 violations; routed final report before any ECO: setup -85.5 ps on the packet select and 48 hold violations,-0.0855,-0.2540,-0.0205,0,0,,release_1_2_trial.rst
 ci_s12,.ci/run from a clean clone of dc323ef with an empty HOME: passed in 1755 s,,,,,,,
