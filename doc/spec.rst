@@ -445,7 +445,8 @@ which add nothing to S.
 The packet buffer has two halves of six packets. A run that has a current group fills one half
 while the lanes take the packets of the other, in slot order, and a run starts only when both
 pipelines are empty and the half that it will fill is empty. Only a run with a current group
-switches halves. The run length is set by the longest chain of one charge (18 dependent
+switches halves. The selected packet is registered before it leaves the unit, so the select of
+one packet in twelve and the wires to the loader each have a cycle. The run length is set by the longest chain of one charge (18 dependent
 operations from T to ``R_0``, at least 126 cycles), not by the 99 operations that each Boys
 engine issues. With the start of the next run (about 8 cycles) the front end and the Boys unit
 deliver six charges every 140 cycles, 23.3 cycles per charge slot, faster than a (d|d) body of
@@ -868,7 +869,9 @@ and ``rst``, so the gate is forced open while its domain is in reset. A closed g
 otherwise hide the synchronous reset from the registers behind it. The lane array, the Boys
 unit and each of the 36 words of the result buffer have their own gate. The Boys unit's
 ``busy`` also covers a pending table request from the register port and its read, because the
-table memories sit behind that gate.
+table memories sit behind that gate. Its packet term is a flip-flop loaded with the OR of the
+packet buffer's written bits in their next state, which is the same signal one cycle sooner, so
+the enable net to the unit's 134 gate copies starts at flip-flops.
 
 The SDC that the flow reads leaves ``scan_en`` free. A case value of 1 on ``scan_en`` stops
 OpenSTA from passing a rising edge through an ICG, and the shift paths behind every gate would
@@ -1735,5 +1738,12 @@ unchanged bit for bit, because each charge runs the same operations in the same 
 same inputs. The review findings on the revised specification (R25 to R33 in *Bengbu-OEI
 design review*) needed no change to the RTL.
 
-The RTL of release 1.2 is frozen as of commit ecee94b, the last change to ``rtl/``. Its first
-synthesis and placement are recorded in ``runs/synth_release_1_2.rst``.
+The RTL of release 1.2 was first frozen as of commit ecee94b. Its first synthesis and placement
+are recorded in ``runs/synth_release_1_2.rst``, and its first layout trial in
+``runs/release_1_2_trial.rst``. That trial gives the reason for one more change: routed, the
+worst setup path ran from the packet slot select through the 12-way select to the loader
+(-85.5 ps), and before the repairs after global routing the worst ended at a Boys clock gate
+copy's enable (-301.9 ps). The Boys unit now registers the selected packet and takes a
+registered summary of the written bits into its gate enable, with every result unchanged. The
+RTL of release 1.2 is frozen as of the commit that makes this change, the last change to
+``rtl/``, named in the README.

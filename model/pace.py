@@ -9,6 +9,7 @@ import schedule  # noqa: E402
 # From the last issue of a run to the first issue of the next: six write-back stages, the
 # engines' idle test and the registered start, and the program word fetch.
 RUN_START = 8
+OUTPUT_REGISTER = 1           # the selected packet is registered before it leaves the Boys unit
 
 CLASS_NAMES = {(0, 0): "(s|s)", (1, 0): "(p|s)", (1, 1): "(p|p)", (2, 0): "(d|s)",
                (2, 1): "(d|p)", (2, 2): "(d|d)"}
@@ -34,7 +35,7 @@ def cold_start_margin(shift):
     run, _ = scalar_programs.schedule_charge()
     period = run.length + RUN_START
     ready = [max(op.issue for op in run.ops if op.slot == s and op.packet is not None)
-             + scalar_programs.WRITE_BACK + 2 for s in range(charges_per_run())]
+             + scalar_programs.WRITE_BACK + 2 + OUTPUT_REGISTER for s in range(charges_per_run())]
 
     def place(start, offsets, busy):
         time = start

@@ -466,11 +466,34 @@ module oei_boys
     end
   end
 
-  assign pk_valid = written[out_half][out_slot] == 8'hFF;
+  logic         out_ready;
+  logic         out_take;
+  logic [255:0] out_data;
+
+  assign out_ready = written[out_half][out_slot] == 8'hFF;
+  assign out_take = out_ready & (!pk_valid | pk_ready);
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      pk_data[32*w +: 32] = packet[out_half][out_slot][w];
+      out_data[32*w +: 32] = packet[out_half][out_slot][w];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pk_valid <= 1'b0;
+    end
+    else if (out_take) begin
+      pk_valid <= 1'b1;
+    end
+    else if (pk_ready) begin
+      pk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_take) begin
+      pk_data <= out_data;
     end
   end
 
@@ -493,13 +516,10 @@ module oei_boys
       end
       for (int h = 0; h < 2; h++) begin
         for (int s = 0; s < BODY_CHARGES; s++) begin
-          if (run_half == 1'(h)) begin
-            written[h][s] <= written[h][s] | word_write[s];
-          end
+          written[h][s] <= written_next[h][s];
         end
       end
-      if (pk_valid & pk_ready) begin
-        written[out_half][out_slot] <= 8'd0;
+      if (out_take) begin
         if (out_slot == 3'(BODY_CHARGES - 1)) begin
           out_slot <= 3'd0;
           out_half <= ~out_half;
@@ -511,21 +531,53 @@ module oei_boys
     end
   end
 
-  logic packets_empty;
+  // The clock gate's enable takes a registered summary of the written bits, formed from their
+  // next state, so that the OR over 96 bits sits before a flop and not on the enable net.
+  logic [7:0] written_next [2][BODY_CHARGES];
+  logic       packets_pending;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int s = 0; s < BODY_CHARGES; s++) begin
+        written_next[h][s] = written[h][s] | ((run_half == 1'(h)) ? word_write[s] : 8'd0);
+      end
+    end
+    if (out_take) begin
+      written_next[out_half][out_slot] = 8'd0;
+    end
+  end
+
+  logic pending_next;
+
+  always_comb begin
+    pending_next = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      for (int s = 0; s < BODY_CHARGES; s++) begin
+        pending_next = pending_next | (written_next[h][s] != 8'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      packets_pending <= 1'b0;
+    end
+    else begin
+      packets_pending <= pending_next;
+    end
+  end
 
   always_comb begin
     fill_empty = 1'b1;
-    packets_empty = 1'b1;
     for (int s = 0; s < BODY_CHARGES; s++) begin
       fill_empty = fill_empty & (written[fill_half][s] == 8'd0);
-      packets_empty = packets_empty & (written[0][s] == 8'd0) & (written[1][s] == 8'd0);
     end
   end
 
   assign lk_ready = !rst & !fetching & !word_valid & !word_valid1 & !engine_active0 & !engine_active1
                   & fill_empty;
-  assign busy = lk_start | fetching | word_valid | word_valid1 | engine_active0 | engine_active1
-              | !packets_empty | tb_req | tb_read[0] | tb_read[1] | row_load[0] | row_load[1];
+  assign busy = pk_valid | lk_start | fetching | word_valid | word_valid1 | engine_active0 | engine_active1
+              | packets_pending | tb_req | tb_read[0] | tb_read[1] | row_load[0] | row_load[1];
 
   // ==========================================================================
   // CHECKS

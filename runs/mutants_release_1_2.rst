@@ -170,3 +170,24 @@ Not covered
   length or engine 1's delay changes. The unit test depends on neither.
 - The proofs do not run in CI. ``schedule21`` alone took 27 minutes.
 - Sign-off was not run again after the new test, since the test is outside its bench.
+
+After the packet output register
+--------------------------------
+
+The RTL change that registers the selected packet and the Boys gate's packet term (see
+``runs/release_1_2_trial.rst``) moved sign-off's draw. The same call on the new RTL
+(``build/signoff/cov_mut2``)::
+
+    PASS  coverage     9 of 9 items passed, 51 s
+    PASS  mutants      2 of 2 items passed, 388 s
+    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Coverage is 99.683 % of lines (2,834 of 2,843) and 99.735 % of branches (1,883 of 1,888), with
+the same uncovered points. Survivors 7 (engine 1's ``active``), 12 and 108 are the three above
+under new numbers. Survivor 13 is new: ``!row_engine[1]`` stuck at 1 in ``oei_boys.sv:314``, so
+``row0`` also takes the rows that engine 1 reads. It cannot be seen with the generated program,
+whose engines read a row for every table operation (18 reads for 18 uses per engine and run):
+engine 0 uses ``row0`` exactly three cycles after its own read, one cycle before engine 1's row
+could land there. This is argued from the schedule and not yet answered by a test. A unit check
+of the row registers against the last read of their own engine is listed as a miss.

@@ -102,3 +102,13 @@ Release 1.2 therefore needs, before a layout can close:
 
 Two floorplan trials with wider Boys channels are described in ``runs/cts_release_1_2.rst``.
 Neither reached global routing.
+
+Follow-up in the RTL
+--------------------
+
+Two changes in ``oei_boys`` answer the first and third points without changing a result: the
+selected packet is registered before it leaves the unit, and the gate enable's packet term is a
+flip-flop loaded with the OR of the written bits in their next state. The locked bench passes
+bit for bit (16 of 16), the workload still reads ``FIGURE dd_cycles_per_charge 28.556``, the pace
+check passes (0 missed body starts), ``model/pace.py`` still finds 5 to 11 cycles to spare at the
+second body after idle, and the unit tests pass. The layout of the changed RTL has not been run.
