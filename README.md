@@ -111,7 +111,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 - R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles). Release 1.2's RTL removes the cause (0 missed, 0 wait cycles, 28.556 cycles per charge), and the row in `signoff/pending` stays until release 1.2's `make signoff` passes that step (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst).
 - Release 1.2's layout does not close yet. Routed, before any ECO round, setup is -85.5 ps on the packet select to the loader and 48 hold paths fail. The second Boys engine spreads across the core at 64% utilization, and before the global-route repairs the worst setup path ended at a Boys clock gate copy's enable. A floorplan with room for the Boys unit, an earlier gate enable and a registered packet path come next (runs/release_1_2_trial.rst, runs/cts_release_1_2.rst).
-- Release 1.2's coverage is 0.002 and 0.008 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them. (runs/mutants_release_1_2.rst).
+- Release 1.2's coverage is 0.002 and 0.008 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
 - Four mutants survive in sign-off on release 1.2's RTL (c8fb60b), which cannot decide them. A unit test of `oei_fp_engine` catches engine 1's `active` one, SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and the row register one is argued equivalent under the generated program (runs/mutants_release_1_2.rst, `make proofs`).
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only (runs/release_1_1_final.rst).
