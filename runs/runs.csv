@@ -65,3 +65,4 @@ release_1_1_release,signoff run --release on the eco2 block of make signoff of 0
 s12a,release 1.2 RTL (ecee94b) through placement: 159674 synthesized cells; 61.1% start and 64% placed utilization; setup +58.5 ps at SS with ideal clocks,0.0585,,-0.0118,,,,synth_release_1_2.rst
 release_1_2_trial,make signoff of cb654aa from a clean clone: stopped in the clock tree stage (503 sinks outside 345 +- 40 ps at SS); after 47939e8 the tree is inside its window; global route without overflow (36.8%); detailed route to 0 violations; routed final report before any ECO: setup -85.5 ps on the packet select and 48 hold violations,-0.0855,-0.2540,-0.0205,0,0,,release_1_2_trial.rst
 ci_s12,.ci/run from a clean clone of dc323ef with an empty HOME: passed in 1755 s,,,,,,,
+ci_s12b,.ci/run from a clean clone of 4b9163a (RTL c8fb60b) with an empty HOME: passed in 1834 s,,,,,,,
