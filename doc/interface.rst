@@ -145,9 +145,9 @@ Work port
 
 A beat transfers at a rising edge of ``clk`` where ``wk_valid`` and ``wk_ready`` are both high.
 The host holds ``wk_kind`` and ``wk_data`` stable while ``wk_valid`` is high and the beat has
-not transferred. The port takes at most one beat every second cycle, and ``wk_ready`` may be
-low in any cycle, for example while a pair or charge memory is being read, so the host must not
-assume a rate.
+not transferred. It may drop ``wk_valid`` before the beat transfers. The port takes at most one
+beat every second cycle, and ``wk_ready`` may be low in any cycle, for example while a pair or
+charge memory is being read, so the host must not assume a rate.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,9 @@ Besides the short stalls of memory reads, a beat can wait for long in three case
 * A GROUP waits until pair setup has read every descriptor of the previous group.
 * A descriptor beat waits while the descriptors of the latest accepted GROUP are not all read.
 
-A waiting beat holds every beat behind it, because the port takes beats in order.
+A waiting beat holds every beat behind it, because the port takes beats in order. The host must
+take results while it sends work, because with ``rs_ready`` low the work port stops after about
+two blocks.
 
 Pair groups
 ===========
@@ -371,7 +373,7 @@ value bit for bit.
    * - ``rs_tag[7:0]``
      - pair index (its descriptor row)
    * - ``rs_tag[15:8]``
-     - block number within the group, modulo 256
+     - block number within the group, from 0, modulo 256
 
 A beat transfers at a rising edge of ``clk`` where ``rs_valid`` and ``rs_ready`` are both high.
 Once ``rs_valid`` is high, it stays high and ``rs_last``, ``rs_tag`` and ``rs_data`` stay stable
@@ -392,10 +394,11 @@ An access is a four-phase handshake on ``reg_clk``:
 ``rp_rdata`` is 0 after a write and after an aborted access. Accesses to ID, STATUS and unused
 addresses are answered locally, one to two ``reg_clk`` cycles after ``rp_req`` rises. Accesses
 to core registers and the table cross to ``clk`` and back through two-stage synchronizers and
-take about six ``reg_clk`` cycles, and a table access adds the wait for the Boys unit's grant.
-The port issues a core access only after its crossing request has been low for three
-``reg_clk`` cycles and the returned acknowledge is low, so that the acknowledge of an earlier
-withdrawn request has drained.
+take about six ``reg_clk`` cycles. A table access waits at most 12 ``clk`` cycles for the grant,
+so any core or table access is answered within ten ``reg_clk`` cycles of ``rp_req`` rising while
+the core is out of reset. The port issues a core access only after its crossing request has
+been low for three ``reg_clk`` cycles and the returned acknowledge is low, so that the
+acknowledge of an earlier withdrawn request has drained.
 
 Register map
 ------------
@@ -428,7 +431,8 @@ Register map
      - BLOCKS_DONE
      - RO
      - core
-     - pair-block results completed
+     - pair-blocks written to the result buffer, up to two ahead of those whose last beat has
+       transferred
    * - ``0x0012``
      - BEATS_OUT
      - RO
@@ -443,7 +447,8 @@ Register map
      - BUSY
      - RO
      - core
-     - bit 0 set while the work input, sequencer, lanes or result port is busy
+     - bit 0 set while a group is open, a block's charge beats are still expected, or work
+       taken has results not yet transferred
    * - ``0x1000`` to ``0x17FF``
      - TABLE
      - RW
@@ -469,7 +474,7 @@ other address reads 0, ignores writes, and is answered normally.
    * - 1
      - core in reset
      - live, set while the core is in reset and after it until the core has seen the crossing
-       request low
+       request low, so a host that polls can miss a core reset of the minimum length
    * - 31 to 2
      -
      - 0
@@ -680,9 +685,9 @@ that the order is free. The last column names the run of the top-level testbench
    * - Boys table row
      - table write from the register port and a Boys unit read
      - the Boys unit's reads go first and the table access takes a free cycle, so each read
-       sees the old or the new row of each memory. Load the table while BUSY reads 0, or the
-       results of charges computed meanwhile are undefined. A row written again with the
-       values it holds changes no result
+       sees the old or the new row of each memory. Load the table while BUSY reads 0 (close
+       the group first), or the results of charges computed meanwhile are undefined. A row
+       written again with the values it holds changes no result
      - ``regport``
    * - Boys table word
      - register read of a word that has been written but not committed

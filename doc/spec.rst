@@ -254,7 +254,8 @@ them bit for bit.
   otherwise follow IEEE 754.
 
 The model runs every unit's program on bit patterns through that module, in the order of the
-hardware, so the testbench compares results bit for bit.
+hardware, so the testbench compares results bit for bit. A result beyond the FP32 range is the
+infinity of its sign or the canonical NaN.
 
 Accuracy
 --------
@@ -266,6 +267,12 @@ taken over magnitudes (``|E|`` and ``|R|`` from their recursions on ``|X_PA|``, 
 ``|X_PC|`` and ``|(-2p)^n F_n|``, then ``|q| |E^x E^y E^z| |R_tuv|`` summed over t, u, v and the
 charges, times ``(2 pi / p) K_AB``). Every model result must lie within 3e-5 of its scale, about
 500 FP32 ulps. ``model/make_cases.py`` reports this figure for every case.
+
+The bound adds, for the FP32 rounding of P and of ``mu |AB|^2``, 1.5 times the largest change
+of the exact value when each coordinate of P moves by ``2^-21 (alpha |A| + beta |B|) / p``, and
+``2^-21 mu |AB|^2`` of the scale. The bound applies to values whose scale is at least 1e-27.
+Below that, terms under 2^-126 are flushed, so a value can lose its accuracy or be zero, as for
+pairs with ``mu |AB|^2`` above about 70.
 
 A pair with ``mu |AB|^2`` above about 87.3 has K_AB below 2^-126, which the number rules flush to
 zero, so every result of that pair is zero. The true values can still be normal FP32 numbers (up
@@ -458,7 +465,9 @@ included) with the lanes always ready. Counted over real charges, a 128-charge j
 Pair setup
 ==========
 
-Pair setup runs once per pair of a group, 198 operations in 381 cycles when it does not wait:
+Pair setup runs once per pair of a group, 198 operations in a program of 381 cycles. Issue
+waits about 7 cycles at each of the 11 row changes for the previous row's write-back, so a pair
+takes 469 cycles. The program forms:
 
 * ``p = alpha + beta``, 1/p from ``recip_seed`` and two Newton steps, ``m2p = -2p`` and
   ``1/(2p)``.
@@ -1670,7 +1679,7 @@ other units have room to spare:
 
 * A block arrives in 64 work beats, which take at least 128 cycles at one beat every second
   cycle, so it is loaded into the free half long before the other half is consumed.
-* Pair setup takes 381 cycles per pair, against about 3,650 cycles per (d|d) pair and block.
+* Pair setup takes 469 cycles per pair, against about 3,650 cycles per (d|d) pair and block.
 * A (d|d) pair and block gives nine result beats.
 
 Verification
