@@ -18,6 +18,7 @@ bench:
 
 # Unit tests, the pace model and the lane pace check on the workload
 unit:
+	$(PYTHON) tests/model/test_far_charges.py
 	$(PYTHON) tests/scalar/run_tests.py
 	sh tests/lanes/run_all.sh
 	$(PYTHON) model/pace.py

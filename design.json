@@ -83,7 +83,7 @@
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=backpressure +seed=2 +case=groups",
-      "+test=mixed +seed=3"
+      "+test=backpressure +seed=3 +case=far"
     ]
   },
   "spec": "doc/spec.rst",

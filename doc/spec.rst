@@ -305,7 +305,7 @@ engines with one program (section Charge front end):
      - none
    * - Boys unit, each of two engines
      - 26
-     - ``point``, ``rsqrt_seed``
+     - ``point``, ``rsqrt_seed``, result scale
 
 ``oei_fp_misc`` holds the operations that are not an FMA:
 
@@ -317,8 +317,9 @@ engines with one program (section Charge front end):
      - Result
    * - ``point(x)``
      - ``k = floor(8x + 1/2)`` and ``d = k/8 - x`` (exact), with a flag for x at least 31.9375,
-       NaN or +inf, where d is +0. Below 1/16 or negative, k = 0 and d = -x. Zero or subnormal
-       x gives d = +0
+       NaN or +inf, where d is +0 and the scale exponent ``a = e - 1`` (x in ``[2^e, 2^(e+1))``,
+       0 for NaN and +inf) takes the place of k. Below 1/16 or negative, k = 0 and d = -x. Zero
+       or subnormal x gives d = +0
    * - ``floor(x)``
      - x rounded down to an integral FP32 value
    * - ``ldexp(a, b)``
@@ -328,6 +329,11 @@ engines with one program (section Charge front end):
      - 1/sqrt(x) from a 64-point chord table per exponent parity, relative error below 2.5e-5
    * - ``recip_seed(x)``
      - 1/x from a 64-point chord table, relative error below 6.5e-5
+
+In the Boys engines an operation can also scale its result by ``2^(j a)``, with j from -4 to 1
+in the program word and a the scale exponent of its charge slot (0 in the table). The scale
+takes the exponent only, so it is exact unless the result leaves the normal range, where it
+gives zero or infinity as ``ldexp`` does.
 
 The seed tables are in ``rtl/oei_seed_rom.sv``, generated with the program ROMs. One Newton step
 takes the square-root seed to about ``1.5 (2.5e-5)^2 = 1e-9`` and two steps take the reciprocal
@@ -376,17 +382,28 @@ root of 2T after one Newton step:
 
 * In the table (k at most 255), F_4 is the six-term Taylor series in d by Horner's rule on words
   5 down to 0, and ``exp(-T)`` is ``exp(-k/8)`` (word 6) times the six-term series of ``exp(d)``.
-* Past the table (k of 256 or more, T at least 31.9375), the row reads as zeros, ``D`` becomes
-  ``1/(2T)`` from ``v^2`` with one correction, and the same Horner chain, started from
-  ``C' v`` with ``C' = 105/32 sqrt(pi) 2^4.5``, gives the asymptotic ``F_4 = 105/32 sqrt(pi /
-  T^9)``. ``exp(-T)`` is taken as 0. The index is never wrapped.
+* Past the table (k of 256 or more, T at least 31.9375), the row reads as zeros and every
+  order carries a power of two, ``2^(n a)`` on order n, with the scale exponent a of ``point``
+  (``2^a`` lies between 2T/8 and 2T/4). ``D`` becomes ``2^a / (2T)`` from ``v^2`` with one
+  correction, and the same Horner chain, started from ``C' v`` with
+  ``C' = 105/32 sqrt(pi) 2^4.5``, gives ``2^(4a)`` times the asymptotic
+  ``F_4 = 105/32 sqrt(pi / T^9)``. ``exp(-T)`` is taken as 0. The index is never wrapped.
 * The downward recursion ``F_n = (2T F_(n+1) + exp(-T)) / (2n + 1)`` runs on scaled values
-  ``V_n = c_n F_n`` with ``c = 1, 3, 5, 7, 1`` for n = 0 to 4, so it needs no division. With
-  ``E = exp(-T)``, ``V_3 = 2T V_4 + E``, ``V_2 = (2T/7) V_3 + E``, ``V_1 = (2T/5) V_2 + E`` and
-  ``V_0 = (2T/3) V_1 + E``. Past the table, with E = 0, this is the asymptotic form of every
-  order.
-* ``R_n = w'_n V_n`` with ``w'_n = w (-2p)^n / c_n`` from the front end, so
+  ``V_n = 2^(n a) c_n F_n`` with ``c = 1, 3, 5, 7, 1`` for n = 0 to 4, so it needs no division.
+  With ``E = exp(-T)`` and ``M = 2^-a 2T``, ``V_3 = M V_4 + E``, ``V_2 = (M/7) V_3 + E``,
+  ``V_1 = (M/5) V_2 + E`` and ``V_0 = (M/3) V_1 + E``. Past the table, with E = 0, this is the
+  asymptotic form of every order. In the table a = 0.
+* ``R_n = 2^(-n a) w'_n V_n`` with ``w'_n = w (-2p)^n / c_n`` from the front end, so
   ``R_n = w (-2p)^n F_n``.
+
+Without the powers of two, F_4 alone would fall below 2^-126 from T of about 4e8 on, and the
+number rules would flush every order of the charge. With them, each ``V_n`` past the table lies
+between about 4e-21 and 0.26, and the product ``w'_n V_n`` lies between ``R_n`` and ``w'_n``
+before the packet operation takes ``2^(n a)`` off, so no value and no product with a weight is
+flushed while ``R_n`` is a normal number. Because the powers of two
+change only exponents, every result that has no value out of range without them is the same bit
+for bit. The method holds for T below 2^125 (about 4.3e37). From there on ``v^2``, about
+``1/(2T)``, is below 2^-126 and the charge gives zeros, as every charge does once 2T overflows.
 
 The six-term series leaves a relative error of at most ``(1/16)^6 / 720 * exp(1/16)``, about
 8.8e-11. At T = 31.9375 the asymptotic form is off by 1.3e-15 (F_0) to 2.4e-10 (F_4), and the
@@ -424,14 +441,15 @@ and fills no half of the packet buffer.
    * - 3 to 7
      - ``R_n = w (-2p)^n F_n(T)`` for n = 0 to 4
 
-The Boys unit takes 33 operations per charge (31 FMA, ``point`` and ``rsqrt_seed``), and the front
+The Boys unit takes 34 operations per charge (32 FMA, ``point`` and ``rsqrt_seed``), and the front
 end 16. The Boys unit has two engines, each with its own FMA, register file, special operations
 and table row register. Engine 0 evaluates the even charge slots. Engine 1 runs the same program
 word one cycle later on the odd slot that follows, so the program generator schedules only engine
 0 (slots 0, 2 and 4) and gives a register to a value and to its twin of the next slot together.
 The front end's results for a slot go to the register file of that slot's engine.
 
-Each engine keeps the table flag of its slots, set by ``point`` when T is past the table or NaN.
+Each engine keeps the table flag of its slots, set by ``point`` when T is past the table or NaN,
+and the table point or, past the table, the scale exponent.
 The program handles both cases with predicated writes, so no value of the other case is ever
 combined with the result. ``D`` is written by ``point`` and written again with the reciprocal
 of 2T only when the flag is set, and the first Horner step is ``H1 = d W5 + W4`` on table words
@@ -1753,6 +1771,11 @@ are recorded in ``runs/synth_release_1_2.rst``, and its first layout trial in
 worst setup path ran from the packet slot select through the 12-way select to the loader
 (-85.5 ps), and before the repairs after global routing the worst ended at a Boys clock gate
 copy's enable (-301.9 ps). The Boys unit now registers the selected packet and takes a
-registered summary of the written bits into its gate enable, with every result unchanged. The
-RTL of release 1.2 is frozen as of the commit that makes this change, the last change to
-``rtl/``, named in the README.
+registered summary of the written bits into its gate enable, with every result unchanged.
+
+One more change follows from a failing test. A charge with T of about 4e8 or more gave zeros
+in every order, because F_4 alone fell below 2^-126 (``tests/model/test_far_charges.py`` and the
+bench case ``far`` fail without the change). ``point`` now gives the scale exponent past the
+table, and the Boys engines scale results by powers of two from it (section Evaluation). The
+locked cases are unchanged bit for bit. The RTL of release 1.2 is frozen as of the commit that
+makes this change, the last change to ``rtl/``, named in the README.

@@ -363,12 +363,40 @@ def groups_case(rng):
     return case
 
 
+def far_case(rng):
+    case = Case("far")
+    origin = (pattern(0.0),) * 3
+    centre = tuple(pattern(c) for c in (1.0, -0.5, 0.25))
+    near = tuple(pattern(c) for c in (1.01, -0.5, 0.25))
+    case.pairs(10, [
+        (pattern(5e4), origin, pattern(5e4), origin),
+        (pattern(6e5), centre, pattern(4e5), centre),
+        (pattern(1.2e4), centre, pattern(8e3), near),
+    ])
+    single = charge_patterns([(40.8248, 40.8248, -40.8248, 1.0)])
+    spread = []
+    for number in range(24):
+        distance = 10 ** (0.5 + 3.5 * number / 23)
+        direction = point_in_ball(rng, 1.0)
+        norm = math.sqrt(sum(d * d for d in direction))
+        spread.append(tuple(distance * d / norm for d in direction) + (rng.uniform(-1.0, 1.0),))
+    spread = charge_patterns(spread)
+    for la, lb in ((0, 0), (1, 1), (2, 2), (2, 0)):
+        case.open_group(10, 3, la, lb)
+        case.block(single, False)
+        case.block(spread, True)
+    case.notes.append("pairs with p of 1e5, 1e6 and 2e4 against charges from 3 to 10,000 bohr, "
+                      "T from about 1e5 to 1e13, and one charge at T = 5e8 for the first pair")
+    return case
+
+
 CASES = {
     "workload": (workload_case, 1),
     "mixed": (mixed_case, 2),
     "boys_edges": (boys_edges_case, 3),
     "kab": (kab_case, 4),
     "groups": (groups_case, 5),
+    "far": (far_case, 6),
 }
 
 

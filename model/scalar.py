@@ -26,7 +26,8 @@ def point(x):
     """Nearest table point k = floor(8x + 1/2) and d = k/8 - x, exact.
 
     Returns (d, k, past) where past is set from x = 31.9375 on (k >= 256) and for NaN. Past the
-    table d is +0. Below 1/16 and for negative x, k is 0 and d is -x.
+    table d is +0 and k is the scale exponent e - 1 for x in [2^e, 2^(e+1)), 0 for NaN and +inf.
+    Below 1/16 and for negative x, k is 0 and d is -x.
     """
     sign, exponent, fraction = _fields(x)
     if exponent == 0xFF:
@@ -38,11 +39,11 @@ def point(x):
     if sign or exponent < 123:
         return x ^ SIGN, 0, 0
     if exponent >= 132:
-        return fp32.ZERO, 0, 1
+        return fp32.ZERO, exponent - 128, 1
     fixed = (fraction | HIDDEN) << (exponent - 123)      # x in units of 2^-27
     k = (fixed + (1 << 23)) >> 24
     if k >= 256:
-        return fp32.ZERO, 0, 1
+        return fp32.ZERO, exponent - 128, 1
     difference = (k << 24) - fixed
     if difference == 0:
         return fp32.ZERO, k, 0
@@ -74,11 +75,6 @@ def ldexp(a, b):
     """a times 2^n, n = b truncated to an integer and saturated at 511 in magnitude."""
     if _is_nan(a) or _is_nan(b):
         return fp32.QNAN
-    sign, exponent, fraction = _fields(a)
-    if exponent == 0xFF:
-        return a
-    if exponent == 0:
-        return sign << 31
     b_sign, b_exponent, b_fraction = _fields(b)
     if b_exponent < 127:
         n = 0
@@ -86,8 +82,18 @@ def ldexp(a, b):
         n = 511
     else:
         n = min(511, (b_fraction | HIDDEN) >> (150 - b_exponent))
-    if b_sign:
-        n = -n
+    return scale(a, -n if b_sign else n)
+
+
+def scale(a, n):
+    """a times 2^n for an integer n, zero below 2^-126 and infinity on overflow."""
+    if _is_nan(a):
+        return fp32.QNAN
+    sign, exponent, fraction = _fields(a)
+    if exponent == 0xFF:
+        return a
+    if exponent == 0:
+        return sign << 31
     scaled = exponent + n
     if scaled >= 255:
         return (sign << 31) | fp32.INF
@@ -186,6 +192,8 @@ def evaluate(ops, external, table=None, trace=None, initial=None):
         result, side = operate(op.opcode, a, b, c)
         if side is not None:
             point_k, past = side
+        if op.scale and past:
+            result = scale(result, op.scale * point_k)
         enabled = (op.predicate == programs.ALWAYS
                    or (op.predicate == programs.IF_BIG and past)
                    or (op.predicate == programs.IF_TABLE and not past))

@@ -37,7 +37,7 @@ ONE = ("k", fp32.ONE)
 
 class Op:
     def __init__(self, engine, opcode, a, b, c, result, negate=(0, 0, 0), predicate=ALWAYS,
-                 slot=0, packet=None, stage=None, row=None, group="T", carried=False):
+                 slot=0, packet=None, stage=None, row=None, group="T", carried=False, scale=0):
         self.engine = engine
         self.opcode = opcode
         self.a, self.b, self.c = a, b, c
@@ -50,6 +50,7 @@ class Op:
         self.row = row                # row register used: "table" or "charge"
         self.group = group            # front end: charge group "T" (ahead) or "B" (current)
         self.carried = carried        # result is read by the next program run
+        self.scale = scale            # Boys unit: result times 2^(scale a), a from point
         self.issue = None
 
     def operands(self):
@@ -291,10 +292,13 @@ def boys_program(s):
     g.fma(v("nt"), T, v("sq"), const(0.5), negate=(1, 0, 0), slot=s)
     g.fma(v("v1"), v("v0"), v("nt"), v("v0"), slot=s)
 
-    # Past the table the Horner chain runs on x = 1/(2T) from C' v, giving C' v x^4 = F4.
+    # Past the table the Horner chain runs on x = 2^a / (2T) from C' v, giving 2^4a F4, with the
+    # scale exponent a from point (0 in the table). The recursion on 2T / 2^a then leaves 2^na
+    # on order n, which the packet op takes off again, so no value underflows while R_n is a
+    # normal number.
     g.fma(v("x0"), v("v1"), v("v1"), ZERO, slot=s)
     g.fma(v("xr"), v("m4"), v("x0"), ONE, negate=(1, 0, 0), slot=s)
-    g.fma(v("D"), v("x0"), v("xr"), v("x0"), predicate=IF_BIG, slot=s)
+    g.fma(v("D"), v("x0"), v("xr"), v("x0"), predicate=IF_BIG, slot=s, scale=1)
     g.fma(v("H1"), v("v1"), const(ASYMPTOTIC_F4), ZERO, predicate=IF_BIG, slot=s)
     g.fma(v("H1"), v("D"), table(5), table(4), predicate=IF_TABLE, slot=s, row="table")
     g.fma(v("H2"), v("H1"), v("D"), table(3), slot=s, row="table")
@@ -311,17 +315,18 @@ def boys_program(s):
     g.fma(v("E"), v("q5"), table(6), ZERO, slot=s, row="table")
 
     # downward recursion V_{n-1} = (2T / D_n) V_n + exp(-T)
-    g.fma(v("m3"), T, const(Fraction(2, 7)), ZERO, slot=s)
-    g.fma(v("m2"), T, const(Fraction(2, 5)), ZERO, slot=s)
-    g.fma(v("m1"), T, const(Fraction(2, 3)), ZERO, slot=s)
-    g.fma(v("V3"), v("m4"), v("V4"), v("E"), slot=s)
+    g.fma(v("M"), v("m4"), ONE, ZERO, slot=s, scale=-1)
+    g.fma(v("m3"), v("M"), const(Fraction(1, 7)), ZERO, slot=s)
+    g.fma(v("m2"), v("M"), const(Fraction(1, 5)), ZERO, slot=s)
+    g.fma(v("m1"), v("M"), const(Fraction(1, 3)), ZERO, slot=s)
+    g.fma(v("V3"), v("M"), v("V4"), v("E"), slot=s)
     g.fma(v("V2"), v("m3"), v("V3"), v("E"), slot=s)
     g.fma(v("V1"), v("m2"), v("V2"), v("E"), slot=s)
     g.fma(v("V0"), v("m1"), v("V1"), v("E"), slot=s)
 
     # packet words R_n
     for n in (4, 3, 2, 1, 0):
-        g.fma(None, f"w{n}_{s}", v(f"V{n}"), ZERO, slot=s, packet=3 + n)
+        g.fma(None, f"w{n}_{s}", v(f"V{n}"), ZERO, slot=s, packet=3 + n, scale=-n)
     return g.ops
 
 
@@ -437,9 +442,11 @@ def schedule_charge(stagger=STAGGER):
                 if position[id(writer)] < position[id(op)]:
                     predecessors[id(op)].append((writer, LATENCY))
                     successors[id(writer)].append(op)
-        if op.predicate != ALWAYS or op.row == "table":
+        if op.predicate != ALWAYS or op.row == "table" or op.scale:
             point = next(x for x in lead if x.slot == op.slot and x.opcode == "point")
             gap = WRITE_BACK + 1 + TABLE_LEAD if op.row == "table" else 1
+            if op.scale:
+                gap = max(gap, WRITE_BACK + 1)
             predecessors[id(op)].append((point, gap))
     for name, group in writers.items():
         for first, second in zip(group, group[1:]):
@@ -820,7 +827,7 @@ def build_charge(rtl):
     boys_fields = [("issue", 1), ("opcode", 3), ("negate", 3), ("source_a", BOYS_INDEX_WIDTH),
                    ("source_b", BOYS_INDEX_WIDTH), ("source_c", BOYS_INDEX_WIDTH),
                    ("dest_enable", 1), ("dest", boys_width), ("predicate", 2), ("slot", 3),
-                   ("packet_enable", 1), ("packet_word", 3), ("table_read", 1),
+                   ("packet_enable", 1), ("packet_word", 3), ("scale", 3), ("table_read", 1),
                    ("table_slot", 3)]
     front_by_cycle = {op.issue: op for op in front}
     boys_by_cycle = {op.issue: op for op in lead}
@@ -853,7 +860,7 @@ def build_charge(rtl):
                     boys_encoder.operand(op.b, boys_assignment),
                     boys_encoder.operand(op.c, boys_assignment),
                     int(keep), boys_assignment[op.result] if keep else 0, op.predicate, op.slot,
-                    int(op.packet is not None), op.packet or 0, 0, 0]
+                    int(op.packet is not None), op.packet or 0, op.scale & 7, 0, 0]
         if cycle in table_reads:
             word[-2:] = [1, table_reads[cycle]]
         boys_words.append(word)

@@ -99,6 +99,7 @@ module oei_boys
   logic [2:0]  slot;
   logic        packet_enable;
   logic [2:0]  packet_word;
+  logic signed [2:0] scale;
   logic        table_read;
   logic [2:0]  table_slot;
   logic [32*CONSTANTS-1:0] constants;
@@ -122,6 +123,7 @@ module oei_boys
     .slot          (slot),
     .packet_enable (packet_enable),
     .packet_word   (packet_word),
+    .scale         (scale),
     .table_read    (table_read),
     .table_slot    (table_slot),
     .last_address  (last_address),
@@ -149,6 +151,7 @@ module oei_boys
   logic [2:0]  slot1;
   logic        packet_enable1;
   logic [2:0]  packet_word1;
+  logic signed [2:0] scale1;
   logic        table_read1;
   logic [2:0]  table_slot1;
 
@@ -174,6 +177,7 @@ module oei_boys
     slot1 <= slot | 3'd1;
     packet_enable1 <= packet_enable;
     packet_word1 <= packet_word;
+    scale1 <= scale;
     table_read1 <= table_read;
     table_slot1 <= table_slot | 3'd1;
   end
@@ -183,8 +187,9 @@ module oei_boys
   // ==========================================================================
 
   // Engine 0 writes the even slots and engine 1 the odd ones, so each slot has one writer.
-  logic [7:0] point [BODY_CHARGES];
+  logic [7:0] point [BODY_CHARGES];    // table point, or the scale exponent past the table
   logic [7:0] past;                     // T of the slot is past the table
+  logic [63:0] slot_scales;
   logic       result_point0;
   logic       result_point1;
   logic [8:0] result_aux0;
@@ -207,6 +212,13 @@ module oei_boys
           point[s] <= (s % 2 == 0) ? result_aux0[7:0] : result_aux1[7:0];
         end
       end
+    end
+  end
+
+  always_comb begin
+    slot_scales = 64'd0;
+    for (int s = 0; s < BODY_CHARGES; s++) begin
+      slot_scales[8*s +: 8] = past[s] ? point[s] : 8'd0;
     end
   end
 
@@ -342,7 +354,8 @@ module oei_boys
     .EXTERNAL    (TABLE_WORDS + CONSTANTS),
     .TAG_WIDTH   (4),
     .MISC_OPS    (5'b01001),
-    .HAS_LINK    (1'b1)
+    .HAS_LINK    (1'b1),
+    .HAS_SCALE   (1'b1)
   ) u_engine (
     .clk          (gated_clk),
     .rst          (rst),
@@ -362,6 +375,8 @@ module oei_boys
     .b_used       (b_used),
     .c_used       (c_used),
     .flags        (past),
+    .scale        (scale),
+    .slot_scales  (slot_scales),
     .link_enable  (lk_reg_enable & !lk_packet_slot[0]),
     .link_dest    (lk_reg_dest),
     .link_data    (lk_data),
@@ -380,7 +395,8 @@ module oei_boys
     .EXTERNAL    (TABLE_WORDS + CONSTANTS),
     .TAG_WIDTH   (4),
     .MISC_OPS    (5'b01001),
-    .HAS_LINK    (1'b1)
+    .HAS_LINK    (1'b1),
+    .HAS_SCALE   (1'b1)
   ) u_engine1 (
     .clk          (gated_clk),
     .rst          (rst),
@@ -400,6 +416,8 @@ module oei_boys
     .b_used       (b_used),
     .c_used       (c_used),
     .flags        (past),
+    .scale        (scale1),
+    .slot_scales  (slot_scales),
     .link_enable  (lk_reg_enable & lk_packet_slot[0]),
     .link_dest    (lk_reg_dest),
     .link_data    (lk_data),

@@ -8,6 +8,7 @@ module oei_fp_engine
   parameter int TAG_WIDTH = 4,
   parameter logic [5:1] MISC_OPS = 5'b11111,   // special ops built in, bit n for opcode n
   parameter bit HAS_LINK = 1'b0,
+  parameter bit HAS_SCALE = 1'b0,        // result times 2^(scale * slot_scales[slot])
   localparam int REGISTER_WIDTH = $clog2(REGISTERS),
   localparam int SOURCES = 1 << INDEX_WIDTH
 ) (
@@ -31,6 +32,8 @@ module oei_fp_engine
   input  logic [SOURCES-1:0]        b_used,
   input  logic [SOURCES-1:0]        c_used,
   input  logic [7:0]                flags,            // per slot, read at write-back
+  input  logic signed [2:0]         scale,
+  input  logic [63:0]               slot_scales,      // per slot, read at issue
 
   // Second write port
   input  logic                      link_enable,
@@ -146,6 +149,27 @@ module oei_fp_engine
   logic [1:0]                stage_predicate [STAGES];
   logic [2:0]                stage_slot [STAGES];
   logic [TAG_WIDTH-1:0]      stage_tag [STAGES];
+  logic signed [10:0]        stage_power [STAGES];
+
+  // The power of two is formed at issue from the slot's scale exponent (at most 126), which the
+  // program writes at least one write-back earlier.
+  logic [7:0]         issue_exponent;
+  logic signed [10:0] issue_power;
+  assign issue_exponent = slot_scales[8*slot +: 8];
+
+  always_comb begin
+    issue_power = 11'sd0;
+    if (HAS_SCALE) begin
+      case (scale)
+        3'sd1:   issue_power = $signed({3'd0, issue_exponent});
+        -3'sd1:  issue_power = -$signed({3'd0, issue_exponent});
+        -3'sd2:  issue_power = -$signed({2'd0, issue_exponent, 1'b0});
+        -3'sd3:  issue_power = -($signed({3'd0, issue_exponent}) + $signed({2'd0, issue_exponent, 1'b0}));
+        -3'sd4:  issue_power = -$signed({1'd0, issue_exponent, 2'b0});
+        default: issue_power = 11'sd0;
+      endcase
+    end
+  end
 
   assign misc_opcode = stage_opcode[0];
 
@@ -170,6 +194,7 @@ module oei_fp_engine
     stage_predicate[0] <= predicate;
     stage_slot[0] <= slot;
     stage_tag[0] <= tag;
+    stage_power[0] <= issue_power;
     for (int i = 1; i < STAGES; i++) begin
       stage_opcode[i] <= stage_opcode[i-1];
       stage_dest_enable[i] <= stage_dest_enable[i-1];
@@ -177,6 +202,7 @@ module oei_fp_engine
       stage_predicate[i] <= stage_predicate[i-1];
       stage_slot[i] <= stage_slot[i-1];
       stage_tag[i] <= stage_tag[i-1];
+      stage_power[i] <= stage_power[i-1];
     end
   end
 
@@ -200,8 +226,30 @@ module oei_fp_engine
                         | ((stage_predicate[LAST] == 2'd1) & flag)
                         | ((stage_predicate[LAST] == 2'd2) & !flag);
 
+  // Scale by a power of two, exact unless the result leaves the normal range
+  logic [31:0]        raw_result;
+  logic [7:0]         raw_exponent;
+  logic signed [10:0] scaled_exponent;
+  assign raw_result = (stage_opcode[LAST] == 3'd0) ? fma_result : misc_result;
+  assign raw_exponent = raw_result[30:23];
+  assign scaled_exponent = $signed({3'd0, raw_exponent}) + stage_power[LAST];
+
+  always_comb begin
+    if (!HAS_SCALE | (raw_exponent == 8'd0) | (raw_exponent == 8'hFF)) begin
+      result = raw_result;
+    end
+    else if (scaled_exponent >= 11'sd255) begin
+      result = {raw_result[31], 8'hFF, 23'd0};
+    end
+    else if (scaled_exponent <= 11'sd0) begin
+      result = {raw_result[31], 31'd0};
+    end
+    else begin
+      result = {raw_result[31], scaled_exponent[7:0], raw_result[22:0]};
+    end
+  end
+
   assign result_valid = stage_valid[LAST];
-  assign result = (stage_opcode[LAST] == 3'd0) ? fma_result : misc_result;
   assign result_aux = misc_aux;
   assign result_point = MISC_OPS[1] & stage_valid[LAST] & (stage_opcode[LAST] == 3'd1);
   assign result_slot = stage_slot[LAST];

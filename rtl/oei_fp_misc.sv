@@ -13,7 +13,7 @@ module oei_fp_misc
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result,
-  output logic [8:0]  aux              // point: {past the table, k}
+  output logic [8:0]  aux              // point: {past the table, k or the scale exponent}
 );
 
   localparam logic [2:0] OP_POINT = 3'd1;
@@ -214,6 +214,18 @@ module oei_fp_misc
   assign point_magnitude = point_negative ? 24'(-point_difference) : point_difference[23:0];
   assign point_past = s1_point_big | (!s1_point_direct & point_k[8]);
 
+  // Past the table the aux field carries the scale exponent e - 1 of x in [2^e, 2^(e+1)), which
+  // is 3 to 126 here, and 0 for NaN and +inf.
+  logic [7:0] point_scale;
+  always_comb begin
+    if (point_past) begin
+      point_scale = s1_special ? 8'd0 : s1_exponent - 8'd128;
+    end
+    else begin
+      point_scale = s1_point_direct ? 8'd0 : point_k[7:0];
+    end
+  end
+
   logic [23:0] floor_kept;
   logic        floor_inexact;
   logic [24:0] floor_up;
@@ -290,7 +302,7 @@ module oei_fp_misc
     s2_point_normalize <= POINT & (s1_opcode == OP_POINT) & !s1_point_direct & !point_past;
     s2_point_negative <= point_negative;
     s2_point_magnitude <= point_magnitude;
-    s2_aux <= POINT ? {point_past, (s1_point_direct | point_past) ? 8'd0 : point_k[7:0]} : 9'd0;
+    s2_aux <= POINT ? {point_past, point_scale} : 9'd0;
     s2_seed_special <= s1_seed_special;
     s2_seed_sign <= s1_sign;
     s2_seed_base <= s1_seed_base;

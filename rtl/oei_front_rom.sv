@@ -86,8 +86,8 @@ module oei_front_rom (
         9'd79: word <= 41'h10ca5a9303d;
         9'd80: word <= 41'h10ca5ab3840;
         9'd81: word <= 41'h10ca5ad3860;
-        9'd82: word <= 41'h10ca5afb880;
-        9'd83: word <= 41'h10ca5b1b8a0;
+        9'd82: word <= 41'h10ca5af5880;
+        9'd83: word <= 41'h10ca5b158a0;
         9'd84: word <= 41'h100ada20000;
         9'd85: word <= 41'h1030d811000;
         9'd86: word <= 41'h1040d811020;

@@ -9,7 +9,7 @@ logs=build/bench/logs
 mkdir -p "$build" "$logs"
 
 rtl="rtl/oei_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/oei_pkg.sv$')"
-OBJCACHE=ccache CCACHE_DIR=$PWD/build/bench/ccache verilator --binary --timing -Wno-fatal -j 2 --top-module oei_tb --Mdir "$build" \
+OBJCACHE=$(command -v ccache || true) CCACHE_DIR=$PWD/build/bench/ccache verilator --binary --timing -Wno-fatal -j 2 --top-module oei_tb --Mdir "$build" \
   $rtl tb/models/*.sv tb/oei_tb.sv > "$logs/build.log" 2>&1 || { tail -20 "$logs/build.log"; exit 1; }
 
 if [ $# -gt 0 ]; then
@@ -18,7 +18,7 @@ else
   set -- "+test=workload" "+test=mixed" "+test=edges" "+test=backpressure +seed=1" \
     "+test=groups" "+test=regport" "+test=reset_core +seed=1" "+test=reset_reg +seed=1" \
     "+test=reset_both +seed=1" "+test=reset_both +seed=2" "+test=backpressure +seed=2 +case=groups" \
-    "+test=mixed +seed=3"
+    "+test=backpressure +seed=3 +case=far"
 fi
 
 failed=0
