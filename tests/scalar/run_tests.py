@@ -181,6 +181,22 @@ def mutated_engine():
     return path
 
 
+def mutated_boys():
+    """Copy of oei_boys.sv whose engine 0 row register also loads on engine 1's reads."""
+    with open(os.path.join(ROOT, "rtl", "oei_boys.sv")) as handle:
+        text = handle.read()
+    term = "if (row_load[1] & !row_engine[1]) begin"
+    if text.count(term) != 1:
+        raise RuntimeError(f"oei_boys.sv: '{term}' is not there exactly once")
+    text = text.replace(term, "if (row_load[1]) begin")
+    directory = os.path.join(BUILD, "boys_mutant")
+    os.makedirs(directory, exist_ok=True)
+    path = os.path.join(directory, "oei_boys.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
 def test_engine(binary, name):
     directory = os.path.join(BUILD, name)
     run(binary, directory, [])
@@ -335,6 +351,7 @@ def test_charge(binary, corrupt, random_jobs=14, stall=30, name=None):
                       + "\n   expected " + " ".join(f"{w:08x}" for w in words))
             errors += 1
     table_errors = int(summary[summary.index("table_errors") + 1])
+    table_errors += int(summary[summary.index("row_errors") + 1])
     table_reads = int(summary[summary.index("table_reads") + 1])
     return len(expected), errors, table_reads, table_errors, cycles
 
@@ -411,6 +428,11 @@ def main():
         _, bad, _, _, _ = test_charge(binary, True, random_jobs=2)
         check("oei_charge_front and oei_boys", errors + table_errors, bad,
               f"{count} packets, {reads} table reads")
+        binary_mutant = build("tb_charge", "tb_charge_mutant", {"oei_boys.sv": mutated_boys()})
+        _, mutant_errors, _, mutant_table_errors, _ = test_charge(binary_mutant, False,
+                                                                  name="charge_mutant")
+        check("row registers", 0, mutant_errors + mutant_table_errors,
+              "engine 0's row register loading on engine 1's reads")
         rate, packets = throughput(binary)
         print(f"INFO charge throughput: {rate:.2f} cycles per charge over {packets} packets")
     return 1 if failed else 0

@@ -44,6 +44,7 @@ module tb_charge;
   int           packets = 0;
   int           expected_packets;
   int           table_errors = 0;
+  int           row_errors = 0;
   int           table_reads = 0;
   int           first_packet = -1;
   logic [1:0]   read_pipe = 2'b00;
@@ -144,6 +145,26 @@ module tb_charge;
     end
   end
 
+  // Each engine's row register changes only at the load that follows a read of its own engine,
+  // three cycles after the read.
+  logic [2:0]   own_read [2];
+  logic [223:0] previous_row [2];
+
+  always @(posedge clk) begin
+    own_read[0] <= {own_read[0][1:0], u_boys.engine_read0};
+    own_read[1] <= {own_read[1][1:0], u_boys.engine_read1};
+    previous_row[0] <= u_boys.row0;
+    previous_row[1] <= u_boys.row1;
+    if (!rst && !loading) begin
+      if (u_boys.row0 !== previous_row[0] && !own_read[0][2]) begin
+        row_errors <= row_errors + 1;
+      end
+      if (u_boys.row1 !== previous_row[1] && !own_read[1][2]) begin
+        row_errors <= row_errors + 1;
+      end
+    end
+  end
+
   // Register port traffic: the whole table first, then random reads while jobs run
   task automatic table_access(input logic write, input logic [8:0] row);
     @(negedge clk);
@@ -198,8 +219,8 @@ module tb_charge;
     join
     while (packets < expected_packets && cycle < 400000) @(posedge clk);
     repeat (20) @(posedge clk);
-    $fwrite(out, "cycles %0d first %0d packets %0d table_reads %0d table_errors %0d\n",
-            cycle, first_packet, packets, table_reads, table_errors);
+    $fwrite(out, "cycles %0d first %0d packets %0d table_reads %0d table_errors %0d row_errors %0d\n",
+            cycle, first_packet, packets, table_reads, table_errors, row_errors);
     $fclose(out);
     $finish;
   end
