@@ -66,3 +66,4 @@ s12a,release 1.2 RTL (ecee94b) through placement: 159674 synthesized cells; 61.1
 release_1_2_trial,make signoff of cb654aa from a clean clone: stopped in the clock tree stage (503 sinks outside 345 +- 40 ps at SS); after 47939e8 the tree is inside its window; global route without overflow (36.8%); detailed route to 0 violations; routed final report before any ECO: setup -85.5 ps on the packet select and 48 hold violations,-0.0855,-0.2540,-0.0205,0,0,,release_1_2_trial.rst
 ci_s12,.ci/run from a clean clone of dc323ef with an empty HOME: passed in 1755 s,,,,,,,
 ci_s12b,.ci/run from a clean clone of 4b9163a (RTL c8fb60b) with an empty HOME: passed in 1834 s,,,,,,,
+boys_far,Boys far-charge fix (e29b493): case far and tests/model/test_far_charges.py fail on c8fb60b and pass; locked cases bit for bit; bench 16 of 16; coverage 99.687/99.738 %; mutants 27 of 30 and 19 of 20,,,,,,,boys_far_charges.rst

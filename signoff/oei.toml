@@ -471,6 +471,11 @@ module = "oei_reg_core"
 text = ["default: begin"]
 reason = "the 3-bit state register takes only its five named codes, since reset and every transition load one of them"
 
+[[coverage.exclude]]
+module = "oei_fp_engine"
+text = ["else if (scaled_exponent >= 11'sd255) begin"]
+reason = "the Boys program scales up only D, a normal number of at most 0.25, by 2^a with a at most 126, and every other scale is down, so a scaled result never overflows"
+
 # HAND-OFF VIEWS
 # The abstract and the timing models in handoff/ are refreshed by make handoff-commit.
 [[rebuilt]]
