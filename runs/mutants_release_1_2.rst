@@ -191,3 +191,34 @@ whose engines read a row for every table operation (18 reads for 18 uses per eng
 engine 0 uses ``row0`` exactly three cycles after its own read, one cycle before engine 1's row
 could land there. This is argued from the schedule and not yet answered by a test. A unit check
 of the row registers against the last read of their own engine is listed as a miss.
+
+After the far-charge fix
+------------------------
+
+The fix of ``runs/boys_far_charges.rst`` (e29b493) adds the engines' result scale and moves the
+draw again. The call on the new RTL (``build/signoff/cm``, lock, design, bench, coverage and
+mutants)::
+
+    PASS  coverage     9 of 9 items passed, 45 s
+    PASS  mutants      2 of 2 items passed, 434 s
+    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The survivors are the same four under new line numbers (7, 12, 13 at ``oei_boys.sv:326`` and
+108). Coverage was 99.618 % of lines and 99.686 % of branches, because the new overflow branch
+of the scale cannot be reached by the program. With that branch excluded and its reason given
+in ``signoff/oei.toml`` (``build/signoff/cov``), coverage is 99.687 % of lines (2,866 of 2,875)
+and 99.738 % of branches (1,905 of 1,910), with release 1.1's nine lines and five branches
+uncovered.
+
+Survivor 13 now has a test. ``tb_charge`` checks that each engine's row register changes only
+three cycles after a read of its own engine, and ``tests/scalar/run_tests.py --only charge``
+runs it on the RTL and on a copy in ``build/scalar/boys_mutant`` whose engine 0 row register
+loads on every read::
+
+    PASS oei_charge_front and oei_boys: 888 packets, 1490 table reads, mismatches 0, mismatches with a changed input 9
+    PASS row registers: engine 0's row register loading on engine 1's reads, mismatches 0, mismatches with a changed input 1416
+
+The SBY proofs were not run again on e29b493. The fix leaves ``oei_result_out`` and the units
+that the proofs read unchanged, and ``make_mutants.py --check`` passes after the seed-point
+mutant copy was regenerated from the new ``oei_fp_misc``.
