@@ -6,11 +6,11 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
-Release 1.2 is in progress. Its RTL (frozen at c8fb60b) removes the cause of R7 with a second Boys engine, and passes the locked bench bit for bit and the pace check. Its first layout trial, of ecee94b, does not close timing (runs/release_1_2_trial.rst), and c8fb60b answers that trial's two worst paths but has not been laid out, so the layout figures below are still release 1.1's.
+Release 1.2 is in progress. Its RTL (frozen at e29b493) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table by scaling the Boys unit's values with powers of two (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. Its first layout trial, of ecee94b, did not close timing (runs/release_1_2_trial.rst), and the layout of e29b493 is running, so the layout figures below are still release 1.1's.
 
 ## Targets and results
 
-RTL freeze of release 1.2 is declared as of commit c8fb60b (first ecee94b), and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
+RTL freeze of release 1.2 is declared as of commit e29b493 (first ecee94b, then c8fb60b), and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
 
 ### Release 1.1
 
@@ -52,11 +52,12 @@ The figures come from the sign-off run with `--record` on the final block `eco2`
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16) | signoff run --only lock,design,bench,coverage,mutants (c8fb60b) |
-| throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | same run (c8fb60b) |
-| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); closes with the release run | `make unit` (c8fb60b) |
-| coverage | 90% of lines and branches, at least release 1.1's | 99.683% of lines, 99.735% of branches: the same 9 lines and 5 branches uncovered as in release 1.1, the percentages 0.002 and 0.008 points lower because the regenerated ROMs are shorter | runs/mutants_release_1_2.rst (c8fb60b) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught; of the four survivors, engine 1's `active` is caught by a unit test, the two result port ones by the SBY proofs, and the row register one is argued equivalent and still lacks a test | runs/mutants_release_1_2.rst (c8fb60b) |
+| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16), the run of case far included | signoff run --only lock,design,bench,coverage,mutants (e29b493) |
+| far charges | every order kept while R_n is a normal number | case far within 6.4e-7 of its scale, R_n within 1e-6 for T from 1e6 to 1e30 (`tests/model/test_far_charges.py`); c8fb60b gave zeros from T of about 4e8 on | runs/boys_far_charges.rst (e29b493) |
+| throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | same run (e29b493) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); closes with the release run | `make unit` (e29b493) |
+| coverage | 90% of lines and branches, at least release 1.1's | 99.687% of lines, 99.738% of branches: release 1.1's 9 lines and 5 branches uncovered; branches 0.005 points below release 1.1 because the regenerated ROMs are shorter | runs/mutants_release_1_2.rst (fa32de0) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught; of the four survivors, engine 1's `active` and the row register one are caught by unit tests, the two result port ones by the SBY proofs | runs/mutants_release_1_2.rst (e29b493) |
 | cells | planned about 160,000, sign-off bar 150,000 logic cells | 159,674 synthesized, 141,165 logic cells | runs/synth_release_1_2.rst (ecee94b) |
 | utilization | 53% start | 61.1% start, 64% after placement | runs/synth_release_1_2.rst (ecee94b) |
 | clock tree stage window | 345 +- 40 ps at SS | 327.1 to 384.1 ps, none outside | runs/cts_release_1_2.rst (47939e8) |
@@ -110,9 +111,10 @@ The project needs the installed tools and nothing else: the sign-off command `si
 ## Open items
 
 - R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles). Release 1.2's RTL removes the cause (0 missed, 0 wait cycles, 28.556 cycles per charge), and the row in `signoff/pending` stays until release 1.2's `make signoff` passes that step (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst).
-- Release 1.2's layout does not close yet. Routed, before any ECO round, setup is -85.5 ps on the packet select to the loader and 48 hold paths fail. The second Boys engine spreads across the core at 64% utilization, and before the global-route repairs the worst setup path ended at a Boys clock gate copy's enable. A floorplan with room for the Boys unit, an earlier gate enable and a registered packet path come next (runs/release_1_2_trial.rst, runs/cts_release_1_2.rst).
-- Release 1.2's coverage is 0.002 and 0.008 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
-- Four mutants survive in sign-off on release 1.2's RTL (c8fb60b), which cannot decide them. A unit test of `oei_fp_engine` catches engine 1's `active` one, SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes, and the row register one is argued equivalent under the generated program (runs/mutants_release_1_2.rst, `make proofs`).
+- Release 1.2's layout: the first trial (ecee94b) routed clean but missed setup by 85.5 ps on the packet select to the loader, with 48 hold paths failing before any ECO round. The RTL now registers that path and the Boys gate's packet term, and the layout of e29b493 from a clean clone is the next record (runs/release_1_2_trial.rst, runs/cts_release_1_2.rst).
+- Release 1.2's branch coverage is 0.005 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
+- Four mutants survive in sign-off on release 1.2's RTL (e29b493), which cannot decide them. Unit tests catch engine 1's `active` one (`tests/scalar/tb_fp_engine.sv`) and the row register one (`tests/scalar/tb_charge.sv`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
+- The Boys unit keeps far charges only for T below 2^125 (about 4.3e37), where 1/(2T) is still a normal number; beyond that a charge gives zeros (runs/boys_far_charges.rst).
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only (runs/release_1_1_final.rst).
 - The hand-off read-back timed only mode `func` from the models and routed no top to the abstract. The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (runs/handoff_readback.rst; Bengbu-OEI integration notes, section Port timing).
