@@ -1726,7 +1726,8 @@ The testbench runs once per ``+test=`` plusarg (``tests/bench/run.sh`` runs the 
      - every class, the Boys table edges and K_AB range (cases ``boys_edges`` and ``kab``), and
        two groups over the same blocks
    * - ``backpressure``
-     - random ``rs_ready`` and gaps in the work stream
+     - random ``rs_ready`` and gaps in the work stream, on case ``groups`` and on case ``far``
+       (tight pairs and charges far past the Boys table)
    * - ``regport``
      - register map, table load in and out of order, partial rows
    * - ``reset_core``, ``reset_reg``, ``reset_both``
