@@ -67,3 +67,4 @@ release_1_2_trial,make signoff of cb654aa from a clean clone: stopped in the clo
 ci_s12,.ci/run from a clean clone of dc323ef with an empty HOME: passed in 1755 s,,,,,,,
 ci_s12b,.ci/run from a clean clone of 4b9163a (RTL c8fb60b) with an empty HOME: passed in 1834 s,,,,,,,
 boys_far,Boys far-charge fix (e29b493): case far and tests/model/test_far_charges.py fail on c8fb60b and pass; locked cases bit for bit; bench 16 of 16; coverage 99.687/99.738 %; mutants 27 of 30 and 19 of 20,,,,,,,boys_far_charges.rst
+ci_s13,.ci/run from a clean clone of c2e1e02 (RTL e29b493) with an empty HOME and a cleared environment: passed in 2460 s,,,,,,,
