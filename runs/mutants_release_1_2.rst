@@ -219,6 +219,6 @@ loads on every read::
     PASS oei_charge_front and oei_boys: 888 packets, 1490 table reads, mismatches 0, mismatches with a changed input 9
     PASS row registers: engine 0's row register loading on engine 1's reads, mismatches 0, mismatches with a changed input 1416
 
-The SBY proofs were not run again on e29b493. The fix leaves ``oei_result_out`` and the units
-that the proofs read unchanged, and ``make_mutants.py --check`` passes after the seed-point
-mutant copy was regenerated from the new ``oei_fp_misc``.
+``make proofs`` on e29b493, after the mutant copy of ``oei_fp_misc`` was regenerated from the
+new RTL, ended with ``PROOFS PASS: 68 tasks``, the three wrong tasks failing as they must, and
+``RECIP CHECK PASS``.
