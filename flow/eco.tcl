@@ -52,8 +52,15 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # A margin of 10 ps for the change in parasitics that rerouting brings: on the fourth pass the
-# repair reached only +0.4 ps, read with the parasitics of the block before the ECO.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# repair reached only +0.4 ps, read with the parasitics of the block before the ECO. A block
+# that already meets setup gets no setup repair: on release 1.2's routed block (+9.3 ps) the
+# setup repair stopped with RSZ-0074, because the global route of a Boys buffer net reached 1 of
+# its 34 pins.
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+} else {
+  puts "eco: setup met at $setup_before ps, no setup repair"
+}
 # Slew at the slow corner with the routed wires, ahead of hold repair, so that hold is judged on
 # the final drivers. repair_design is not run here: on the fourth pass it stopped the ECO with
 # RSZ-0074 (no tree from the global routes for a net of the routed block).
