@@ -57,6 +57,30 @@ a block that meets setup by the round's own reading gets no setup repair (``flow
 The round was then run again on the same build with ``make flow-eco``. Its repair session
 passed the repairs (1,306 cells new, moved or resized, 5,472 nets touched).
 
+Sign-off on the routed block
+----------------------------
+
+To see what the ECO rounds must mend, the sign-off command judged the routed block ``base``
+itself (``signoff run signoff/oei.toml -j 8 -D variant=base``, out folder
+``build/signoff/base_judge`` of the run's clone). Setup passes at every corner and mode, and so
+do lock, design, bench, coverage, placement, size, structure, grid, crossings, LVS, parasitics,
+corners, macros, power and equiv. It fails on three points::
+
+    fail hold/func/FF: -0.000964 ns (at least 0), u_work_in/charge_addr[7]$_DFFE_PP_/QN to
+         u_work_in/u_charge_mem/u_macro/addr_in[7]; 1 of 41738 endpoints miss
+    fail slew/func/SS: 60 pins over; worst slew_buffer_143/A 0.4926 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+
+- Hold: one macro address input misses by 1 ps, the kind of miss that the ECO rounds repair.
+- Slew: ``u_boys/u_engine/_10282_`` (AND3x4) drives nine slew buffers that the global-route
+  repair put in, and their inputs reach 493 ps at SS. It is a decode of Boys engine 0, spread
+  with the engine. The ECO round's slew repair is the next step for it.
+- Port buffer: ``flow/scan_stitch.tcl`` connects each ``scan_in`` port straight to its chain's
+  first flop. A port buffer appears only where a later repair happens to put one. After
+  placement, ``scan_in`` 0, 1, 2, 5 and 7 drove a flop directly, and on the routed block only
+  ``scan_in[2]`` still did. The stitch should give each scan input a buffer of its own, as it
+  does for each scan output. This is not done yet.
+
 Not done
 --------
 
