@@ -221,11 +221,22 @@ for {set c 0} {$c < $chain_count} {incr c} {
     error "scan: ports of chain $c are missing"
   }
 
-  set source [$scan_in getNet]
-  if {$source eq "NULL"} {
-    set source [odb::dbNet_create $block "scan_in\[$c\]"]
-    $scan_in connect $source
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$c\]"]
+    $scan_in connect $port_net
   }
+
+  # Each scan input gets its own buffer too. Left to the port buffering, scan_in[2] of release
+  # 1.2 reached its first flop directly and failed sign-off's port buffer check.
+  set source [odb::dbNet_create $block "scan_in_port_$c"]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_in_buffer_$c"]
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $source
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 3 * $dbu}]
+  $port_buffer setPlacementStatus PLACED
+
   foreach inst $chain {
     [$inst findITerm SI] connect $source
     set source [[$inst findITerm QN] getNet]
