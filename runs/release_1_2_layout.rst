@@ -55,7 +55,11 @@ capacitance violators) and stopped in its setup repair::
 The block met setup already, and the repair ran only for the round's 10 ps margin. Since 672cc65
 a block that meets setup by the round's own reading gets no setup repair (``flow/eco.tcl``).
 The round was then run again on the same build with ``make flow-eco``. Its repair session
-passed the repairs (1,306 cells new, moved or resized, 5,472 nets touched).
+passed the repairs (1,306 cells new, moved or resized, 5,472 nets touched), and its incremental
+global route then took about 45 minutes on one thread in FastRoute's maze routing (release 1.1's
+repair sessions took 3 to 5 minutes). Its detailed route on 6 threads went from 54,880
+violations after pass 0 to 1,983 after pass 6, and was still running when this record was
+written.
 
 Sign-off on the routed block
 ----------------------------
@@ -79,7 +83,9 @@ corners, macros, power and equiv. It fails on three points::
   first flop. A port buffer appears only where a later repair happens to put one. After
   placement, ``scan_in`` 0, 1, 2, 5 and 7 drove a flop directly, and on the routed block only
   ``scan_in[2]`` still did. The stitch should give each scan input a buffer of its own, as it
-  does for each scan output. This is not done yet.
+  does for each scan output. fb373e8 does so. On the placed database ``3_2_place_iop`` of this
+  run each of the 16 ports then drives only its buffer, and CI from a clean clone of fb373e8
+  passed with the floorplan check's 16 chains. No routed block has been built with it yet.
 
 Not done
 --------

@@ -69,3 +69,4 @@ ci_s12b,.ci/run from a clean clone of 4b9163a (RTL c8fb60b) with an empty HOME: 
 boys_far,Boys far-charge fix (e29b493): case far and tests/model/test_far_charges.py fail on c8fb60b and pass; locked cases bit for bit; bench 16 of 16; coverage 99.687/99.738 %; mutants 27 of 30 and 19 of 20,,,,,,,boys_far_charges.rst
 ci_s13,.ci/run from a clean clone of c2e1e02 (RTL e29b493) with an empty HOME and a cleared environment: passed in 2460 s,,,,,,,
 release_1_2_base,make signoff of e29b493 from a clean clone: routed and extracted base block with setup +9.3 ps and hold -2.2 ps (15 violations) and 1724 slew violations against the 260 ps flow target; no overflow (36.58%); 0 DRC after 9 passes; stopped in the first ECO round on RSZ-0074,0.0093,0.0000,-0.0022,0,0,,release_1_2_layout.rst
+ci_s13b,.ci/run from a clean clone of fb373e8 (scan input buffers in the stitch) with an empty HOME and a cleared environment: passed in 2309 s; floorplan check passes with 16 chains,,,,,,,
