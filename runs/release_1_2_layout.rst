@@ -58,7 +58,7 @@ The round was then run again on the same build with ``make flow-eco``. Its repai
 passed the repairs (1,306 cells new, moved or resized, 5,472 nets touched), and its incremental
 global route then took about 45 minutes on one thread in FastRoute's maze routing (release 1.1's
 repair sessions took 3 to 5 minutes). Its detailed route on 6 threads went from 54,880
-violations after pass 0 to 1,983 after pass 6 and 1,422 after pass 8, far slower than the base
+violations after pass 0 to 1,983 after pass 4 and 1,422 after pass 9, far slower than the base
 route's last passes (680, 74, 12, 6, 6, 0), and was still running when this record was written.
 Where those violations lie was not read.
 
