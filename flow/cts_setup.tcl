@@ -236,8 +236,9 @@ proc region_of {x y} {
 }
 
 # DISTRIBUTION
-# Pin buffer, one trunk repeater, root, four first-level buffers and the taps, all BUFx16f to
-# start. BUFx24 took 16 ps more at SS to the median sink, since its input loads the long wires.
+# Pin buffer, one trunk repeater, root, four first-level buffers (five with a far channel) and
+# the taps, all BUFx16f to start. BUFx24 took 16 ps more at SS to the median sink, since its input
+# loads the long wires.
 # Each first-level buffer stands at the centre of its four region centres, and the root at the
 # centre of the first level.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -255,6 +256,47 @@ foreach quadrant {00 10 01 11} {
   dict set level1 $quadrant [centre $points]
 }
 lassign [centre [dict values $level1]] root_x root_y
+
+# FAR CHANNELS
+# A region of the north row whose centre stands in another channel than its quadrant's
+# first-level point gets a first-level buffer of its own, at the centre of such regions, after
+# the root is placed. On release 1.2's routed block the level-2 net of the north-west quadrant
+# crossed pair memory 1 and the charge memory to regions 12 and 13: their taps came 22 and 35 ps
+# after region 02's at SS, where the placement estimate put all of them within 2 ps, and the
+# sinks of region 13 reached 378.7 ps against the insertion limit of 350 ps.
+proc channel_of {x y} {
+  if {$y < $::north_floor} {
+    return ""
+  }
+  set index 0
+  foreach {left right} $::channel_edges {
+    if {$x >= $left && $x <= $right} {
+      return $index
+    }
+    incr index
+  }
+  return ""
+}
+set level1_of_region [dict create]
+set far_regions [dict create]
+dict for {region tap} $taps {
+  lassign [split $region ""] column row
+  set quadrant [expr {$column / 2}][expr {$row / 2}]
+  set home [channel_of {*}[dict get $level1 $quadrant]]
+  set own [channel_of {*}[lrange $tap 0 1]]
+  if {$own ne "" && $home ne "" && $own ne $home} {
+    dict lappend far_regions $quadrant $region
+    dict set level1_of_region $region ${quadrant}e
+  } else {
+    dict set level1_of_region $region $quadrant
+  }
+}
+dict for {quadrant regions} $far_regions {
+  lassign [centre [lmap region $regions {lrange [dict get $taps $region] 0 1}]] x y
+  dict set level1 ${quadrant}e [lrange [free_point [expr {round($x)}] [expr {round($y)}]] 0 1]
+  puts [format "cts: regions %s get first-level buffer clk_level1_%se at (%.1f, %.1f) um" [join $regions ", "] $quadrant \
+    [expr {[lindex [dict get $level1 ${quadrant}e] 0] / double($dbu)}] [expr {[lindex [dict get $level1 ${quadrant}e] 1] / double($dbu)}]]
+}
 set trunk_length [expr {($root_y - $pin_y) + ($root_x - $pin_x)}]
 set half [expr {$trunk_length / 2}]
 if {$half <= $root_y - $pin_y} {
@@ -475,7 +517,7 @@ dict for {region inputs} $stage_inputs {
   foreach group [bisect $inputs $tap_limit [expr {1000 * $dbu}]] {
     lassign [dict get $taps $region] x y moved
     set tap [new_cell $distribution_master clk_tap_${region}_$index $x $y]
-    [$tap findITerm A] connect [dict get $level2_nets [expr {$column / 2}][expr {$row / 2}]]
+    [$tap findITerm A] connect [dict get $level2_nets [dict get $level1_of_region $region]]
     set net [new_net clk_tap_net_${region}_$index]
     [$tap findITerm Y] connect $net
     foreach input $group {

@@ -74,3 +74,5 @@ release_1_2_603f87e_base,make signoff of 603f87e from a clean clone: routed base
 release_1_2_eco1,first ECO round by hand with ed50ba8 on 603f87e's base block: 59 cells and 411 nets; 0 DRC after pass 6; sign-off: setup passes; hold -0.012 ps at FF on one endpoint; 8 pins over 320 ps at SS (worst 370.7 ps); 21 checks pass,0.0117,0.0000,-0.000012,0,0,,release_1_2_eco.rst
 release_1_2_eco2,second ECO round by hand (hold margin 12 ps) on the first ECO block of 603f87e: 515 hold buffers; 525 cells and 3079 nets; 0 DRC after pass 4; flow's final report setup +12.0 ps and hold +7.6 ps with no pin over 320 ps; sign-off slack 36 of 36 and electrical 13 of 13 pass; views rebuilt (rebuilt 4 of 4),0.0120,0.0000,0.0076,0,0,,release_1_2_eco.rst
 ci_s14,.ci/run from a clean clone of 929b001 with an empty HOME and a cleared environment: failed in make unit (tests/model/test_far_charges.py: no module mpmath on this machine); .ci/run now installs python3-mpmath; not rerun,,,,,,,
+release_1_2_32c8286_base,make signoff of 32c8286 from a clean clone: routed base block about 3:06 after the start (detailed route 43:26 on 12 threads); flow's final report setup +11.8 ps and hold -2.1 ps; clock report at SS with SPEF: insertion 378.7 ps against 350 and skew 79.7 ps; 104 of 413 port registers beyond 30 ps (check-clock-SS fails),0.0118,0.0000,-0.0021,0,0,,clock_release_1_2_routed.rst
+release_1_2_32c8286_eco2_rtl,sign-off rtl check alone on the second ECO round's netlist (5_3_eco_grt.odb) of make signoff of 32c8286: passes 7 of 7 items in 653 s,,,,,,,release_1_2_32c8286.rst

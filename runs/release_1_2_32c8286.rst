@@ -1,0 +1,54 @@
+Release 1.2: make signoff of 32c8286
+====================================
+
+``make signoff`` ran in a clean clone of 32c8286 (RTL of e29b493, ECO stage of ed50ba8), with an
+empty build folder and the locked limits beside the clone, on this project's kind of machine (15
+cores, 48 GB). It started at 15:13. This machine routed more slowly than the one of
+runs/release_1_2_eco.rst: the base detailed route took 43:26 (36:47 there).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - result
+   * - clock tree
+     - sinks at SS 335.5 to 380.8 ps against 345 +- 40 ps, as on 603f87e
+   * - base block, final report
+     - written about 3:06 after the start; detailed route 0 violations, 43:26, peak 23,810 MB on
+       12 threads
+   * - first ECO round
+     - read setup +11.8 ps, hold -3.8 ps, one slow clock leaf net and 212 slew and capacitance
+       violators; 59 cells and 411 nets, as by hand on 603f87e's block; route clean after 4
+       passes (25:35 on 6 threads, peak 22,419 MB)
+   * - second ECO round
+     - read setup +11.7 ps, hold -0.0 ps and 15 violators; 525 cells and 3,079 nets, as by hand
+       on 603f87e's block
+
+Each ECO round touched the same cells and nets as the rounds run by hand on 603f87e's block, so
+the run repeats that layout.
+
+RTL check on the second round's netlist
+---------------------------------------
+
+Sign-off's rtl check failed on the second ECO block of 603f87e (151 register points, 14 scratch
+macro clock inputs, 12 netlist registers without a partner, among them ``u_boys.predicate1`` and
+eight clock gate copies; runs/release_1_2_eco.rst), and passed on the first. The second round's
+netlist is complete once its repair session has written ``5_3_eco_grt.odb``, since the route that
+follows changes wires and fill only. That database of this run, copied as ``6_final.odb`` of a
+variant of its own, was checked alone::
+
+    signoff run signoff/oei.toml --only rtl -D variant=eco2grt --out build/signoff/rtl_eco2grt -j 4
+    PASS  rtl          7 of 7 items passed, 653 s
+            note: not a full proof: 1 of 62023 compare points rest on 20000 random cycles
+                  (u_boys.u_engine1.g_misc.u_misc.s2_seed_product[22])
+
+The clock gates and the predicate registers have the same connections in the first and the
+second block: every clock gate's CLK, ENA and SE traced back four cells, and the fan-in of
+``u_boys.predicate1`` and ``u_boys.u_engine.stage_predicate[0]`` four cells deep, are equal in
+both. The failure of the earlier run was therefore not repeated on the same netlist, and its
+cause is still not known. That run shared the machine with other sign-off work; whether the
+check's time-outs differ with load has not been tested.
