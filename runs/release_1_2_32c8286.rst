@@ -52,3 +52,23 @@ second block: every clock gate's CLK, ENA and SE traced back four cells, and the
 both. The failure of the earlier run was therefore not repeated on the same netlist, and its
 cause is still not known. That run shared the machine with other sign-off work; whether the
 check's time-outs differ with load has not been tested.
+
+Own checks on the final block
+-----------------------------
+
+The run went on to the second ECO block (``eco2``), built the hand-off views from it, and started
+the sign-off run and the own checks side by side. At the time of this record these steps had
+reported (``build/signoff/steps/STEP.log``)::
+
+    check-clock-SS     FAIL   CLOCK SS FAIL: insertion 378.7 ps (limit 350), skew 79.4 ps (limit 80)
+                              PORTS SS FAIL: 104 of 413 port registers further than 30 ps from the mean of 297.3 ps
+    check-clock-TT     FAIL   CLOCK TT PASS: insertion 319.2 ps (limit 350), skew 78.7 ps (limit 80)
+                              PORTS TT FAIL: 115 of 413 port registers further than 30 ps from the mean of 243.6 ps
+    check-clock-FF     FAIL   CLOCK FF FAIL: insertion 290.7 ps (limit 350), skew 80.3 ps (limit 80)
+                              PORTS FF FAIL: 115 of 413 port registers further than 30 ps from the mean of 216.7 ps
+    check-slvt         PASS   SLVT share 19.6% of 159602 cells, ceiling 28%
+    check-reset-x      PASS   RESET X CHECK PASS on .../eco2/6_final.v
+
+The clock steps fail on the tree (runs/clock_release_1_2_routed.rst): at FF the skew is 0.3 ps
+over its limit as well. The sign-off run, the other own checks, the IR maps and the read-backs had
+not reported, and are not recorded here.
