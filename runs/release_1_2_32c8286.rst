@@ -68,7 +68,15 @@ reported (``build/signoff/steps/STEP.log``)::
                               PORTS FF FAIL: 115 of 413 port registers further than 30 ps from the mean of 216.7 ps
     check-slvt         PASS   SLVT share 19.6% of 159602 cells, ceiling 28%
     check-reset-x      PASS   RESET X CHECK PASS on .../eco2/6_final.v
+    check-scan-shift   PASS   SCAN SHIFT CHECK PASS: 16 chains, 19822 flops on build/checks/scan_shift/eco2/6_final.v
+    check-floorplan    FAIL   FAIL utilization 65.9% over 65%
+    check-pace         PASS   PACE PASS (dd_missed_body_starts 0, dd_lane_wait_cycles 0)
+    check-bump-sources PASS   BUMP SOURCES PASS: 360 feed points in signoff/oei.toml match the grid of .../eco2/6_final.odb
+    handoff-readback   PASS   READBACK PASS
 
 The clock steps fail on the tree (runs/clock_release_1_2_routed.rst): at FF the skew is 0.3 ps
-over its limit as well. The sign-off run, the other own checks, the IR maps and the read-backs had
-not reported, and are not recorded here.
+over its limit as well. The floorplan check holds the final block to the project's own ceiling of
+65% utilization (scripts/check_floorplan.tcl), which release 1.2's final block exceeds by 0.9 points (61.1%
+at the start, against the specification's 53%); that ceiling has not been revisited. The pace
+check passes, so R7 is met on release 1.2's layout and its row has left ``signoff/pending``. The
+sign-off run, the IR maps and the netlist read-back had not reported, and are not recorded here.

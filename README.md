@@ -55,7 +55,7 @@ The figures come from the sign-off run with `--record` on the final block `eco2`
 | bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16), the run of case far included | signoff run --only lock,design,bench,coverage,mutants (e29b493) |
 | far charges | every order kept while R_n is a normal number | case far within 6.4e-7 of its scale, R_n within 1e-6 for T from 1e6 to 1e30 (`tests/model/test_far_charges.py`); c8fb60b gave zeros from T of about 4e8 on | runs/boys_far_charges.rst (e29b493) |
 | throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | same run (e29b493) |
-| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); closes with the release run | `make unit` (e29b493) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); `check-pace` passes in `make signoff` of 32c8286 | `make unit` (e29b493); runs/release_1_2_32c8286.rst (32c8286) |
 | coverage | 90% of lines and branches, at least release 1.1's | 99.687% of lines, 99.738% of branches: release 1.1's 9 lines and 5 branches uncovered; branches 0.005 points below release 1.1 because the regenerated ROMs are shorter | runs/mutants_release_1_2.rst (fa32de0) |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught; of the four survivors, engine 1's `active` and the row register one are caught by unit tests, the two result port ones by the SBY proofs | runs/mutants_release_1_2.rst (e29b493) |
 | cells | planned about 160,000, sign-off bar 150,000 logic cells | 159,674 synthesized, 141,165 logic cells | runs/synth_release_1_2.rst (ecee94b) |
@@ -116,8 +116,9 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 ## Open items
 
-- R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles). Release 1.2's RTL removes the cause (0 missed, 0 wait cycles, 28.556 cycles per charge), and the row in `signoff/pending` stays until release 1.2's `make signoff` passes that step (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst).
+- R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles), and release 1.1 keeps that miss. Release 1.2's RTL removes the cause: the step `check-pace` of `make signoff` of 32c8286 passed on its final block (0 missed body starts, 0 wait cycles), so the row for it has left `signoff/pending` (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst, runs/release_1_2_32c8286.rst).
 - Release 1.2's layout: on the routed block of `make signoff` of 32c8286 the clock tree misses the insertion limit (378.7 ps at SS against 350) and the port register spread (104 of 413 beyond 30 ps), with skew 0.3 ps inside its limit (runs/clock_release_1_2_routed.rst). The ECO rounds do not touch the distribution, so the tree stage must change and the flow run again; its change is tried only up to global routing so far. The rtl failure on 603f87e's second ECO block did not repeat on the same netlist, and its cause is unknown (runs/release_1_2_32c8286.rst). A clean-clone `make signoff` that passes, its own checks and the release run with `--record` are still to come, and the README keeps release 1.1's figures until then. The incremental router puts the long nets that a round reroutes on lower layers, so a repaired long net can come out slower than before (runs/release_1_2_eco.rst).
+- Release 1.2's final block of `make signoff` of 32c8286 fills 65.9% of its core, over the floorplan check's own ceiling of 65% (`check-floorplan` fails; runs/release_1_2_32c8286.rst).
 - Release 1.2's branch coverage is 0.005 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
 - Four mutants survive in sign-off on release 1.2's RTL (e29b493), which cannot decide them. Unit tests catch engine 1's `active` one (`tests/scalar/tb_fp_engine.sv`) and the row register one (`tests/scalar/tb_charge.sv`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
 - The Boys unit keeps far charges only for T below 2^125 (about 4.3e37), where 1/(2T) is still a normal number; beyond that a charge gives zeros (runs/boys_far_charges.rst).
