@@ -78,5 +78,12 @@ The clock steps fail on the tree (runs/clock_release_1_2_routed.rst): at FF the 
 over its limit as well. The floorplan check holds the final block to the project's own ceiling of
 65% utilization (scripts/check_floorplan.tcl), which release 1.2's final block exceeds by 0.9 points (61.1%
 at the start, against the specification's 53%); that ceiling has not been revisited. The pace
-check passes, so R7 is met on release 1.2's layout and its row has left ``signoff/pending``. The
-sign-off run, the IR maps and the netlist read-back had not reported, and are not recorded here.
+check passes, so R7 is met on release 1.2's layout and its row has left ``signoff/pending``. 
+
+The sign-off run (``signoff run --record -D variant=eco2``) had by then passed 28 checks: rebuilt
+(4 of 4: the views built from this block equal, byte for byte, those committed in ``handoff/``),
+lock (3 of 3, with the locked limits beside the clone), size, placement, design, structure,
+bench, grid, coverage, crossings, LVS, electrical (13 of 13), parasitics, slack (36 of 36),
+corners, macros, power, exceptions, constrained, clocks, SDC, equiv, IR and gate simulation.
+rtl, routing, DRC, mutants and record had not reported, nor had the IR maps and the netlist
+read-back, and they are not recorded here.
