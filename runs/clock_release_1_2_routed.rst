@@ -117,7 +117,10 @@ north memories was the largest single cause, and the tree needs more before a fu
 - a sizing that reads the tree nearer to its routed delays than the placement estimate does.
 
 A second trial also sized the first-level buffers (BUFx12f to BUFx24) by the mean of their
-leaves; at the tree stage it read 318.7 to 375.5 ps. It is not part of the flow.
+leaves (variant ``clktrial2``, tree stage on 4 threads, global route on 6). At the tree stage it
+read 318.7 to 375.5 ps; at global route 327.3 to 439.0 ps (median 363.9 ps, 99.5th percentile
+408.6 ps), with setup +5.3 ps and hold -22.5 ps after the repairs. It gained nothing at global
+route and is not part of the flow.
 
 Not done: no trial tree was routed in detail, so none has a routed clock report, and no
 ``make signoff`` has run with the change.

@@ -85,5 +85,7 @@ The sign-off run (``signoff run --record -D variant=eco2``) had by then passed 2
 lock (3 of 3, with the locked limits beside the clone), size, placement, design, structure,
 bench, grid, coverage, crossings, LVS, electrical (13 of 13), parasitics, slack (36 of 36),
 corners, macros, power, exceptions, constrained, clocks, SDC, equiv, IR and gate simulation.
-rtl, routing, DRC, mutants and record had not reported, nor had the IR maps and the netlist
-read-back, and they are not recorded here.
+DRC (3 of 3), mutants (2 of 2) and rtl (7 of 7, 2,741 s into the run) passed next, so the rtl
+failure of the earlier run on the same layout did not repeat on the final block either. Routing
+and record had not reported, nor had the IR maps and the netlist read-back, and they are not
+recorded here.
