@@ -274,8 +274,9 @@ of the exact value when each coordinate of P moves by ``2^-21 (alpha |A| + beta 
 Below that, terms under 2^-126 are flushed, so a value can lose its accuracy or be zero, as for
 pairs with ``mu |AB|^2`` above about 70.
 
-A pair with ``mu |AB|^2`` above about 87.3 has K_AB below 2^-126, which the number rules flush to
-zero, so every result of that pair is zero. The true values can still be normal FP32 numbers (up
+A pair whose K_AB or ``pref = (2 pi / p) K_AB`` is below 2^-126, that is with ``mu |AB|^2``
+above about 87.3, or above about 87.3 - ln(p / (2 pi)) where p exceeds 2 pi, gives zero in every
+result, because the number rules flush it. The true values can still be normal FP32 numbers (up
 to about 4e-37 at ``mu |AB|^2 = 90``). Hosts normally screen such pairs out.
 
 Scalar engines
