@@ -318,9 +318,10 @@ engines with one program (section Charge front end):
      - Result
    * - ``point(x)``
      - ``k = floor(8x + 1/2)`` and ``d = k/8 - x`` (exact), with a flag for x at least 31.9375,
-       NaN or +inf, where d is +0 and the scale exponent ``a = e - 1`` (x in ``[2^e, 2^(e+1))``,
-       0 for NaN and +inf) takes the place of k. Below 1/16 or negative, k = 0 and d = -x. Zero
-       or subnormal x gives d = +0
+       NaN or +inf. Past the table the even scale exponent a, with ``2x / 2^a`` in ``[4, 16)``,
+       takes the place of k, and the result is ``2x / 2^a`` (exact). +inf gives a = 254 and the
+       result 8, NaN gives a = 0 and the canonical NaN. Below 1/16 or negative, k = 0 and
+       d = -x. Zero or subnormal x gives d = +0
    * - ``floor(x)``
      - x rounded down to an integral FP32 value
    * - ``ldexp(a, b)``
@@ -331,10 +332,10 @@ engines with one program (section Charge front end):
    * - ``recip_seed(x)``
      - 1/x from a 64-point chord table, relative error below 6.5e-5
 
-In the Boys engines an operation can also scale its result by ``2^(j a)``, with j from -4 to 1
-in the program word and a the scale exponent of its charge slot (0 in the table). The scale
-takes the exponent only, so it is exact unless the result leaves the normal range, where it
-gives zero or infinity as ``ldexp`` does.
+In the Boys engines an operation can also scale its result by ``2^(-a/2)`` or by ``2^(-n a)``
+for n = 1 to 4, chosen in the program word, with a the scale exponent of its charge slot (0 in
+the table). The scale takes the exponent only, so it is exact unless the result leaves the
+normal range, where it gives zero or infinity as ``ldexp`` does.
 
 The seed tables are in ``rtl/oei_seed_rom.sv``, generated with the program ROMs. One Newton step
 takes the square-root seed to about ``1.5 (2.5e-5)^2 = 1e-9`` and two steps take the reciprocal
@@ -378,33 +379,39 @@ Word w of a point sits in bits ``[32(w mod 4)+31 : 32(w mod 4)]`` of its row.
 Evaluation
 ----------
 
-For each charge the Boys unit computes, with ``D = point(T)`` and ``v`` the reciprocal square
-root of 2T after one Newton step:
+For each charge the Boys unit computes, with the result of ``point(T)``:
 
-* In the table (k at most 255), F_4 is the six-term Taylor series in d by Horner's rule on words
-  5 down to 0, and ``exp(-T)`` is ``exp(-k/8)`` (word 6) times the six-term series of ``exp(d)``.
-* Past the table (k of 256 or more, T at least 31.9375), the row reads as zeros and every
-  order carries a power of two, ``2^(n a)`` on order n, with the scale exponent a of ``point``
-  (``2^a`` lies between 2T/8 and 2T/4). ``D`` becomes ``2^a / (2T)`` from ``v^2`` with one
-  correction, and the same Horner chain, started from ``C' v`` with
-  ``C' = 105/32 sqrt(pi) 2^4.5``, gives ``2^(4a)`` times the asymptotic
-  ``F_4 = 105/32 sqrt(pi / T^9)``. ``exp(-T)`` is taken as 0. The index is never wrapped.
+* In the table (k at most 255), ``D = d``, F_4 is the six-term Taylor series in d by Horner's
+  rule on words 5 down to 0, and ``exp(-T)`` is ``exp(-k/8)`` (word 6) times the six-term series
+  of ``exp(d)``.
+* Past the table (k of 256 or more, T at least 31.9375), the row reads as zeros and every value
+  is formed from ``M = 2T / 2^a``, which ``point`` gives with the even scale exponent a, so
+  that M lies in ``[4, 16)``. v is the reciprocal square root of M after one Newton step on
+  ``M / 2``, and ``D = v^2 (1 - M v^2) + v^2`` is ``2^a / (2T)`` with one correction. The same
+  Horner chain, started from ``2^(-a/2) C' v`` with ``C' = 105/32 sqrt(pi) 2^4.5``, gives
+  ``2^(4a)`` times the asymptotic ``F_4 = 105/32 sqrt(pi / T^9)``. ``exp(-T)`` is taken as 0.
+  The index is never wrapped.
 * The downward recursion ``F_n = (2T F_(n+1) + exp(-T)) / (2n + 1)`` runs on scaled values
   ``V_n = 2^(n a) c_n F_n`` with ``c = 1, 3, 5, 7, 1`` for n = 0 to 4, so it needs no division.
-  With ``E = exp(-T)`` and ``M = 2^-a 2T``, ``V_3 = M V_4 + E``, ``V_2 = (M/7) V_3 + E``,
-  ``V_1 = (M/5) V_2 + E`` and ``V_0 = (M/3) V_1 + E``. Past the table, with E = 0, this is the
-  asymptotic form of every order. In the table a = 0.
+  With ``E = exp(-T)``, ``V_3 = M V_4 + E``, ``V_2 = (M/7) V_3 + E``, ``V_1 = (M/5) V_2 + E``
+  and ``V_0 = (M/3) V_1 + E``, where M is 2T in the table (a = 0). Past the table, with E = 0,
+  this is the asymptotic form of every order.
 * ``R_n = 2^(-n a) w'_n V_n`` with ``w'_n = w (-2p)^n / c_n`` from the front end, so
   ``R_n = w (-2p)^n F_n``.
 
-Without the powers of two, F_4 alone would fall below 2^-126 from T of about 4e8 on, and the
-number rules would flush every order of the charge. With them, each ``V_n`` past the table lies
-between about 4e-21 and 0.26, and the product ``w'_n V_n`` lies between ``R_n`` and ``w'_n``
-before the packet operation takes ``2^(n a)`` off, so no value and no product with a weight is
-flushed while ``R_n`` is a normal number. Because the powers of two
-change only exponents, every result that has no value out of range without them is the same bit
-for bit. The method holds for T below 2^125 (about 4.3e37). From there on ``v^2``, about
-``1/(2T)``, is below 2^-126 and the charge gives zeros, as every charge does once 2T overflows.
+Past the table M, v, D and ``2^(-a/2) C' v`` are ordinary numbers for every finite T, each
+``V_n`` lies between about 1e-22 and 0.25, and the product ``w'_n V_n`` lies between ``R_n`` and
+``w'_n`` before the packet operation takes ``2^(n a)`` off. No value and no product with a
+weight is therefore flushed or overflows while ``R_n`` is a normal number, up to the largest
+finite T. Without the powers of two, F_4 alone would fall below 2^-126 from T of about 4e8 on,
+``1/(2T)`` from 2^125 and 2T would overflow from 2^127. The powers of two change only
+exponents, and the square-root seed of M is exactly ``2^(a/2)`` times that of 2T because a is
+even, so every result that has no value out of range without them is the same bit for bit.
+
+A charge whose T overflows (``p |P - C|^2`` above the FP32 range, with finite coordinates) gives
+``R_n = 0`` in every order and adds nothing to its pair-block. ``point(+inf)`` gives a = 254
+and M = 8, so ``2^(-a/2) C' v`` is about 2^-121 and the Horner chain flushes it to zero before
+``V_4``. Its distances X_PC, Y_PC and Z_PC stay in the packet as formed.
 
 The six-term series leaves a relative error of at most ``(1/16)^6 / 720 * exp(1/16)``, about
 8.8e-11. At T = 31.9375 the asymptotic form is off by 1.3e-15 (F_0) to 2.4e-10 (F_4), and the
@@ -442,7 +449,7 @@ and fills no half of the packet buffer.
    * - 3 to 7
      - ``R_n = w (-2p)^n F_n(T)`` for n = 0 to 4
 
-The Boys unit takes 34 operations per charge (32 FMA, ``point`` and ``rsqrt_seed``), and the front
+The Boys unit takes 35 operations per charge (33 FMA, ``point`` and ``rsqrt_seed``), and the front
 end 16. The Boys unit has two engines, each with its own FMA, register file, special operations
 and table row register. Engine 0 evaluates the even charge slots. Engine 1 runs the same program
 word one cycle later on the odd slot that follows, so the program generator schedules only engine
@@ -473,7 +480,7 @@ while the lanes take the packets of the other, in slot order, and a run starts o
 pipelines are empty and the half that it will fill is empty. Only a run with a current group
 switches halves. The selected packet is registered before it leaves the unit, so the select of
 one packet in twelve and the wires to the loader each have a cycle. The run length is set by the longest chain of one charge (18 dependent
-operations from T to ``R_0``, at least 126 cycles), not by the 99 operations that each Boys
+operations from T to ``R_0``, at least 126 cycles), not by the 105 operations that each Boys
 engine issues. With the start of the next run (about 8 cycles) the front end and the Boys unit
 deliver six charges every 140 cycles, 23.3 cycles per charge slot, faster than a (d|d) body of
 the lanes (25.3) and slower than the bodies of every smaller class (section Throughput). ``tests/scalar``
@@ -1775,9 +1782,12 @@ worst setup path ran from the packet slot select through the 12-way select to th
 copy's enable (-301.9 ps). The Boys unit now registers the selected packet and takes a
 registered summary of the written bits into its gate enable, with every result unchanged.
 
-One more change follows from a failing test. A charge with T of about 4e8 or more gave zeros
-in every order, because F_4 alone fell below 2^-126 (``tests/model/test_far_charges.py`` and the
-bench case ``far`` fail without the change). ``point`` now gives the scale exponent past the
-table, and the Boys engines scale results by powers of two from it (section Evaluation). The
-locked cases are unchanged bit for bit. The RTL of release 1.2 is frozen as of the commit that
-makes this change, the last change to ``rtl/``, named in the README.
+Two more changes follow from failing tests on far charges. A charge with T of about 4e8 or more
+gave zeros in every order, because F_4 alone fell below 2^-126, and so did a charge from
+T = 2^125 on, where ``1/(2T)`` fell below 2^-126, while a charge whose 2T or T overflowed made
+every value of its pair-block NaN (``tests/model/test_far_charges.py``, the charge unit test in
+``tests/scalar`` and the bench case ``far`` fail without the changes). ``point`` now gives
+``2T / 2^a`` with an even scale exponent a past the table, the Boys program forms every value
+past the table from it, and the Boys engines scale results by powers of two (section
+Evaluation). The locked cases are unchanged bit for bit. The RTL of release 1.2 is frozen as of
+the commit that makes the second change, the last change to ``rtl/``, named in the README.

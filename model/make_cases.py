@@ -385,8 +385,32 @@ def far_case(rng):
         case.open_group(10, 3, la, lb)
         case.block(single, False)
         case.block(spread, True)
+
+    # one charge a block up to the largest finite T, on the pair of p = 1e5 at the origin
+    extreme = []
+    for t in (2.0 ** 125, 4.3e37, 1.5e38, 2.0 ** 127 * 1.25, 3.3e38):
+        distance = math.sqrt(t / 1e5 / 3)
+        extreme.append(charge_patterns([(distance, distance, -distance, 1.0)]))
+    for la, lb in ((0, 0), (2, 2)):
+        case.open_group(10, 1, la, lb)
+        for number, charges in enumerate(extreme):
+            case.block(charges, number == len(extreme) - 1)
+
+    # ordinary charges with charges whose 2T or T overflows, on a pair of p = 1
+    case.pairs(13, [(pattern(0.3), tuple(pattern(c) for c in (0.1, -0.2, 0.3)),
+                     pattern(0.7), tuple(pattern(c) for c in (0.6, -0.5, 0.5)))])
+    mixed = charge_patterns([(1.0, 1.0, 1.0, 1.0), (1e19, 1e19, 1e19, 1.0),
+                             (1e20, 1e20, 1e20, 0.0), (7e18, 7e18, 7e18, 1.0),
+                             (-1e20, 2e19, 5e19, 1.0), (0.5, -1.5, 2.0, -0.5)])
+    for la, lb in ((0, 0), (1, 0), (2, 2)):
+        case.open_group(13, 1, la, lb)
+        case.block(mixed, True)
     case.notes.append("pairs with p of 1e5, 1e6 and 2e4 against charges from 3 to 10,000 bohr, "
                       "T from about 1e5 to 1e13, and one charge at T = 5e8 for the first pair")
+    case.notes.append("the first pair against single charges at T from 2^125 to 3.3e38, and a "
+                      "pair of p = 1 against ordinary charges with charges whose 2T or T overflows")
+    case.notes.append("the (d|d) values of the single far charges lie near 1e-33, below the scale "
+                      "to which the bound applies, and lose the orders whose R_n is below 2^-126")
     return case
 
 

@@ -26,28 +26,37 @@ def point(x):
     """Nearest table point k = floor(8x + 1/2) and d = k/8 - x, exact.
 
     Returns (d, k, past) where past is set from x = 31.9375 on (k >= 256) and for NaN. Past the
-    table d is +0 and k is the scale exponent e - 1 for x in [2^e, 2^(e+1)), 0 for NaN and +inf.
-    Below 1/16 and for negative x, k is 0 and d is -x.
+    table k is the even scale exponent a with 2x / 2^a in [4, 16), and the value is 2x / 2^a.
+    For +inf a is 254 and the value 8, so every order of the charge flushes to zero. NaN gives
+    the canonical NaN with a = 0. Below 1/16 and for negative x, k is 0 and d is -x.
     """
     sign, exponent, fraction = _fields(x)
     if exponent == 0xFF:
-        if fraction or not sign:
-            return fp32.ZERO, 0, 1
+        if fraction:
+            return fp32.QNAN, 0, 1
+        if not sign:
+            return fp32.from_float(8.0), 254, 1
         return fp32.INF, 0, 0
     if exponent == 0:
         return fp32.ZERO, 0, 0
     if sign or exponent < 123:
         return x ^ SIGN, 0, 0
     if exponent >= 132:
-        return fp32.ZERO, exponent - 128, 1
+        return _far_point(exponent, fraction)
     fixed = (fraction | HIDDEN) << (exponent - 123)      # x in units of 2^-27
     k = (fixed + (1 << 23)) >> 24
     if k >= 256:
-        return fp32.ZERO, exponent - 128, 1
+        return _far_point(exponent, fraction)
     difference = (k << 24) - fixed
     if difference == 0:
         return fp32.ZERO, k, 0
     return fp32._round(1 if difference < 0 else 0, abs(difference), -27), k, 0
+
+
+def _far_point(exponent, fraction):
+    """2x / 2^a in [4, 16) and the even scale exponent a of x = 1.f 2^(exponent - 127)."""
+    a = (exponent - 128) & ~1
+    return ((129 + (exponent & 1)) << 23) | fraction, a, 1
 
 
 def floor(x):
@@ -193,7 +202,7 @@ def evaluate(ops, external, table=None, trace=None, initial=None):
         if side is not None:
             point_k, past = side
         if op.scale and past:
-            result = scale(result, op.scale * point_k)
+            result = scale(result, int(op.scale * point_k))
         enabled = (op.predicate == programs.ALWAYS
                    or (op.predicate == programs.IF_BIG and past)
                    or (op.predicate == programs.IF_TABLE and not past))

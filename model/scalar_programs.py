@@ -22,6 +22,9 @@ OPCODES = {"fma": 0, "point": 1, "floor": 2, "ldexp": 3, "rsqrt_seed": 4, "recip
 # Predicates on the slot's table flag (set by point when T is past the table)
 ALWAYS, IF_BIG, IF_TABLE = 0, 1, 2
 
+# Boys result scales 2^(s a) past the table, by program field code
+SCALE_CODES = {0: 0, Fraction(-1, 2): 1, -1: 2, -2: 3, -3: 4, -4: 5}
+
 
 def const(value):
     """Constant operand, nearest FP32 value of a Fraction or float."""
@@ -284,22 +287,27 @@ def boys_program(s):
     v = lambda name: f"{name}_{s}"  # noqa: E731
     table = lambda word: ("e", f"w{word}")  # noqa: E731
 
-    # table point and reciprocal square root of 2T
-    g.fma(v("m4"), T, const(2.0), ZERO, slot=s)
+    # table point, or past the table 2T / 2^a and the reciprocal square root of it
     g.misc("point", v("D"), T, slot=s)
-    g.misc("rsqrt_seed", v("v0"), v("m4"), slot=s)
+    g.misc("rsqrt_seed", v("v0"), v("D"), slot=s)
+    g.fma(v("Th"), v("D"), const(0.5), ZERO, slot=s)
     g.fma(v("sq"), v("v0"), v("v0"), ZERO, slot=s)
-    g.fma(v("nt"), T, v("sq"), const(0.5), negate=(1, 0, 0), slot=s)
+    g.fma(v("nt"), v("Th"), v("sq"), const(0.5), negate=(1, 0, 0), slot=s)
     g.fma(v("v1"), v("v0"), v("nt"), v("v0"), slot=s)
 
-    # Past the table the Horner chain runs on x = 2^a / (2T) from C' v, giving 2^4a F4, with the
-    # scale exponent a from point (0 in the table). The recursion on 2T / 2^a then leaves 2^na
-    # on order n, which the packet op takes off again, so no value underflows while R_n is a
-    # normal number.
+    # recursion multiplier M = 2T / 2^a, kept apart from D, which is written again below
+    g.fma(v("M"), v("D"), ONE, ZERO, predicate=IF_BIG, slot=s)
+    g.fma(v("M"), T, const(2.0), ZERO, predicate=IF_TABLE, slot=s)
+
+    # Past the table every value is formed from 2T / 2^a, with the even scale exponent a from
+    # point (0 in the table), so nothing overflows or is flushed for any finite T. D = 2^a / (2T)
+    # and the Horner chain from C' v / 2^(a/2) give 2^4a F4. The recursion on M then leaves
+    # 2^na on order n, which the packet op takes off again.
     g.fma(v("x0"), v("v1"), v("v1"), ZERO, slot=s)
-    g.fma(v("xr"), v("m4"), v("x0"), ONE, negate=(1, 0, 0), slot=s)
-    g.fma(v("D"), v("x0"), v("xr"), v("x0"), predicate=IF_BIG, slot=s, scale=1)
-    g.fma(v("H1"), v("v1"), const(ASYMPTOTIC_F4), ZERO, predicate=IF_BIG, slot=s)
+    g.fma(v("xr"), v("M"), v("x0"), ONE, negate=(1, 0, 0), slot=s)
+    g.fma(v("D"), v("x0"), v("xr"), v("x0"), predicate=IF_BIG, slot=s)
+    g.fma(v("H1"), v("v1"), const(ASYMPTOTIC_F4), ZERO, predicate=IF_BIG, slot=s,
+          scale=Fraction(-1, 2))
     g.fma(v("H1"), v("D"), table(5), table(4), predicate=IF_TABLE, slot=s, row="table")
     g.fma(v("H2"), v("H1"), v("D"), table(3), slot=s, row="table")
     g.fma(v("H3"), v("H2"), v("D"), table(2), slot=s, row="table")
@@ -315,7 +323,6 @@ def boys_program(s):
     g.fma(v("E"), v("q5"), table(6), ZERO, slot=s, row="table")
 
     # downward recursion V_{n-1} = (2T / D_n) V_n + exp(-T)
-    g.fma(v("M"), v("m4"), ONE, ZERO, slot=s, scale=-1)
     g.fma(v("m3"), v("M"), const(Fraction(1, 7)), ZERO, slot=s)
     g.fma(v("m2"), v("M"), const(Fraction(1, 5)), ZERO, slot=s)
     g.fma(v("m1"), v("M"), const(Fraction(1, 3)), ZERO, slot=s)
@@ -349,15 +356,19 @@ def _producers(ops):
 
 
 def _check_order(ops):
-    """Every read comes LATENCY after each writer, and writers of one value stay in order."""
+    """Every read comes LATENCY after the writers listed before it and ahead of the write-back of
+    those listed after it, and writers of one value stay in order."""
     writers = _producers(ops)
+    position = {id(op): k for k, op in enumerate(ops)}
     for op in ops:
         for name in op.operands():
             for writer in writers.get(name, []):
                 if writer.carried and writer.engine != op.engine:
                     assert writer.issue + WRITE_BACK > op.issue, (writer.result, op.result)
-                    continue
-                assert op.issue >= writer.issue + LATENCY, (name, op.result)
+                elif position[id(writer)] < position[id(op)]:
+                    assert op.issue >= writer.issue + LATENCY, (name, op.result)
+                else:
+                    assert op.issue <= writer.issue + WRITE_BACK, (name, op.result)
     for name, group in writers.items():
         for first, second in zip(group, group[1:]):
             assert second.issue > first.issue, name
@@ -860,7 +871,7 @@ def build_charge(rtl):
                     boys_encoder.operand(op.b, boys_assignment),
                     boys_encoder.operand(op.c, boys_assignment),
                     int(keep), boys_assignment[op.result] if keep else 0, op.predicate, op.slot,
-                    int(op.packet is not None), op.packet or 0, op.scale & 7, 0, 0]
+                    int(op.packet is not None), op.packet or 0, SCALE_CODES[op.scale], 0, 0]
         if cycle in table_reads:
             word[-2:] = [1, table_reads[cycle]]
         boys_words.append(word)

@@ -99,7 +99,7 @@ module oei_boys
   logic [2:0]  slot;
   logic        packet_enable;
   logic [2:0]  packet_word;
-  logic signed [2:0] scale;
+  logic [2:0]  scale;
   logic        table_read;
   logic [2:0]  table_slot;
   logic [32*CONSTANTS-1:0] constants;
@@ -151,7 +151,7 @@ module oei_boys
   logic [2:0]  slot1;
   logic        packet_enable1;
   logic [2:0]  packet_word1;
-  logic signed [2:0] scale1;
+  logic [2:0]  scale1;
   logic        table_read1;
   logic [2:0]  table_slot1;
 

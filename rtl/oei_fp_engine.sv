@@ -8,7 +8,7 @@ module oei_fp_engine
   parameter int TAG_WIDTH = 4,
   parameter logic [5:1] MISC_OPS = 5'b11111,   // special ops built in, bit n for opcode n
   parameter bit HAS_LINK = 1'b0,
-  parameter bit HAS_SCALE = 1'b0,        // result times 2^(scale * slot_scales[slot])
+  parameter bit HAS_SCALE = 1'b0,        // result times a power of 2^(slot_scales[slot] / 2)
   localparam int REGISTER_WIDTH = $clog2(REGISTERS),
   localparam int SOURCES = 1 << INDEX_WIDTH
 ) (
@@ -32,7 +32,7 @@ module oei_fp_engine
   input  logic [SOURCES-1:0]        b_used,
   input  logic [SOURCES-1:0]        c_used,
   input  logic [7:0]                flags,            // per slot, read at write-back
-  input  logic signed [2:0]         scale,
+  input  logic [2:0]                scale,
   input  logic [63:0]               slot_scales,      // per slot, read at issue
 
   // Second write port
@@ -151,8 +151,9 @@ module oei_fp_engine
   logic [TAG_WIDTH-1:0]      stage_tag [STAGES];
   logic signed [10:0]        stage_power [STAGES];
 
-  // The power of two is formed at issue from the slot's scale exponent (at most 126), which the
-  // program writes at least one write-back earlier.
+  // The power of two is formed at issue from the slot's even scale exponent a (at most 254),
+  // which the program writes at least one write-back earlier. Codes 1 to 5 give 2^(-a/2) and
+  // 2^(-na) for n = 1 to 4.
   logic [7:0]         issue_exponent;
   logic signed [10:0] issue_power;
   assign issue_exponent = slot_scales[8*slot +: 8];
@@ -161,11 +162,11 @@ module oei_fp_engine
     issue_power = 11'sd0;
     if (HAS_SCALE) begin
       case (scale)
-        3'sd1:   issue_power = $signed({3'd0, issue_exponent});
-        -3'sd1:  issue_power = -$signed({3'd0, issue_exponent});
-        -3'sd2:  issue_power = -$signed({2'd0, issue_exponent, 1'b0});
-        -3'sd3:  issue_power = -($signed({3'd0, issue_exponent}) + $signed({2'd0, issue_exponent, 1'b0}));
-        -3'sd4:  issue_power = -$signed({1'd0, issue_exponent, 2'b0});
+        3'd1:    issue_power = -$signed({4'd0, issue_exponent[7:1]});
+        3'd2:    issue_power = -$signed({3'd0, issue_exponent});
+        3'd3:    issue_power = -$signed({2'd0, issue_exponent, 1'b0});
+        3'd4:    issue_power = -($signed({3'd0, issue_exponent}) + $signed({2'd0, issue_exponent, 1'b0}));
+        3'd5:    issue_power = -$signed({1'd0, issue_exponent, 2'b0});
         default: issue_power = 11'sd0;
       endcase
     end

@@ -23,6 +23,7 @@ module oei_fp_misc
   localparam logic [2:0] OP_RECIP = 3'd5;
   localparam logic [31:0] FP_INF = 32'h7F80_0000;
   localparam logic [31:0] FP_MINUS_ONE = 32'hBF80_0000;
+  localparam logic [31:0] FP_EIGHT = 32'h4100_0000;
 
   // ==========================================================================
   // STAGE 1: CLASSIFY, SHIFT, TABLE LOOKUP
@@ -57,9 +58,13 @@ module oei_fp_misc
     point_direct = 1'b1;
     point_big = 1'b0;
     point_direct_value = FP_ZERO;
-    if (a_special) begin
-      point_big = a_nan | !a_sign;
-      point_direct_value = (a_nan | !a_sign) ? FP_ZERO : FP_INF;
+    if (a_nan) begin
+      point_big = 1'b1;
+      point_direct_value = FP_QNAN;
+    end
+    else if (a_special) begin
+      point_big = !a_sign;
+      point_direct_value = a_sign ? FP_INF : FP_EIGHT;
     end
     else if (a_zero) begin
       point_direct_value = FP_ZERO;
@@ -214,12 +219,16 @@ module oei_fp_misc
   assign point_magnitude = point_negative ? 24'(-point_difference) : point_difference[23:0];
   assign point_past = s1_point_big | (!s1_point_direct & point_k[8]);
 
-  // Past the table the aux field carries the scale exponent e - 1 of x in [2^e, 2^(e+1)), which
-  // is 3 to 126 here, and 0 for NaN and +inf.
-  logic [7:0] point_scale;
+  // Past the table the aux field carries the even scale exponent a that puts 2x / 2^a in
+  // [4, 16), 2 to 126 here. +inf takes 254 with the value 8, so that every order of the charge
+  // is flushed to zero, and NaN takes 0.
+  logic [7:0]  point_scale;
+  logic [31:0] point_far_value;
+  assign point_far_value = {1'b0, 8'd129 + {7'd0, s1_exponent[0]}, s1_fraction};
+
   always_comb begin
     if (point_past) begin
-      point_scale = s1_special ? 8'd0 : s1_exponent - 8'd128;
+      point_scale = s1_nan ? 8'd0 : s1_special ? 8'd254 : {s1_exponent[7:1], 1'b0} - 8'd128;
     end
     else begin
       point_scale = s1_point_direct ? 8'd0 : point_k[7:0];
@@ -309,7 +318,8 @@ module oei_fp_misc
     s2_seed_product <= s1_seed_slope * s1_seed_fraction;
     s2_seed_exponent_one <= s1_seed_exponent_one;
     if (POINT & (s1_opcode == OP_POINT)) begin
-      s2_value <= s1_point_direct ? s1_point_direct_value : FP_ZERO;
+      s2_value <= (point_past & !s1_special) ? point_far_value
+                : s1_point_direct ? s1_point_direct_value : FP_ZERO;
     end
     else if (FLOOR & (s1_opcode == OP_FLOOR)) begin
       s2_value <= floor_value;

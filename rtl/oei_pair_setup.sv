@@ -238,7 +238,7 @@ module oei_pair_setup
     .b_used       (b_used),
     .c_used       (c_used),
     .flags        (8'd0),
-    .scale        (3'sd0),
+    .scale        (3'd0),
     .slot_scales  (64'd0),
     .link_enable  (1'b0),
     .link_dest    (4'd0),

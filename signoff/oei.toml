@@ -478,7 +478,7 @@ reason = "the 3-bit state register takes only its five named codes, since reset 
 [[coverage.exclude]]
 module = "oei_fp_engine"
 text = ["else if (scaled_exponent >= 11'sd255) begin"]
-reason = "the Boys program scales up only D, a normal number of at most 0.25, by 2^a with a at most 126, and every other scale is down, so a scaled result never overflows"
+reason = "every scale of the Boys program is down, 2^(-a/2) or 2^(-na), so a scaled result never overflows"
 
 # HAND-OFF VIEWS
 # The abstract and the timing models in handoff/ are refreshed by make handoff-commit.

@@ -289,6 +289,13 @@ def charge_jobs(rng, random_jobs):
             p = t
         jobs.append((0, row + 1, [0, 0, 0, p, fp32.from_float(1.5), fp32.mul(p, 0xC0000000)],
                      row))
+    # Far charges: T = x^2 from 2^125 to the largest finite value, then 2T and T overflowing
+    first = len(jobs)
+    far = [2.0 ** 125, 4.3e37, 2.0 ** 127, 3.3e38, 3.4e38, 1e39, 1e45]
+    for number, t in enumerate(far):
+        memory[first + number] = [fp32.from_float(math.sqrt(t)), 0, 0, fp32.from_float(0.75)]
+    jobs.append((0, first + len(far), [0, 0, 0, fp32.ONE, fp32.from_float(1.5),
+                                       fp32.from_float(-2.0)], 0))
     counts = [128, 6, 7, 12, 13, 1, 127, 64]
     for number in range(random_jobs):
         count = counts[number] if number < len(counts) else rng.randint(1, 128)

@@ -51,7 +51,7 @@ module tb_fp_engine;
     .b_used       (b_used),
     .c_used       (64'd0),
     .flags        (8'd0),
-    .scale        (3'sd0),
+    .scale        (3'd0),
     .slot_scales  (64'd0),
     .link_enable  (1'b0),
     .link_dest    (5'd0),
