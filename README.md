@@ -6,11 +6,11 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
-Release 1.2 is in progress. Its RTL (frozen at e29b493) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table by scaling the Boys unit's values with powers of two (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own; tried up to global routing, this takes them off the late end, but the latest sink (now in the south-west quadrant) stays about where it was, so the tree needs more work before a full run. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
+Release 1.2 is in progress. Its RTL (frozen at 7b42ebe) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table, up to the largest finite T, by forming the Boys unit's values from 2T / 2^a and scaling them with powers of two; a charge whose T overflows adds zero (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. That RTL has not been laid out to closure yet: the figures of layouts below come from e29b493's RTL, which differs from it only in the program ROMs of the Boys unit and the front end, `point` and the Boys engines' scale codes. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own; tried up to global routing, this takes them off the late end, but the latest sink (now in the south-west quadrant) stays about where it was, so the tree needs more work before a full run. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
 
 ## Targets and results
 
-RTL freeze of release 1.2 is declared as of commit e29b493 (first ecee94b, then c8fb60b), and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
+RTL freeze of release 1.2 is declared as of commit 7b42ebe (first ecee94b, then c8fb60b and e29b493), and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
 
 ### Release 1.1
 
@@ -52,12 +52,13 @@ The figures come from the sign-off run with `--record` on the final block `eco2`
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16), the run of case far included | signoff run --only lock,design,bench,coverage,mutants (e29b493) |
-| far charges | every order kept while R_n is a normal number | case far within 6.4e-7 of its scale, R_n within 1e-6 for T from 1e6 to 1e30 (`tests/model/test_far_charges.py`); c8fb60b gave zeros from T of about 4e8 on | runs/boys_far_charges.rst (e29b493) |
-| throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | same run (e29b493) |
-| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); `check-pace` passes in `make signoff` of 32c8286 | `make unit` (e29b493); runs/release_1_2_32c8286.rst (32c8286) |
+| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16), the run of case far included | `make bench` (7b42ebe) |
+| far charges | every order kept while R_n is a normal number; a charge whose T overflows adds zero | case far within 6.4e-7 of its scale, R_n within 1e-6 for T from 1e6 to 3.4e38, zero R_n and no NaN for overflowing T (`tests/model/test_far_charges.py`, 5 of 5); c8fb60b gave zeros from T of about 4e8 on, e29b493 from 2^125 on and NaN once 2T overflowed | runs/boys_far_charges.rst (7b42ebe) |
+| throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | same run (7b42ebe) |
+| lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); `check-pace` passes in `make signoff` of 32c8286 | `make unit` (7b42ebe); runs/release_1_2_32c8286.rst (32c8286) |
 | coverage | 90% of lines and branches, at least release 1.1's | 99.687% of lines, 99.738% of branches: release 1.1's 9 lines and 5 branches uncovered; branches 0.005 points below release 1.1 because the regenerated ROMs are shorter | runs/mutants_release_1_2.rst (fa32de0) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught; of the four survivors, engine 1's `active` and the row register one are caught by unit tests, the two result port ones by the SBY proofs | runs/mutants_release_1_2.rst (e29b493) |
+| coverage, 7b42ebe | 90% of lines and branches | 99.688% of lines, 99.739% of branches | signoff run --only coverage,mutants (7b42ebe) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught, the same four survivors on 7b42ebe; engine 1's `active` and the row register one are caught by unit tests, the two result port ones by the SBY proofs | runs/mutants_release_1_2.rst (e29b493); same run (7b42ebe) |
 | cells | planned about 160,000, sign-off bar 150,000 logic cells | 159,674 synthesized, 141,165 logic cells | runs/synth_release_1_2.rst (ecee94b) |
 | utilization | 53% start | 61.1% start, 64% after placement | runs/synth_release_1_2.rst (ecee94b) |
 | clock tree stage window | 345 +- 40 ps at SS | 327.1 to 384.1 ps, none outside | runs/cts_release_1_2.rst (47939e8) |
@@ -120,8 +121,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 - Release 1.2's layout: on the routed block of `make signoff` of 32c8286 the clock tree misses the insertion limit (378.7 ps at SS against 350) and the port register spread (104 of 413 beyond 30 ps), with skew 0.3 ps inside its limit (runs/clock_release_1_2_routed.rst). The ECO rounds do not touch the distribution, so the tree stage must change and the flow run again; its change is tried only up to global routing so far. The rtl failure on 603f87e's second ECO block did not repeat on the same netlist, and its cause is unknown (runs/release_1_2_32c8286.rst). A clean-clone `make signoff` that passes, its own checks and the release run with `--record` are still to come, and the README keeps release 1.1's figures until then. The incremental router puts the long nets that a round reroutes on lower layers, so a repaired long net can come out slower than before (runs/release_1_2_eco.rst).
 - Release 1.2's final block of `make signoff` of 32c8286 fills 65.9% of its core, over the floorplan check's own ceiling of 65% (`check-floorplan` fails; runs/release_1_2_32c8286.rst).
 - Release 1.2's branch coverage is 0.005 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
-- Four mutants survive in sign-off on release 1.2's RTL (e29b493), which cannot decide them. Unit tests catch engine 1's `active` one (`tests/scalar/tb_fp_engine.sv`) and the row register one (`tests/scalar/tb_charge.sv`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
-- The Boys unit keeps far charges only for T below 2^125 (about 4.3e37), where 1/(2T) is still a normal number; beyond that a charge gives zeros (runs/boys_far_charges.rst).
+- Four mutants survive in sign-off on release 1.2's RTL (e29b493 and 7b42ebe), which cannot decide them. Unit tests catch engine 1's `active` one (`tests/scalar/tb_fp_engine.sv`) and the row register one (`tests/scalar/tb_charge.sv`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only (runs/release_1_1_final.rst).
 - The hand-off read-back timed only mode `func` from the models and routed no top to the abstract. The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (runs/handoff_readback.rst; Bengbu-OEI integration notes, section Port timing).
