@@ -10,7 +10,4 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 source $::env(OEI_FLOW)/slew_repair.tcl
 
 # CLOCK LAYERS
-# No clock layer range is set. The router gives set_routing_layers -clock to every clock net that
-# drives no register, which here means the 16 tap nets and about 200 first-stage nets as well as
-# the distribution, and it would lift them and their leaf inputs to M6 and M7. The distribution
-# nets carry the clock_trunk spacing rule instead, and every clock net routes on M2 to M7.
+source $::env(OEI_FLOW)/clock_layers.tcl

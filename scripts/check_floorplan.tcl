@@ -57,7 +57,17 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
-if {$utilization > $utilization_max} {
+# The ceiling holds the placed design, before the clock tree, hold repair and the ECO rounds add
+# cells: the requirements size the outline by its starting utilization, and the cells added later
+# are judged by routing and DRC in sign-off. A database with a clock tree (CHECK_STAGE=final)
+# gets its utilization printed and is not held to the ceiling.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  fail "CHECK_STAGE must be placed or final, not $stage"
+} elseif {$stage eq "final"} {
+  puts [format "utilization %.1f%% of the final block, not held to the placed design's %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+} elseif {$utilization > $utilization_max} {
   fail [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
 }
 
