@@ -1368,12 +1368,16 @@ The distribution nets (``clk_trunk_0`` and ``_1``, ``clk_level1`` and the four
 width. A wider wire would need an odd multiple of the minimum width (M6.W.3 and M7.W.3) and vias
 as wide as the wire (V5.M6.AUX.2), which the router does not make.
 
-No clock layer range is set. The global router applies ``set_routing_layers -clock`` to every
-clock net that drives no register (``GlobalRouter::getNetLayerRange`` with ``isNonLeafClock``),
-which here is the 16 tap nets and about 200 first-stage nets as well as the distribution. A range
-of M6 to M7 would lift them and their 1,300 leaf inputs into the upper tracks that the lane
-crossbar needs. Every clock net routes on M2 to M7 like the signals, and the trial prices every
-non-leaf clock net at M5.
+Every clock net that drives no register clock pin routes on M6 and M7
+(``flow/clock_layers.tcl``, ``set_routing_layers -clock``, which the global router gives to each
+such net): the distribution, the 16 tap nets and the first-stage nets, about 230 nets. Their
+wires have 11.9 and 12.5 ohm/um there, against 20.3 and 19.3 on M4 and M5, and they take about 1%
+of the M6 and M7 tracks; each of their loads takes a via stack from M1. With no clock range the
+distribution routed on M4 and M5, and release 1.2's latest sink came 28.7 ps past the insertion
+limit at SS (runs/clock_release_1_2_routed.rst). Leaf nets route on M2 to M7 like the signals.
+The tree's sizing still prices every non-leaf clock net at M5, so the routed tree comes earlier
+than its estimate. The range is not kept in the database, so the global route stage and both
+ECO sessions set it.
 
 Insertion budget
 ----------------
@@ -1755,7 +1759,11 @@ These targets are measured by the project's own scripts:
   unknown after reset,
 * ``scripts/clock_report.tcl``, insertion delay and skew including the macro clock pins,
 * ``scripts/slvt_share.py``, the SLVT share,
-* ``scripts/check_floorplan.tcl``, the floorplan and scan targets of the placed design,
+* ``scripts/check_floorplan.tcl``, the floorplan and scan targets of the placed design, and the
+  same rules on the final block except the utilization ceiling of 65%, which holds the placed
+  design only (the requirements size the outline by its starting utilization; routing and DRC
+  judge the cells that the tree, hold repair and the ECO rounds add), so the final figure is
+  printed,
 * ``scripts/ir_map.py``, the IR map at the bump positions (current and worst drop per bump, a
   table and a picture), from the sign-off run's workload power and the feed points of
   ``scripts/bump_sources.tcl``.
