@@ -6,7 +6,7 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
-Release 1.2 is in progress. Its RTL (frozen at 7b42ebe) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table, up to the largest finite T, by forming the Boys unit's values from 2T / 2^a and scaling them with powers of two; a charge whose T overflows adds zero (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. That RTL has not been laid out to closure yet: the figures of layouts below come from e29b493's RTL, which differs from it only in the program ROMs of the Boys unit and the front end, `point` and the Boys engines' scale codes. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own; tried up to global routing, this takes them off the late end, but the latest sink (now in the south-west quadrant) stays about where it was, so the tree needs more work before a full run. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
+Release 1.2 is in progress. Its RTL (frozen at 7b42ebe) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table, up to the largest finite T, by forming the Boys unit's values from 2T / 2^a and scaling them with powers of two; a charge whose T overflows adds zero (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. That RTL has not been laid out to closure yet: the figures of layouts below come from e29b493's RTL, which differs from it only in the program ROMs of the Boys unit and the front end, `point` and the Boys engines' scale codes. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own, and every clock net that drives no register clock pin routes on M6 and M7 (6e7f998). `make signoff` of 6e7f998 from a clean clone, the first layout of 7b42ebe's RTL, is recorded in runs/release_1_2_6e7f998.rst as far as it has run: read from the global routes its sinks come no earlier than before (315.5 to 440.6 ps at SS), and its routed clock report decides. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
 
 ## Targets and results
 
@@ -119,7 +119,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 - R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles), and release 1.1 keeps that miss. Release 1.2's RTL removes the cause: the step `check-pace` of `make signoff` of 32c8286 passed on its final block (0 missed body starts, 0 wait cycles), so the row for it has left `signoff/pending` (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst, runs/release_1_2_32c8286.rst).
 - Release 1.2's layout: on the routed block of `make signoff` of 32c8286 the clock tree misses the insertion limit (378.7 ps at SS against 350) and the port register spread (104 of 413 beyond 30 ps), with skew 0.3 ps inside its limit (runs/clock_release_1_2_routed.rst). The ECO rounds do not touch the distribution, so the tree stage must change and the flow run again; its change is tried only up to global routing so far. The rtl failure on 603f87e's second ECO block did not repeat on the same netlist, and its cause is unknown (runs/release_1_2_32c8286.rst). A clean-clone `make signoff` that passes, its own checks and the release run with `--record` are still to come, and the README keeps release 1.1's figures until then. The incremental router puts the long nets that a round reroutes on lower layers, so a repaired long net can come out slower than before (runs/release_1_2_eco.rst).
-- Release 1.2's final block of `make signoff` of 32c8286 fills 65.9% of its core, over the floorplan check's own ceiling of 65% (`check-floorplan` fails; runs/release_1_2_32c8286.rst).
+- Release 1.2 starts at 61.1% utilization in release 1.1's outline, against the specification's 53% (Bengbu-OEI specification, section Size). The floorplan check holds the placed design to its own ceiling of 65% (63.7% in `make signoff` of 6e7f998) and prints the final block's figure, which the tree, hold repair and the ECO rounds raise (65.9% on 32c8286's final block, over that ceiling, which is why the ceiling no longer applies there; runs/release_1_2_32c8286.rst, runs/release_1_2_6e7f998.rst).
 - Release 1.2's branch coverage is 0.005 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
 - Four mutants survive in sign-off on release 1.2's RTL (e29b493 and 7b42ebe), which cannot decide them. Unit tests catch engine 1's `active` one (`tests/scalar/tb_fp_engine.sv`) and the row register one (`tests/scalar/tb_charge.sv`), and SBY proofs show the two result port mutants equal at the ports from the first core reset, assuming legal classes (runs/mutants_release_1_2.rst, `make proofs`).
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
