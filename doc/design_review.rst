@@ -521,15 +521,15 @@ trees*, read with placement parasitics.
      - ``set_routing_layers -clock`` applies to every non-leaf clock net, tap and first-stage nets
        included, not only to the distribution.
      - moderate
-     - Every clock net that drives no register clock pin, tap and first-stage nets included,
-       routes on M6 and M7 (``flow/clock_layers.tcl``); the distribution nets also get the
-       ``clock_trunk`` spacing rule.
-     - ``flow/grt_setup.tcl`` at 520d326 set no range, and the global route put the
-       distribution's guides on M4 and M5, not M6 and M7 as the model assumed. Routed so,
-       release 1.1's tree met insertion and skew (runs/release_1_1.rst), and release 1.2's missed
-       insertion by 28.7 ps at SS (runs/clock_release_1_2_routed.rst). The range is in
-       ``make signoff`` of 6e7f998.
-     - open until that run's routed clock report
+     - No clock layer range is set. The distribution nets get the ``clock_trunk`` spacing rule,
+       and every clock net routes on M2 to M7.
+     - ``flow/grt_setup.tcl``. The global route of the flow's stage at 520d326 put the
+       distribution's guides on M4 and M5, not M6 and M7 as the model assumed. Routed on M2 to
+       M7 in release 1.1's ``make signoff``, the tree met insertion and skew at every corner
+       (runs/release_1_1.rst). Release 1.2's tree misses insertion so routed (378.7 ps at SS,
+       runs/clock_release_1_2_routed.rst), and the range M6 to M7 made it later still (435.5 ps,
+       skew 135.6 ps, runs/release_1_2_6e7f998.rst).
+     - closed by run for release 1.1; release 1.2's insertion is open
    * - C14
      - The seven-cell check passed every delay fault, the port list did not fail, and the sink
        count disagreed with itself.

@@ -1368,16 +1368,14 @@ The distribution nets (``clk_trunk_0`` and ``_1``, ``clk_level1`` and the four
 width. A wider wire would need an odd multiple of the minimum width (M6.W.3 and M7.W.3) and vias
 as wide as the wire (V5.M6.AUX.2), which the router does not make.
 
-Every clock net that drives no register clock pin routes on M6 and M7
-(``flow/clock_layers.tcl``, ``set_routing_layers -clock``, which the global router gives to each
-such net): the distribution, the 16 tap nets and the first-stage nets, about 230 nets. Their
-wires have 11.9 and 12.5 ohm/um there, against 20.3 and 19.3 on M4 and M5, and they take about 1%
-of the M6 and M7 tracks; each of their loads takes a via stack from M1. With no clock range the
-distribution routed on M4 and M5, and release 1.2's latest sink came 28.7 ps past the insertion
-limit at SS (runs/clock_release_1_2_routed.rst). Leaf nets route on M2 to M7 like the signals.
-The tree's sizing still prices every non-leaf clock net at M5, so the routed tree comes earlier
-than its estimate. The range is not kept in the database, so the global route stage and both
-ECO sessions set it.
+No clock layer range is set. The global router applies ``set_routing_layers -clock`` to every
+clock net that drives no register (``GlobalRouter::getNetLayerRange`` with ``isNonLeafClock``),
+which here is the 16 tap nets and about 200 first-stage nets as well as the distribution. Every
+clock net routes on M2 to M7 like the signals, and the trial prices every non-leaf clock net at
+M5. A range of M6 to M7 was routed in ``make signoff`` of 6e7f998: the distribution lay on M6 and
+M7, but on the routed block the latest sink came at 435.5 ps at SS (378.7 ps on M2 to M7), the
+median at 353.5 ps (315.0 ps) and skew at 135.6 ps (79.7 ps), so the range is not used
+(runs/release_1_2_6e7f998.rst).
 
 Insertion budget
 ----------------

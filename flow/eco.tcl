@@ -101,7 +101,6 @@ proc eco_legalize {} {
 
 # REPAIR
 remove_fillers
-source $::env(OEI_FLOW)/clock_layers.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

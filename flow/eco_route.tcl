@@ -33,7 +33,6 @@ if {[llength $blocked_names] == 0} {
   exit
 }
 
-source $::env(OEI_FLOW)/clock_layers.tcl
 global_route -start_incremental
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set shift {}

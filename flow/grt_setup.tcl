@@ -10,4 +10,10 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 source $::env(OEI_FLOW)/slew_repair.tcl
 
 # CLOCK LAYERS
-source $::env(OEI_FLOW)/clock_layers.tcl
+# No clock layer range is set. The router gives set_routing_layers -clock to every clock net that
+# drives no register, which here means the 16 tap nets and about 200 first-stage nets as well as
+# the distribution. Routed with -clock M6-M7 (make signoff of 6e7f998), the distribution lay on M6
+# and M7 as asked, but the latest sink came at 435.5 ps at SS against 378.7 ps on M2 to M7, the
+# median at 353.5 against 315.0 ps, and skew rose to 135.6 ps (runs/release_1_2_6e7f998.rst).
+# The distribution nets carry the clock_trunk spacing rule instead, and every clock net routes on
+# M2 to M7.

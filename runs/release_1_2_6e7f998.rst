@@ -31,10 +31,14 @@ Stages
    * - repairs after global route
      - setup -230.8 ps before and -195.4 ps after the repair (TNS -390.6 ps on 2 endpoints),
        hold -44.1 and -7.6 ps (442 hold buffers), 787 slew and load violators before and 5 after
-   * - detailed route (in progress at the time of writing)
-     - 12 threads; 61,696 violations after the first pass (25 min), 13,221 after the second and
-       11,765 after the third (18 min each) and 558 after the fourth, peak 23,817 MB so far; most of the third pass's are
-       end-of-line keep-out on M2 (3,354) and M4 (1,398) and spacing on M3 (1,680)
+   * - detailed route
+     - 12 threads, 1:26:05 (32c8286: 43:26), peak 24,388 MB; 61,696 violations after the first
+       pass, 13,221 after the second, 11,765 after the third (most of them end-of-line keep-out
+       on M2 and M4 and spacing on M3), 558 after the fourth, 0 at the end
+   * - base block's final report
+     - written at 06:21, 5:03 after the start; then the first ECO round started, and the run was
+       stopped at 07:00 in that round's detailed route, since the routed clock report below
+       fails
 
 Clock nets on M6 and M7
 -----------------------
@@ -81,8 +85,48 @@ and 256 um on M3) and 84.7 fF, and its load gate reads 910.6 ps. The repair coul
 (RSZ-0062). Why the global router went round is not known yet; the ECO rounds repair from the
 routed net.
 
-Not done at the time of writing
--------------------------------
+Routed clock
+------------
 
-The routed block's final report and its clock report with SPEF, the ECO rounds, the views, the
-sign-off run and the own checks on the final block had not reported.
+``scripts/clock_report.tcl`` on the base block with its SPEF, one corner a session::
+
+    clk at SS: 19763 sinks (18 macro pins)
+      latest     435.5 ps  u_sequencer/u_lanes/u_loader.packet[209]$_DFFE_PP_/CLK
+      earliest   299.9 ps  u_result_out/g_word[33].value[26]$_DFF_P_/CLK
+      flop       299.9 to   435.5 ps, median   353.5 ps
+      macro      320.2 to   412.8 ps, median   366.8 ps
+    PORTS SS FAIL: 38 of 413 port registers further than 30 ps from the mean of 322.8 ps
+    CLOCK SS FAIL: insertion 435.5 ps (limit 350), skew 135.6 ps (limit 80)
+    CLOCK TT FAIL: insertion 366.3 ps (limit 350), skew 120.2 ps (limit 80)
+    PORTS TT FAIL: 6 of 413 port registers further than 30 ps from the mean of 267.3 ps
+    CLOCK FF FAIL: insertion 333.3 ps (limit 350), skew 117.6 ps (limit 80)
+    PORTS FF FAIL: 34 of 413 port registers further than 30 ps from the mean of 239.3 ps
+
+On M2 to M7 (32c8286) the same report read 378.7 ps, skew 79.7 ps and a median of 315.0 ps at SS.
+The range made the tree 56.8 ps later at the latest sink and 38.5 ps at the median. The latest
+sink's clock path, read at SS with the SPEF (pin, input slew, arrival)::
+
+    clk_root/Y                                   47.6 ps   110.6 ps
+    clk_level1_00/A                             246.0 ps   192.0 ps   (81.4 ps of wire)
+    clk_level1_00/Y                              59.8 ps   238.3 ps
+    clk_tap_11_2/Y                               32.8 ps   286.0 ps
+    u_lanes/u_clock_gate.u_icg_copy_68/CLK      109.2 ps   320.7 ps   (34.8 ps of wire)
+    u_icg_copy_68/GCLK                           91.3 ps   367.0 ps
+    clk_leaf_290/A                              127.5 ps   399.1 ps   (32.1 ps of wire)
+    u_loader.packet[209]/CLK                     21.2 ps   435.5 ps
+
+The routed wires on M6 and M7 are slower, not faster: the root's net reaches the south-west
+first-level buffer with 246 ps of slew and 81.4 ps of wire delay, and the first-stage net of
+the lane clock gate copy 68, now on M6 and M7, brings its leaf 127.5 ps of slew. The earliest
+sink's first-level buffer (``clk_level1_01e``) sees 177 ps of slew. Each such net climbs from M1
+to M6 at every pin through five vias, and the extracted wires of the distribution and first
+stages carry more resistance than the layer RC of the global route's reading showed; how much
+of it lies in the vias was not separated. The range is taken out of the flow again
+(``flow/grt_setup.tcl``), and the next layout routes every clock net on M2 to M7 as before.
+
+Not done
+--------
+
+The ECO rounds, the views, the sign-off run and the own checks on the final block did not run,
+since the run was stopped. The setup miss after global route (-195.4 ps) was not read on the
+routed block.

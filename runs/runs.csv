@@ -77,3 +77,4 @@ ci_s14,.ci/run from a clean clone of 929b001 with an empty HOME and a cleared en
 release_1_2_32c8286_base,make signoff of 32c8286 from a clean clone: routed base block about 3:06 after the start (detailed route 43:26 on 12 threads); flow's final report setup +11.8 ps and hold -2.1 ps; clock report at SS with SPEF: insertion 378.7 ps against 350 and skew 79.7 ps; 104 of 413 port registers beyond 30 ps (check-clock-SS fails),0.0118,0.0000,-0.0021,0,0,,clock_release_1_2_routed.rst
 release_1_2_32c8286_eco2_rtl,sign-off rtl check alone on the second ECO round's netlist (5_3_eco_grt.odb) of make signoff of 32c8286: passes 7 of 7 items in 653 s,,,,,,,release_1_2_32c8286.rst
 release_1_2_6e7f998_grt,make signoff of 6e7f998 from a clean clone (clock nets on M6 and M7): placed utilization 63.7% (floorplan check passes); global route without overflow (35.63%) after 30 extra iterations; clock at SS from the global routes 315.5 to 440.6 ps (median 372.6); setup -195.4 ps on one detoured Boys memory output net and hold -7.6 ps after the repairs; detailed route at 558 violations after four passes,-0.1954,-0.3906,-0.0076,0,,,release_1_2_6e7f998.rst
+release_1_2_6e7f998_base,make signoff of 6e7f998 from a clean clone: routed base block at 5:03 (detailed route 1:26:05 on 12 threads; peak 24.4 GB; 0 violations); clock report with SPEF at SS: insertion 435.5 ps and skew 135.6 ps (M2 to M7 on 32c8286: 378.7 and 79.7 ps); 38 of 413 port registers beyond 30 ps; stopped in the first ECO round; clock range taken out of the flow,,,,0,0,,release_1_2_6e7f998.rst
