@@ -119,9 +119,13 @@ The routed wires on M6 and M7 are slower, not faster: the root's net reaches the
 first-level buffer with 246 ps of slew and 81.4 ps of wire delay, and the first-stage net of
 the lane clock gate copy 68, now on M6 and M7, brings its leaf 127.5 ps of slew. The earliest
 sink's first-level buffer (``clk_level1_01e``) sees 177 ps of slew. Each such net climbs from M1
-to M6 at every pin through five vias, and the extracted wires of the distribution and first
-stages carry more resistance than the layer RC of the global route's reading showed; how much
-of it lies in the vias was not separated. The range is taken out of the flow again
+to M6 at every pin through five vias. Read from the SPEF, ``clk_trunk_1`` has 1,433 ohm and 14.9 fF for its 107 um
+on M6 (13.4 ohm/um against the layer's 11.9, vias included), so the resistance per length is as
+the layer RC gives. ``clk_level1`` has 6,103 ohm and 63.5 fF in all, and the resistance along it
+from the root's output is 1,120 ohm to ``clk_level1_01e``, 1,511 to ``_01``, 1,639 to ``_11``,
+2,560 to the register port's clock mux, 2,915 to ``_10`` and 2,980 to ``_00``: the south
+branches run about 220 um on M6 and M7 where the buffers stand 106 and 113 um (Manhattan) from the root. Why the
+router took that path on two layers (the spacing rule, the M6 and M7 straps) was not found. The range is taken out of the flow again
 (``flow/grt_setup.tcl``), and the next layout routes every clock net on M2 to M7 as before.
 
 Not done
