@@ -1075,8 +1075,9 @@ between the pin and its clock pin:
 
 #. the pin buffer at the ``clk`` pin,
 #. one trunk repeater half way along the trunk,
-#. the root buffer,
-#. one of four first-level buffers (or the test clock mux, for the register port),
+#. a root buffer at the centre of the core, one for each first-level point and one for the test
+   clock mux,
+#. the first-level buffer of its region (or the test clock mux, for the register port),
 #. a tap buffer of its region,
 #. a first local stage, which is a clock gate or a buffer,
 #. a leaf buffer that drives one cluster of flip-flops or one macro.
@@ -1086,7 +1087,7 @@ Every cell of the tree is SLVT, the wrapper's clock mux included.
 Distribution
 ------------
 
-The first five cells start as BUFx16f. BUFx24 was tried on the first four and made the median
+The first five levels start as BUFx16f. BUFx24 was tried on the first four and made the median
 sink 16 ps later at SS, since its input loads the long wires.
 
 * The trunk runs from the pin buffer at (2.2, 7.9) um north along the west edge and then east to
@@ -1096,10 +1097,16 @@ sink 16 ps later at SS, since its input loads the long wires.
   holds one. The centres of regions 12 and 13 move 18.5 um east off ``u_charge_mem`` into the
   middle channel, and those of 22 and 23 move 14.5 um east off ``u_boys_mem0`` into the Boys
   channel.
-* Each first-level buffer stands at the centre of its four region centres, so that its second H
-  is symmetric where centres have moved, and the root stands at the centre of the four
-  first-level buffers.
-* The distribution cells are fixed after legalisation, which moved none by more than 3.6 um.
+* Each quadrant's first-level point stands at the centre of its four region centres, so that
+  its branches are symmetric where centres have moved, and the root buffers stand together at
+  the centre of the four points. Regions 12 and 13, whose centres lie in another channel than
+  their quadrant's point, share a point of their own at (102.9, 166.4) um.
+* Each point has a root buffer of its own and holds one first-level buffer for each of its
+  regions, which drives only that region's taps. No distribution net is therefore shared by two
+  branches. With a single root buffer for all points and the mux (``make signoff`` of 6e7f998),
+  the routed root net carried 63.5 fF and reached the south-west first-level buffer 81 ps after
+  the root's output, with 246 ps of slew.
+* The distribution cells are fixed after legalisation, which moves none by more than 3.4 um.
 
 Regions and local trees
 -----------------------
@@ -1289,9 +1296,12 @@ Macro clock pins
 ----------------
 
 Every macro gets a leaf buffer of its own 3 um off its clock pin side, a BUFx12f to start, and a
-scratch bank one BUFx16f for its two pins. The leaf hangs on the nearest first stage of the
-macro's own branch, which may lie in a neighbouring region, so no macro stands alone under a
-stage of its own. The macros' branches are as follows:
+scratch bank one BUFx16f for its two pins. Beside the leaf stands a first stage of its own, a
+copy of the branch's gate for a gated macro and a BUFx12f otherwise, on the least loaded tap of
+the macro's region. When the macro leaves hung on the nearest first stage of their branch, the
+scratch banks came latest of all sinks in the placement estimate (359.6 ps at SS, against
+343.7 ps for the latest flip-flop), since their gate copy also drove flip-flop leaves. The
+macros' branches are as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1327,8 +1337,8 @@ of the taps on the second H, driving four first stages beside it, it still took 
 RVT (trial ``dt3``) against about 35 ps for a tap. The mux therefore takes the place of a
 first-level buffer:
 
-* it hangs on the root's net and stands at the centre of the port's 17 leaves, at
-  (12.2, 126.9) um,
+* it hangs on a root buffer of its own and stands at the centre of the port's leaves, at
+  (13.7, 133.2) um,
 * a tap buffer of its own (``clk_tap_mux``) stands beside it, so the AO22 drives a few
   micrometres, and the tap drives the port's four first stages at the centres of their leaves,
 * it is SLVT, like the rest of the tree.
@@ -1345,10 +1355,12 @@ Sizing by arrival
 Cells are sized by the arrival at their sinks, not by their own delay. After the tree is placed
 and legal, the hook reads every sink's arrival at SS with placement parasitics and the clock wire
 model of ``set_wire_rc -clock -layer M5`` that ``scripts/clock_report.tcl`` also uses. Then,
-twice over:
+in three passes:
 
-* each tap takes the size (BUFx6f to BUFx24) whose mean over the latest sink of each of its
-  leaves comes nearest the target,
+* each root buffer and each first-level buffer takes the size (BUFx8 to BUFx24) whose mean over
+  the latest sink of each of its leaves comes nearest the target,
+* each tap the size (BUFx6f to BUFx24) whose mean over the latest sink of each of its leaves
+  comes nearest,
 * each first stage the size (BUFx2 to BUFx16f, or ICGx1 to ICGx5) whose mean over its own leaves
   comes nearest,
 * each leaf the size (BUFx2 to BUFx16f) whose latest sink comes nearest, among the sizes that keep
@@ -1356,15 +1368,15 @@ twice over:
 
 Light groups and pockets can therefore take small cells. A size is chosen within two steps of
 the present one, a change must gain 1 ps, and each swapped cell's nets are estimated again at
-once. The target is 345 ps at SS, about the median sink that the tree reaches with every cell at
-its fastest size. A target of 325 ps left the median at 340 ps, since almost every group was late
-at its largest size, and only made the early groups' cells larger (trials ``dt4`` and ``dt5``).
+once. The target is 320 ps at SS, about the median sink that the tree reaches with every cell at
+its fastest size. With a target of 290 ps the first pass left the median at 324.9 ps and the
+latest sink at 342.3 ps, since almost every group was late at its largest size.
 
 Routing layers and rules
 ------------------------
 
-The distribution nets (``clk_trunk_0`` and ``_1``, ``clk_level1`` and the four
-``clk_level2_*``) get the rule ``clock_trunk``, twice the spacing on M4 to M7 at the minimum
+The distribution nets (``clk_trunk_0`` and ``_1``, the root buffers' nets ``clk_level1_*`` and
+the first-level buffers' nets ``clk_level2_*``) get the rule ``clock_trunk``, twice the spacing on M4 to M7 at the minimum
 width. A wider wire would need an odd multiple of the minimum width (M6.W.3 and M7.W.3) and vias
 as wide as the wire (V5.M6.AUX.2), which the router does not make.
 

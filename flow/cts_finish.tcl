@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # TREE CHECKS
-# Every sink of clk must see exactly seven cells from the pin (pin buffer, trunk repeater, root,
-# first level, tap or mux, first stage, leaf), every macro clock pin a leaf of its own, and every
+# Every sink of clk must see exactly seven cells from the pin (pin buffer, trunk repeater, root
+# buffer, first level or mux, tap, first stage, leaf), every macro clock pin a leaf of its own, and every
 # distribution net the double spacing rule. At SS every sink's arrival must lie within the
 # window around the target that sizing aimed at, and every clock pin's slew under 60 ps. The checks run on
 # the tree and again after the repairs, which must not have touched a clock net.
@@ -49,10 +49,21 @@ proc check_tree {when} {
       lappend pending [list [$output getNet] [expr {$depth + 1}]]
     }
   }
-  foreach name {clk_trunk_0 clk_trunk_1 clk_level1 clk_level2_00 clk_level2_01 clk_level2_10 clk_level2_11} {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
-      puts "cts: FAIL distribution net $name is missing or has no spacing rule"
+  set distribution [dict create clk_trunk 0 clk_level1 0 clk_level2 0]
+  foreach net [$block getNets] {
+    if {![regexp {^(clk_trunk|clk_level1|clk_level2)_} [$net getName] -> kind]} {
+      continue
+    }
+    dict incr distribution $kind
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      puts "cts: FAIL distribution net [$net getName] has no spacing rule"
+      incr faults
+    }
+  }
+  # Two trunk nets, a root net for each quadrant and the mux, a first-level net for each region
+  foreach {kind least} {clk_trunk 2 clk_level1 5 clk_level2 16} {
+    if {[dict get $distribution $kind] < $least} {
+      puts "cts: FAIL [dict get $distribution $kind] nets ${kind}_*, at least $least expected"
       incr faults
     }
   }

@@ -1,6 +1,8 @@
 # The flow sources this file inside a procedure, so the names that the procedures below and the
 # finishing hook read are global.
 global dbu core_x0 core_y0 core_x1 core_y1 width height clearance keepouts north_floor channel_edges taps leaf_pins mux_leaf_names
+global root_x root_y row_height distribution_master trunk_1 distribution_nets distribution_cells level1 level1_of_region
+global root_nets root_count level2_nets level1_cells level1_counts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -236,11 +238,11 @@ proc region_of {x y} {
 }
 
 # DISTRIBUTION
-# Pin buffer, one trunk repeater, root, four first-level buffers (five with a far channel) and
-# the taps, all BUFx16f to start. BUFx24 took 16 ps more at SS to the median sink, since its input
-# loads the long wires.
-# Each first-level buffer stands at the centre of its four region centres, and the root at the
-# centre of the first level.
+# Pin buffer, one trunk repeater, the root buffers, the first-level buffers and the taps, all
+# BUFx16f to start. BUFx24 took 16 ps more at SS to the median sink, since its input loads the
+# long wires.
+# Each first-level point stands at the centre of its four region centres, and the root buffers at
+# the centre of the first-level points.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {$core_x0 + $dbu}]
 set pin_y [$pin_box yMin]
@@ -310,31 +312,66 @@ if {$half <= $root_y - $pin_y} {
 set distribution_master [lib_cell BUFx16f]
 set pin_buffer [new_cell $distribution_master clk_pin_buffer $pin_x $pin_y]
 set repeater [new_cell $distribution_master clk_trunk_repeater $repeater_x $repeater_y]
-set root [new_cell $distribution_master clk_root $root_x $root_y]
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
 }
 [$pin_buffer findITerm A] connect $port_net
-set distribution_nets {}
-foreach {driver load name} [list $pin_buffer $repeater clk_trunk_0 $repeater $root clk_trunk_1] {
-  set net [new_net $name]
-  [$driver findITerm Y] connect $net
-  [$load findITerm A] connect $net
-  lappend distribution_nets $net
+set trunk_0 [new_net clk_trunk_0]
+[$pin_buffer findITerm Y] connect $trunk_0
+[$repeater findITerm A] connect $trunk_0
+set trunk_1 [new_net clk_trunk_1]
+[$repeater findITerm Y] connect $trunk_1
+set distribution_nets [list $trunk_0 $trunk_1]
+set distribution_cells [list $pin_buffer $repeater]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# ROOT BUFFERS AND FIRST LEVEL
+# The trunk ends on one root buffer per first-level point (and one for the test clock mux), and
+# each point holds one first-level buffer per region, which drives only that region's taps. So no
+# net of the distribution is shared by two branches. On the routed block of make signoff of
+# 6e7f998 a single root drove all five first-level buffers and the mux over 63.5 fF, and its net
+# reached the south-west first-level buffer 81 ps after the root's output, with 246 ps of slew.
+# The cells of one point start one row apart, so that legalisation moves them little.
+set root_nets [dict create]
+set root_count 0
+proc root_branch {key} {
+  global root_nets root_count root_x root_y row_height distribution_master trunk_1 distribution_nets distribution_cells
+  if {![dict exists $root_nets $key]} {
+    set y [expr {$root_y + (($root_count % 2) ? 1 : -1) * (($root_count + 1) / 2) * $row_height}]
+    set buffer [new_cell $distribution_master clk_root_$key $root_x $y]
+    [$buffer findITerm A] connect $trunk_1
+    set net [new_net clk_level1_$key]
+    [$buffer findITerm Y] connect $net
+    lappend distribution_nets $net
+    lappend distribution_cells $buffer
+    dict set root_nets $key $net
+    incr root_count
+  }
+  return [dict get $root_nets $key]
 }
-set level1_net [new_net clk_level1]
-[$root findITerm Y] connect $level1_net
-lappend distribution_nets $level1_net
-set distribution_cells [list $pin_buffer $repeater $root]
 set level2_nets [dict create]
-dict for {quadrant point} $level1 {
-  set buffer [new_cell $distribution_master clk_level1_$quadrant {*}$point]
-  [$buffer findITerm A] connect $level1_net
-  set net [new_net clk_level2_$quadrant]
-  [$buffer findITerm Y] connect $net
-  lappend distribution_nets $net
-  lappend distribution_cells $buffer
-  dict set level2_nets $quadrant $net
+set level1_cells [dict create]
+set level1_counts [dict create]
+proc region_feed {region} {
+  global level2_nets level1_cells level1_counts level1 level1_of_region row_height distribution_master distribution_nets \
+    distribution_cells
+  if {![dict exists $level2_nets $region]} {
+    set key [dict get $level1_of_region $region]
+    set feed [root_branch $key]
+    dict incr level1_counts $key
+    set count [dict get $level1_counts $key]
+    lassign [dict get $level1 $key] x y
+    set y [expr {$y + (($count % 2) ? -1 : 1) * ($count / 2) * $row_height}]
+    set buffer [new_cell $distribution_master clk_level1_$region $x $y]
+    [$buffer findITerm A] connect $feed
+    set net [new_net clk_level2_$region]
+    [$buffer findITerm Y] connect $net
+    lappend distribution_nets $net
+    lappend distribution_cells $buffer
+    dict set level2_nets $region $net
+    dict set level1_cells $region $buffer
+  }
+  return [dict get $level2_nets $region]
 }
 dict for {region tap} $taps {
   lassign $tap x y moved
@@ -505,19 +542,21 @@ dict for {key clusters} $leaves {
 
 # TAPS
 # The first stages of a region are bisected into groups of at most 10, and each group gets a tap
-# of its own at the region centre on the second H of its quadrant. A single tap drove up to 30
+# of its own at the region centre, on the net of the region's first-level buffer. A single tap drove up to 30
 # first stages over 60 um (region 13) and came 40 ps later than the light regions at SS before
 # sizing. Taps at the centres of their groups lengthened the second H by up to 44 ps at SS.
 set tap_limit 10
 set tap_cells [dict create]
 set tap_of_stage [dict create]
+set level1_of_tap [dict create]
 dict for {region inputs} $stage_inputs {
   lassign [split $region ""] column row
   set index 0
   foreach group [bisect $inputs $tap_limit [expr {1000 * $dbu}]] {
     lassign [dict get $taps $region] x y moved
     set tap [new_cell $distribution_master clk_tap_${region}_$index $x $y]
-    [$tap findITerm A] connect [dict get $level2_nets [dict get $level1_of_region $region]]
+    [$tap findITerm A] connect [region_feed $region]
+    dict set level1_of_tap [$tap getName] $region
     set net [new_net clk_tap_net_${region}_$index]
     [$tap findITerm Y] connect $net
     foreach input $group {
@@ -537,8 +576,11 @@ proc stage_net {stage} {
 }
 
 # MACRO LEAVES
-# Each macro gets a leaf of its own 3 um off its clock pin side, on the nearest first stage of its
-# branch. A register file's two clock pins share one BUFx16f.
+# Each macro gets a leaf of its own 3 um off its clock pin side, and a first stage of its own
+# beside the leaf, on the least loaded tap of its region. A register file's two clock pins share
+# one BUFx16f. On the nearest first stage of their branch, the scratch banks came latest of all
+# sinks (359.6 ps at SS against 343.7 ps for the latest flop), since their gate copy drove the
+# macro leaf beside its flop leaves.
 set macro_groups [dict create]
 foreach entry $macro_sinks {
   lassign $entry x y pin key
@@ -549,7 +591,7 @@ dict for {name entries} $macro_groups {
   set box [$macro getBBox]
   lassign [centre $entries] x y
   set x [expr {abs($x - [$box xMax]) < abs($x - [$box xMin]) ? [$box xMax] + $clearance : [$box xMin] - $clearance}]
-  set branch [lindex [split [lindex $entries 0 3] ,] 1]
+  lassign [split [lindex $entries 0 3] ,] region branch
   set master [lib_cell [expr {[llength $entries] > 1 ? "BUFx16f" : "BUFx12f"}]]
   set leaf [new_cell $master clk_leaf_$leaf_index $x $y]
   set net [new_net clk_leaf_net_$leaf_index]
@@ -559,30 +601,55 @@ dict for {name entries} $macro_groups {
     $pin disconnect
     $pin connect $net
   }
+
+  set gate [$block findInst $branch]
+  if {$gate ne "NULL" && ![dict exists $gate_copies $branch]} {
+    error "cts: clock gate $branch drives only macros"
+  }
+  set stage_net [new_net clk_stage_net_$stage_index]
+  if {$gate eq "NULL"} {
+    set stage [new_cell $stage_master clk_stage_$stage_index $x $y]
+    set input A
+    set output Y
+  } else {
+    set stage [new_cell $gate_master [$gate getName]_copy_$stage_index $x $y]
+    foreach pin {ENA SE} {
+      [$stage findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set input CLK
+    set output GCLK
+  }
+  [$stage findITerm $output] connect $stage_net
+  [$leaf findITerm A] connect $stage_net
+
   set best ""
-  foreach entry $first_stages {
-    lassign $entry stage region stage_branch
-    if {$stage_branch ne $branch} {
+  dict for {tap_name tap} $tap_cells {
+    if {![string match clk_tap_${region}_* $tap_name]} {
       continue
     }
-    lassign [$stage getLocation] stage_x stage_y
-    set gap [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $stage
-      set best_gap $gap
+    set loads [llength [lsearch -all [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {$iterm isInputSignal}] 1]]
+    if {$best eq "" || $loads < $best_loads} {
+      set best $tap
+      set best_loads $loads
     }
   }
-  [$leaf findITerm A] connect [stage_net $best]
-  dict set stage_of_leaf [$leaf getName] $best
+  if {$best eq ""} {
+    error "cts: region $region of $name has no tap"
+  }
+  [$stage findITerm $input] connect [[$best findITerm Y] getNet]
+  dict set tap_of_stage [$stage getName] [$best getName]
+  dict set stage_of_leaf [$leaf getName] $stage
+  lappend first_stages [list $stage $region $branch]
   lappend leaf_cells $leaf
   lappend macro_leaf_cells $leaf
   incr leaf_index
-  puts [format "cts: %s on leaf %s, first stage %s %.1f um away" $name [$leaf getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+  incr stage_index
+  puts [format "cts: %s on leaf %s, first stage %s, tap %s" $name [$leaf getName] [$stage getName] [$best getName]]
 }
 
 # TEST CLOCK MUX
-# The mux takes the place of a first-level buffer for the register port flops: it hangs on the
-# root's net, and a tap buffer beside it drives the first stages along the west edge, so that
+# The mux takes the place of a first-level buffer for the register port flops: it has a root
+# buffer of its own, and a tap buffer beside it drives the first stages along the west edge, so that
 # the AO22 drives only a few micrometres. As a sibling of the taps it took 97 ps at SS driving
 # four first stages, against about 40 ps for a tap. It becomes SLVT like the rest of the tree.
 # reg_clk reaches the mux's other input through a BUFx8 at its pin.
@@ -607,7 +674,7 @@ lassign [centre $mux_leaf_points] mux_x mux_y
 $mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
 $mux setLocation [expr {round($mux_x)}] [expr {round($mux_y)}]
 $mux setPlacementStatus PLACED
-$mux_clock_pin connect $level1_net
+$mux_clock_pin connect [root_branch mux]
 set mux_tap [new_cell $distribution_master clk_tap_mux [expr {$mux_x + 3 * $dbu}] $mux_y]
 [$mux_tap findITerm A] connect [$mux_output getNet]
 set mux_tap_net [new_net clk_tap_net_mux]
@@ -644,7 +711,7 @@ $mux_register_pin disconnect
 set register_feed [new_net clk_reg_input_net]
 [$register_buffer findITerm Y] connect $register_feed
 $mux_register_pin connect $register_feed
-puts [format "cts: test clock mux at (%.1f, %.1f) um on clk_level1, %d leaves, %d first stages" \
+puts [format "cts: test clock mux at (%.1f, %.1f) um on clk_level1_mux, %d leaves, %d first stages" \
   [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}] [llength $mux_leaf_points] $mux_stages]
 
 # LEGALISATION
@@ -682,7 +749,7 @@ foreach net $distribution_nets {
 
 # SIZING BY ARRIVAL
 # Each level is sized towards one target arrival at its sinks, read at SS with placement
-# parasitics: taps by the mean over their leaves, first stages by the mean over their own leaves,
+# parasitics: root buffers, first-level buffers and taps by the mean over their leaves, first stages by the mean over their own leaves,
 # and each leaf by its latest sink. A leaf takes no size whose sinks' slew passes 50 ps at SS,
 # about 45 ps at TT. The passes repeat because each change moves the load of the level above.
 set ::clock_tree_built 1
@@ -826,19 +893,38 @@ foreach entry $first_stages {
     dict lappend leaves_of_tap [dict get $tap_of_stage [$stage getName]] {*}[dict get $leaves_of_stage [$stage getName]]
   }
 }
+set leaves_of_level1 [dict create]
+dict for {tap region} $level1_of_tap {
+  dict lappend leaves_of_level1 $region {*}[dict get $leaves_of_tap $tap]
+}
+set leaves_of_root [dict create]
+dict for {region leaves} $leaves_of_level1 {
+  dict lappend leaves_of_root [dict get $level1_of_region $region] {*}$leaves
+}
+set root_sizes {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 
 # The target is about the median sink that the tree reaches at SS with every cell at its fastest
 # size, and the window is the skew limit of 80 ps about it. A window of 25 ps stopped the best
 # trial tree (dt7, 48.7 ps of skew) on 231 early sinks. A target of 325 ps left the median at
 # 340 ps, since almost every group was late at its largest size, and only made the early groups'
 # cells larger (1.8 mW more clock power at TT for 1.7 ps less insertion).
-set ::clock_target 345.0
+set ::clock_target 320.0
 set ::clock_window 40.0
 lassign [read_leaves] earliest median latest
 puts [format "cts: leaves before sizing %.1f to %.1f ps at SS, median %.1f ps" $earliest $latest $median]
 set sizing_passes 3
 for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
   set changed 0
+  dict for {key leaves} $leaves_of_root {
+    set pins [lmap leaf $leaves {dict get $::latest_pin $leaf}]
+    incr changed [size_to [$block findInst clk_root_$key] $root_sizes $::clock_target [list apply {{pins} {list [mean_of $pins] 0.0}} $pins]]
+  }
+  read_leaves
+  dict for {region buffer} $level1_cells {
+    set pins [lmap leaf [dict get $leaves_of_level1 $region] {dict get $::latest_pin $leaf}]
+    incr changed [size_to $buffer $root_sizes $::clock_target [list apply {{pins} {list [mean_of $pins] 0.0}} $pins]]
+  }
+  read_leaves
   dict for {name tap} $tap_cells {
     set pins [lmap leaf [dict get $leaves_of_tap $name] {dict get $::latest_pin $leaf}]
     incr changed [size_to $tap $tap_sizes $::clock_target [list apply {{pins} {list [mean_of $pins] 0.0}} $pins]]

@@ -6,7 +6,7 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
-Release 1.2 is in progress. Its RTL (frozen at 7b42ebe) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table, up to the largest finite T, by forming the Boys unit's values from 2T / 2^a and scaling them with powers of two; a charge whose T overflows adds zero (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. That RTL has not been laid out to closure yet: the figures of layouts below come from e29b493's RTL, which differs from it only in the program ROMs of the Boys unit and the front end, `point` and the Boys engines' scale codes. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own. `make signoff` of 6e7f998 from a clean clone, the first layout of 7b42ebe's RTL, also routed every clock net that drives no register clock pin on M6 and M7; its routed tree was later still (435.5 ps at SS, skew 135.6 ps), so the run was stopped in its first ECO round and that range is out of the flow again (runs/release_1_2_6e7f998.rst). Release 1.2's tree therefore still misses the insertion limit, and no layout of 7b42ebe's RTL has been closed. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
+Release 1.2 is in progress. Its RTL (frozen at 7b42ebe) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table, up to the largest finite T, by forming the Boys unit's values from 2T / 2^a and scaling them with powers of two; a charge whose T overflows adds zero (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. That RTL has not been laid out to closure yet: the figures of layouts below come from e29b493's RTL, which differs from it only in the program ROMs of the Boys unit and the front end, `point` and the Boys engines' scale codes. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own. `make signoff` of 6e7f998 from a clean clone, the first layout of 7b42ebe's RTL, also routed every clock net that drives no register clock pin on M6 and M7; its routed tree was later still (435.5 ps at SS, skew 135.6 ps), so the run was stopped in its first ECO round and that range is out of the flow again (runs/release_1_2_6e7f998.rst). Release 1.2's tree therefore still misses the insertion limit, and no layout of 7b42ebe's RTL has been closed. The tree stage now gives every first-level point a root buffer of its own, every region a first-level buffer of its own, and every macro a first stage of its own; placed, the tree reads 340.8 ps at SS with 37.2 ps of skew and no port register beyond 30 ps (runs/clock_split_distribution.rst), but it has not been routed yet. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
 
 ## Targets and results
 
