@@ -424,9 +424,9 @@ The front end and the Boys unit run one joint program in lockstep, over a run of
 ``BODY_CHARGES`` (6) charges, in 132 cycles. A job is one pair slot against one block. In each
 run:
 
-* the front end forms, for the next six charges, ``X_PC = P.x - C.x`` (and Y, Z), ``|P - C|^2``
-  and ``T = p |P - C|^2``, and hands T to the Boys unit, the only value carried from one run to
-  the next,
+* the front end forms, for the next six charges, ``T = p |P - C|^2`` from the scaled distance
+  ``s (P - C)`` and ``p / s^2`` (below), and hands T to the Boys unit, the only value carried
+  from one run to the next,
 * for the current six charges it forms X_PC, Y_PC and Z_PC again for the packet, the weight
   ``w = q * pref`` and ``w'_n = w G_n``, with ``G_1 = m2p/3``, ``G_2 = m2p^2/5``,
   ``G_3 = m2p^3/7`` and ``G_4 = m2p^4`` formed once per run,
@@ -437,6 +437,17 @@ group left to start, so the last run of a job forms T for the first group of the
 that job's constants. Back-to-back jobs therefore take ``ceil(count / 6)`` runs each. A job that
 starts with the front end idle takes one run more, which has no current group, writes no packet
 and fills no half of the packet buffer.
+
+For p below 1 the sum of the squares can pass the FP32 range while T is finite. The front end
+therefore takes each job's constants into its group-ahead context with a scale ``s = 2^-m``,
+where e is the biased exponent of p and ``m = (128 - e) >> 1`` for e from 1 to 126, and 0
+otherwise. It forms ``s P.x - s C.x`` (and Y, Z) in one FMA each, the sum of their squares, and
+T as that sum times ``p / s^2``, which lies in [1, 4). The sum is then at most T. Because s is
+a power of two, T rounds exactly as ``p |P - C|^2`` formed unscaled, unless a scaled word falls
+below 2^-126 and is flushed. That happens only where a scaled centre coordinate, distance
+component or square lies below 2^-126, and then changes T by less than 2^-124 or by at most one
+unit in its last place. A charge whose T overflows still gives ``R_n = 0`` in every order
+(section Evaluation).
 
 .. list-table::
    :header-rows: 1
@@ -1807,5 +1818,12 @@ every value of its pair-block NaN (``tests/model/test_far_charges.py``, the char
 ``tests/scalar`` and the bench case ``far`` fail without the changes). ``point`` now gives
 ``2T / 2^a`` with an even scale exponent a past the table, the Boys program forms every value
 past the table from it, and the Boys engines scale results by powers of two (section
-Evaluation). The locked cases are unchanged bit for bit. The RTL of release 1.2 is frozen as of
-the commit that makes the second change, the last change to ``rtl/``, named in the README.
+Evaluation). The locked cases are unchanged bit for bit.
+
+One more change follows from a failing test on far charges of a pair with p below 1. The front
+end formed ``|P - C|^2`` unscaled, so that sum overflowed while T was finite and the charge added
+nothing (p = 0.01 against a charge at ``|P - C|^2 = 3.5e38`` gave 0 for 2.976e-16 in (s|s)). The
+front end now forms T from the distance times a power of two (section Charge front end), with
+every other result unchanged, the locked cases bit for bit among them. The RTL of release 1.2
+is frozen as of the commit that makes this change, the last change to ``rtl/``, named in the
+README.

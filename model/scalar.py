@@ -224,6 +224,32 @@ def pair_setup(descriptor):
     return [outputs[("stage", w)] for w in range(96)]
 
 
+def _times_power(word, shift):
+    """word * 2^-shift by its exponent field: zero and subnormal (read as zero), infinity and NaN
+    kept, a result below 2^-126 flushed to zero of the same sign."""
+    exponent = (word >> 23) & fp32.EXP_MASK
+    if shift == 0 or exponent in (0, fp32.EXP_MASK):
+        return word
+    if exponent <= shift:
+        return word & fp32.SIGN_BIT
+    return (word & ~(fp32.EXP_MASK << 23)) | ((exponent - shift) << 23)
+
+
+def front_scale(constants):
+    """The group-ahead words {t_px, t_py, t_pz, t_p, t_s} that the front end forms from a job.
+
+    For p below 1 (biased exponent e from 1 to 126) the scale is s = 2^-m with
+    m = (128 - e) >> 1, that is s = 2^k with k = floor(log2(p) / 2); P is taken times s and p
+    times 2^2m, which puts p in [1, 4). Otherwise m = 0 and the words are P, p and 1.
+    """
+    px, py, pz, p = constants[:4]
+    exponent = (p >> 23) & fp32.EXP_MASK
+    m = (128 - exponent) >> 1 if 1 <= exponent <= 126 else 0
+    t_s = (127 - m) << 23
+    t_p = (p & ~(fp32.EXP_MASK << 23)) | ((exponent + 2 * m) << 23) if m else p
+    return [_times_power(px, m), _times_power(py, m), _times_power(pz, m), t_p, t_s]
+
+
 def charge_packet(constants, charge, table, trace=None):
     """Packet words {X_PC, Y_PC, Z_PC, R0..R4} of one charge.
 
@@ -232,8 +258,10 @@ def charge_packet(constants, charge, table, trace=None):
     """
     px, py, pz, p, pref, m2p = constants
     x, y, z, q = charge
-    external = {"x": x, "y": y, "z": z, "q": q, "t_px": px, "t_py": py, "t_pz": pz, "t_p": p,
-                "b_px": px, "b_py": py, "b_pz": pz, "b_pref": pref, "b_m2p": m2p}
+    t_px, t_py, t_pz, t_p, t_s = front_scale(constants)
+    external = {"x": x, "y": y, "z": z, "q": q, "t_px": t_px, "t_py": t_py, "t_pz": t_pz,
+                "t_p": t_p, "t_s": t_s, "b_px": px, "b_py": py, "b_pz": pz, "b_pref": pref,
+                "b_m2p": m2p}
     ops = (programs.front_run_program() + programs.front_ahead_program(0)
            + programs.front_current_program(0) + programs.boys_program(0))
     _, outputs = evaluate(ops, external, table, trace)
@@ -242,9 +270,10 @@ def charge_packet(constants, charge, table, trace=None):
 
 def boys_argument(constants, charge):
     """Boys argument T = p |P - C|^2 of one charge, as the front end forms it."""
-    px, py, pz, p, _, _ = constants
     x, y, z, _ = charge
-    external = {"x": x, "y": y, "z": z, "t_px": px, "t_py": py, "t_pz": pz, "t_p": p}
+    t_px, t_py, t_pz, t_p, t_s = front_scale(constants)
+    external = {"x": x, "y": y, "z": z, "t_px": t_px, "t_py": t_py, "t_pz": t_pz, "t_p": t_p,
+                "t_s": t_s}
     values, _ = evaluate(programs.front_ahead_program(0), external)
     return values["T0"]
 

@@ -258,9 +258,11 @@ def front_run_program():
 def front_ahead_program(s):
     """T for charge slot s of the group ahead, carried to the next run."""
     g = Builder("front")
+    # The distance comes times the job's scale s = 2^k (t_s, with the scaled centre t_p*) and p
+    # as t_p = p / s^2 (section Charge front end), so |P - C|^2 s^2 stays finite while T does.
     for axis, name in enumerate("xyz"):
-        g.fma(f"t{name}{s}", ("e", name), ONE, ("e", "t_p" + name), negate=(1, 0, 0), slot=s,
-              row="charge", group="T")
+        g.fma(f"t{name}{s}", ("e", name), ("e", "t_s"), ("e", "t_p" + name), negate=(1, 0, 0),
+              slot=s, row="charge", group="T")
     g.fma(f"ts0_{s}", f"tx{s}", f"tx{s}", ZERO, slot=s)
     g.fma(f"ts1_{s}", f"ty{s}", f"ty{s}", f"ts0_{s}", slot=s)
     g.fma(f"ts2_{s}", f"tz{s}", f"tz{s}", f"ts1_{s}", slot=s)
@@ -763,7 +765,7 @@ BOYS_CONSTANTS = 16
 
 SETUP_EXTERNAL = ["ax", "ay", "az", "alpha", "bx", "by", "bz", "beta"]
 FRONT_EXTERNAL = ["x", "y", "z", "q", "t_px", "t_py", "t_pz", "t_p",
-                  "b_px", "b_py", "b_pz", "b_pref", "b_m2p"]
+                  "b_px", "b_py", "b_pz", "b_pref", "b_m2p", "t_s"]
 BOYS_EXTERNAL = [f"w{k}" for k in range(7)]
 
 

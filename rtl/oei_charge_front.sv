@@ -34,7 +34,7 @@ module oei_charge_front
 
   localparam int REGISTERS = 9;
   localparam int CONSTANTS = 7;
-  localparam int EXTERNAL_WORDS = 13;
+  localparam int EXTERNAL_WORDS = 14;
 
   // ==========================================================================
   // CLOCK GATE
@@ -65,7 +65,11 @@ module oei_charge_front
   logic [31:0] ahead_px;
   logic [31:0] ahead_py;
   logic [31:0] ahead_pz;
-  logic [31:0] ahead_p;
+  logic [31:0] ahead_tpx;              // T words: P times s, p / s^2 and s
+  logic [31:0] ahead_tpy;
+  logic [31:0] ahead_tpz;
+  logic [31:0] ahead_tp;
+  logic [31:0] ahead_ts;
   logic [31:0] ahead_pref;
   logic [31:0] ahead_m2p;
   logic        current_valid;
@@ -112,6 +116,30 @@ module oei_charge_front
     end
   end
 
+  // T scale
+  // For p below 1 (biased exponent e from 1 to 126) T is formed from the distance times
+  // s = 2^-m, m = (128 - e) >> 1, and from p times 2^2m, which lies in [1, 4): the sum of the
+  // squares is then at most T and stays finite while T does. The powers of two are exact, so T
+  // rounds as p |P - C|^2 does unless a scaled word falls below 2^-126 and is flushed. For other
+  // p, m = 0 and the words are P, p and 1.
+  logic [7:0] job_p_exponent;
+  logic [5:0] job_shift;
+  assign job_p_exponent = fe_job_const[126:119];
+  assign job_shift = ((job_p_exponent != 8'd0) & (job_p_exponent < 8'd127))
+                   ? 6'((9'd128 - {1'b0, job_p_exponent}) >> 1) : 6'd0;
+
+  function automatic logic [31:0] times_power(input logic [31:0] word, input logic [5:0] shift);
+    if ((word[30:23] == 8'd0) | (word[30:23] == 8'hFF)) begin
+      return word;
+    end
+    else if (word[30:23] <= {2'd0, shift}) begin
+      return {word[31], 31'd0};
+    end
+    else begin
+      return {word[31], word[30:23] - {2'd0, shift}, word[22:0]};
+    end
+  endfunction
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
       current_half <= ahead_half;
@@ -130,7 +158,12 @@ module oei_charge_front
         ahead_px <= fe_job_const[31:0];
         ahead_py <= fe_job_const[63:32];
         ahead_pz <= fe_job_const[95:64];
-        ahead_p <= fe_job_const[127:96];
+        ahead_tpx <= times_power(fe_job_const[31:0], job_shift);
+        ahead_tpy <= times_power(fe_job_const[63:32], job_shift);
+        ahead_tpz <= times_power(fe_job_const[95:64], job_shift);
+        ahead_tp <= {fe_job_const[127], job_p_exponent + {1'b0, job_shift, 1'b0},
+                     fe_job_const[118:96]};
+        ahead_ts <= {1'b0, 8'd127 - {2'd0, job_shift}, 23'd0};
         ahead_pref <= fe_job_const[159:128];
         ahead_m2p <= fe_job_const[191:160];
       end
@@ -293,8 +326,8 @@ module oei_charge_front
     .predicate    (2'd0),
     .slot         (slot),
     .tag          ({link_enable, link_dest, packet_enable & current_valid, packet_word}),
-    .external     ({constants, current_m2p, current_pref, current_pz, current_py, current_px,
-                    ahead_p, ahead_pz, ahead_py, ahead_px, charge_row}),
+    .external     ({constants, ahead_ts, current_m2p, current_pref, current_pz, current_py,
+                    current_px, ahead_tp, ahead_tpz, ahead_tpy, ahead_tpx, charge_row}),
     .a_used       (a_used),
     .b_used       (b_used),
     .c_used       (c_used),
