@@ -528,8 +528,12 @@ trees*, read with placement parasitics.
        M7 in release 1.1's ``make signoff``, the tree met insertion and skew at every corner
        (runs/release_1_1.rst). Release 1.2's tree misses insertion so routed (378.7 ps at SS,
        runs/clock_release_1_2_routed.rst), and the range M6 to M7 made it later still (435.5 ps,
-       skew 135.6 ps, runs/release_1_2_6e7f998.rst).
-     - closed by run for release 1.1; release 1.2's insertion is open
+       skew 135.6 ps, runs/release_1_2_6e7f998.rst). The tree stage of 271dae9 gives each
+       first-level point a root buffer and each region a first-level buffer, on M2 to M7, and
+       reads 340.8 ps at SS placed (runs/clock_split_distribution.rst). Its routed figure comes
+       from release 1.2's ``make signoff``.
+     - closed by run for release 1.1; release 1.2's insertion is open until the routed clock
+       report of release 1.2's ``make signoff``
    * - C14
      - The seven-cell check passed every delay fault, the port list did not fail, and the sink
        count disagreed with itself.

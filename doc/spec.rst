@@ -1408,58 +1408,75 @@ M5 for every non-leaf clock net, and is held to the same 350 ps as the routed tr
 carries the routing margin. The distribution is fixed by the geometry, so its budget is what it
 measured on the unsized tree, and the 120 ps that remain are shared by the three sized levels.
 The measured columns are the latest sink of the unsized trial ``dt0`` (a result word behind tap
-13) and of ``dt7`` (the write clock of scratch bank 2 behind a tap of region 11).
+13), of ``dt7`` (the write clock of scratch bank 2 behind a tap of region 11), and of the tree
+stage of 271dae9 on 7b42ebe's RTL, with a root buffer for each first-level point and a
+first-level buffer for each region (a lane 0 FMA flip-flop behind ``tap_10_0``,
+runs/clock_split_distribution.rst). In that tree the trunk drives six root buffers, one for each
+first-level point and one for the mux, and the tap and the first stage are read as one step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 15 15 15 15
 
    * - Stage
      - Budget (ps)
      - dt0, unsized (ps)
      - dt7 (ps)
+     - 271dae9 (ps)
    * - clk port (modelled BUFx2 driver) and pin buffer
      - 35
+     - 35.1
      - 35.1
      - 35.1
    * - trunk, 2 x 107 um and the repeater
      - 70
      - 69.7
      - 69.7
+     - 89.7
    * - root and first H
      - 70
      - 69.5
      - 75.2
+     - 65.7
    * - first-level buffer and second H
      - 55
      - 54.5
      - 56.8
+     - 40.0
    * - tap and tap net
      - 45
      - 69.7
      - 48.5
+     - 82.7 with the first stage
    * - first stage and its net
      - 40
      - 50.9
      - 38.7
+     -
    * - leaf buffer and leaf wire
      - 35
      - 37.2
      - 43.1
+     - 27.6
    * - total, latest sink
      - 350
      - 386.6
      - 367.1
+     - 340.8
 
 Trial ``dt7`` misses the budget by 17.1 ps at SS. Its root and first H carry the mux's branch
 (5.7 ps over the unsized tree), and its latest sinks are the scratch banks, whose two clock pins
-share one leaf at its largest size. At TT and FF it reads 304.0 and 272.9 ps.
+share one leaf at its largest size. At TT and FF it reads 304.0 and 272.9 ps. The tree stage of
+271dae9 spends 19.7 ps more on the trunk, which now drives six root buffers, and gains it back
+on the first and second H, whose buffers are sized to arrival.
 
-Routed, the same tree meets the budget: on the routed block of release 1.1's ``make signoff``
-with its SPEF, ``scripts/clock_report.tcl`` reads 332.8 ps at SS (still the write clock of
-scratch bank 2), 271.3 ps at TT and 240.3 ps at FF, and a skew of 49.8, 43.1 and 40.9 ps
-(runs/release_1_1.rst). The placement estimate thus carried 34.3 ps of routing margin at SS, more
-than the trial's budget assumed.
+Routed, the tree of ``dt7`` met the budget: on the routed block of release 1.1's
+``make signoff`` with its SPEF, ``scripts/clock_report.tcl`` reads 332.8 ps at SS (still the
+write clock of scratch bank 2), 271.3 ps at TT and 240.3 ps at FF, and a skew of 49.8, 43.1 and
+40.9 ps (runs/release_1_1.rst). The placement estimate thus carried 34.3 ps of routing margin
+at SS, more than the trial's budget assumed. In ``make signoff`` of 32c8286 (release 1.2's
+RTL, one root buffer) the tree read 380.8 ps placed and 378.7 ps routed
+(runs/clock_release_1_2_routed.rst), so the estimate carried almost no margin there.
 
 Skew budget
 -----------
