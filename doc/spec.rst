@@ -445,8 +445,8 @@ otherwise. It forms ``s P.x - s C.x`` (and Y, Z) in one FMA each, the sum of the
 T as that sum times ``p / s^2``, which lies in [1, 4). The sum is then at most T. Because s is
 a power of two, T rounds exactly as ``p |P - C|^2`` formed unscaled, unless a scaled word falls
 below 2^-126 and is flushed. That happens only where a scaled centre coordinate, distance
-component or square lies below 2^-126, and then changes T by less than 2^-124 or by at most one
-unit in its last place. A charge whose T overflows still gives ``R_n = 0`` in every order
+component or square lies below 2^-126, and then changes T by less than 2^-122 or by at most two
+units in its last place. A charge whose T overflows still gives ``R_n = 0`` in every order
 (section Evaluation).
 
 .. list-table::

@@ -405,12 +405,54 @@ def far_case(rng):
     for la, lb in ((0, 0), (1, 0), (2, 2)):
         case.open_group(13, 1, la, lb)
         case.block(mixed, True)
+
+    # pairs of p below 1 against charges past the FP32 range of |P - C|^2 with T finite
+    small = [
+        (0.005, (0.0, 0.0, 0.0), 0.005, (0.0, 0.0, 0.0), [3.5e36, 3e37, 3.3e38]),
+        (0.03, (0.1, -0.2, 0.3), 0.07, (0.6, -0.5, 0.5), [3.5e37, 1e38, 3.3e38]),
+        (4e-4, (0.5, 0.2, -0.3), 6e-4, (-0.4, 0.1, 0.6), [3e36, 3e37, 3.3e38]),
+        (0.2, (1.0, -0.5, 0.25), 0.3, (0.2, 0.4, -0.1), [1.75e38, 2.5e38, 3.3e38]),
+    ]
+    case.pairs(14, [(pattern(alpha), tuple(pattern(c) for c in centre_a),
+                     pattern(beta), tuple(pattern(c) for c in centre_b))
+                    for alpha, centre_a, beta, centre_b, _ in small])
+
+    # The charge at 1.0801e19 on each axis gives |P - C|^2 = 3.5e38 for the first two pairs.
+    # A charge at 3e27 overflows T on every pair, but its true share is below 1e-7 of the block.
+    overflowing = (3e27, -2e27, 1e27, 1.0)
+    for index, (alpha, centre_a, beta, centre_b, arguments) in enumerate(small):
+        p = alpha + beta
+        product_centre = [(alpha * a + beta * b) / p for a, b in zip(centre_a, centre_b)]
+        singles = []
+        for number, t in enumerate(arguments):
+            if number == 0 and index < 2:
+                singles.append(charge_patterns([(1.0801e19, 1.0801e19, -1.0801e19, 1.0)]))
+                continue
+            direction = point_in_ball(rng, 1.0)
+            norm = math.sqrt(sum(d * d for d in direction))
+            distance = math.sqrt(t / p)
+            position = [c + distance * d / norm for c, d in zip(product_centre, direction)]
+            singles.append(charge_patterns([tuple(position) + (1.0,)]))
+        together = [charges[0] for charges in singles] + charge_patterns([overflowing])
+
+        # (p|s) is left out for the pair at the origin. Its X_PA is 0, so those values rest on
+        # R_1 alone, which is below 2^-126 at these T and flushed.
+        classes = ((0, 0), (2, 2)) if index == 0 else ((0, 0), (1, 0), (2, 2))
+        for la, lb in classes:
+            case.open_group(14 + index, 1, la, lb)
+            for charges in singles:
+                case.block(charges, False)
+            case.block(together, True)
+
     case.notes.append("pairs with p of 1e5, 1e6 and 2e4 against charges from 3 to 10,000 bohr, "
                       "T from about 1e5 to 1e13, and one charge at T = 5e8 for the first pair")
     case.notes.append("the first pair against single charges at T from 2^125 to 3.3e38, and a "
                       "pair of p = 1 against ordinary charges with charges whose 2T or T overflows")
     case.notes.append("the (d|d) values of the single far charges lie near 1e-33, below the scale "
                       "to which the bound applies, and lose the orders whose R_n is below 2^-126")
+    case.notes.append("pairs 14 to 17 with p of 0.01, 0.1, 1e-3 and 0.5 against single charges "
+                      "whose |P - C|^2 lies past the FP32 range while T is finite (3e36 to 3.3e38), "
+                      "then against the three together with one charge whose T overflows")
     return case
 
 
