@@ -307,6 +307,102 @@ def charge_jobs(rng, random_jobs):
     return jobs, memory
 
 
+def unscaled_square(constants, charge):
+    """|P - C|^2 formed in FP32 from P - C without the scale, which overflows with the sum."""
+    square = fp32.ZERO
+    for centre, coordinate in zip(constants[:3], charge[:3]):
+        difference = fp32.fma(coordinate ^ fp32.SIGN_BIT, fp32.ONE, centre)
+        square = fp32.fma(difference, difference, square)
+    return square
+
+
+def charge_kinds(job, memory):
+    """Charges of a job with |P - C|^2 past the FP32 range and T finite, and with T overflowing."""
+    half, count, constants, _ = job
+    far = 0
+    overflow = 0
+    for charge in memory[128 * half:128 * half + count]:
+        t = scalar.boys_argument(constants, charge)
+        if t & 0x7FFFFFFF >= fp32.INF:
+            overflow += 1
+        elif unscaled_square(constants, charge) & 0x7FFFFFFF >= fp32.INF:
+            far += 1
+    return far, overflow
+
+
+def scaled_charge_jobs(rng):
+    """Jobs with p below 1 and P off the origin, against charges at ordinary distances, charges
+    with |P - C|^2 past the FP32 range while T is finite, and charges whose T overflows."""
+    largest = fp32.to_float(0x7F7FFFFF)
+    exponents = [fp32.from_float(p) for p in (0.01, 0.1, 1e-3, 0.3)]
+    exponents += [0x3F000000, 0x35800000, 0x3F7FFFFF, 0x3EFFFFFF, 0x00800000, 0x00FFFFFF,
+                  0x01000000]
+
+    def weight():
+        return fp32.from_float(rng.uniform(-8, 8))
+
+    def charge_at(square, axis):
+        if axis is None:
+            direction = [rng.gauss(0, 1) for _ in range(3)]
+        else:
+            direction = [0.0, 0.0, 0.0]
+            direction[axis] = rng.choice((-1.0, 1.0))
+        length = math.sqrt(sum(c * c for c in direction))
+        coordinates = [fp32.from_float(math.sqrt(square) * c / length) for c in direction]
+        return coordinates + [weight()]
+
+    # CHARGE MEMORY
+    memory = []
+    counts = []
+    for ordinary in (12, 9):
+        rows = [[fp32.ZERO, fp32.ZERO, fp32.NEG_ZERO, weight()],
+                [fp32.from_float(1e-20), fp32.from_float(-3e-21), fp32.ZERO, weight()]]
+        while len(rows) < ordinary:
+            rows.append([fp32.from_float(rng.uniform(-5, 5)) for _ in range(3)] + [weight()])
+
+        # A distance of 2^64 gives |P - C|^2 = 2^128, just past the FP32 range, and T = p 2^128
+        # finite for every p below 1 (FP32 maximum at 0x3F7FFFFF). One unit more overflows T
+        # there.
+        edge = 0x5F800000
+        rows += [[edge, fp32.ZERO, fp32.ZERO, weight()],
+                 [fp32.ZERO, edge ^ fp32.SIGN_BIT, fp32.ZERO, weight()],
+                 [fp32.ZERO, fp32.ZERO, edge, weight()],
+                 [edge + 1, fp32.ZERO, fp32.ZERO, weight()]]
+
+        # T at fixed fractions of the FP32 range for each p
+        for p in exponents:
+            for number, fraction in enumerate((0.3, 0.97, 1.6)):
+                square = fraction * largest / fp32.to_float(p)
+                rows.append(charge_at(square, number if rng.random() < 0.5 else None))
+
+        # |P - C|^2 from 1e30 to 1e46
+        for power in range(30, 47, 2):
+            rows.append(charge_at(10.0 ** power, None))
+
+        counts.append(len(rows))
+        memory += rows + [[fp32.ZERO] * 4] * (128 - len(rows))
+
+    # JOBS
+    centres = {0x00800000: [fp32.from_float(1e-20), fp32.ZERO, fp32.NEG_ZERO]}
+    work = [(p, centres.get(p)) for p in exponents]
+    work.append((fp32.from_float(0.1), [fp32.from_float(c) for c in (1.2e19, -1.9e19, 5e18)]))
+    for _ in range(3):
+        work.append((fp32.from_float(2.0 ** rng.uniform(-125.9, -0.01)), None))
+    jobs = []
+    for number, (p, centre) in enumerate(work):
+        if centre is None:
+            centre = [fp32.from_float(rng.uniform(-3, 3)) for _ in range(3)]
+        constants = centre + [p, fp32.from_float(rng.uniform(0.01, 50)), fp32.mul(p, 0xC0000000)]
+        jobs.append((number % 2, counts[number % 2], constants, 0))
+
+    for job in jobs:
+        far, overflow = charge_kinds(job, memory)
+        if far == 0 or overflow == 0:
+            raise RuntimeError(f"job with p = {job[2][3]:08x} has {far} charges past the FP32 "
+                               f"range with finite T and {overflow} with T overflowing")
+    return jobs, memory
+
+
 def expected_packets(jobs, memory, table):
     packets = []
     for half, count, constants, _ in jobs:
@@ -320,10 +416,10 @@ def expected_packets(jobs, memory, table):
     return packets
 
 
-def test_charge(binary, corrupt, random_jobs=14, stall=30, name=None):
+def test_charge(binary, corrupt, random_jobs=14, stall=30, name=None, work=None):
     rng = random.Random(3)
     table = boys_table()
-    jobs, memory = charge_jobs(rng, random_jobs)
+    jobs, memory = work or charge_jobs(rng, random_jobs)
     directory = os.path.join(BUILD, name or ("charge_bad" if corrupt else "charge"))
     os.makedirs(directory, exist_ok=True)
     sent_memory = [list(c) for c in memory]
@@ -435,6 +531,18 @@ def main():
         _, bad, _, _, _ = test_charge(binary, True, random_jobs=2)
         check("oei_charge_front and oei_boys", errors + table_errors, bad,
               f"{count} packets, {reads} table reads")
+
+        jobs, memory = scaled_charge_jobs(random.Random(13))
+        count, errors, _, table_errors, _ = test_charge(binary, False, name="charge_scaled",
+                                                        work=(jobs, memory))
+        _, bad, _, _, _ = test_charge(binary, True, name="charge_scaled_bad",
+                                      work=(jobs[:2], memory))
+        kinds = [charge_kinds(job, memory) for job in jobs]
+        check("T scale for p below 1", errors + table_errors, bad,
+              f"{len(jobs)} jobs, {count} packets, "
+              f"{sum(far for far, _ in kinds)} with |P - C|^2 past the FP32 range and T finite, "
+              f"{sum(overflow for _, overflow in kinds)} with T overflowing")
+
         binary_mutant = build("tb_charge", "tb_charge_mutant", {"oei_boys.sv": mutated_boys()})
         _, mutant_errors, _, mutant_table_errors, _ = test_charge(binary_mutant, False,
                                                                   name="charge_mutant")
