@@ -6,11 +6,11 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
-Release 1.2 is in progress. Its RTL (frozen at 7b42ebe) removes the cause of R7 with a second Boys engine, and keeps every order of a charge far past the Boys table, up to the largest finite T, by forming the Boys unit's values from 2T / 2^a and scaling them with powers of two; a charge whose T overflows adds zero (runs/boys_far_charges.rst). It passes the locked bench bit for bit and the pace check. That RTL has not been laid out to closure yet: the figures of layouts below come from e29b493's RTL, which differs from it only in the program ROMs of the Boys unit and the front end, `point` and the Boys engines' scale codes. `make signoff` of 32c8286 from a clean clone repeated the layout that two ECO rounds by hand had given on 603f87e (runs/release_1_2_eco.rst, runs/release_1_2_32c8286.rst), and showed that its clock tree misses the specification once routed: the latest sink comes at 378.7 ps at SS against the insertion limit of 350 ps, skew is 79.7 ps (limit 80), and 104 of 413 port registers lie more than 30 ps from the mean, so on the final block the clock steps fail at every corner (insertion at SS, skew of 80.3 ps at FF, the port register spread at all three) and release 1.2 cannot be signed off on this layout (runs/clock_release_1_2_routed.rst). The tree stage now gives the two regions behind the north memories a first-level buffer of their own. `make signoff` of 6e7f998 from a clean clone, the first layout of 7b42ebe's RTL, also routed every clock net that drives no register clock pin on M6 and M7; its routed tree was later still (435.5 ps at SS, skew 135.6 ps), so the run was stopped in its first ECO round and that range is out of the flow again (runs/release_1_2_6e7f998.rst). Release 1.2's tree therefore still misses the insertion limit, and no layout of 7b42ebe's RTL has been closed. The tree stage now gives every first-level point a root buffer of its own, every region a first-level buffer of its own, and every macro a first stage of its own; placed, the tree reads 340.8 ps at SS with 37.2 ps of skew and no port register beyond 30 ps (runs/clock_split_distribution.rst), but it has not been routed yet. In that run sign-off passed 31 checks on the final block, rtl among them, which had failed on the same layout before; routing and record had not reported when this was written. The hand-off views in `handoff/` are those of 603f87e's second ECO block, and the sign-off figures below are still release 1.1's.
+Release 1.2 is in progress. Its RTL (frozen at 20fca8b) adds a second Boys engine, which removes the cause of R7, keeps every order of a far charge up to the largest finite T, with zero added by a charge whose T overflows (runs/boys_far_charges.rst), and for p below 1 forms T from the distance times a power of two, so that a charge whose |P - C|^2 passes the FP32 range while T is finite is kept (runs/front_small_p.rst). It passes the locked bench bit for bit and the pace check. No layout of release 1.2 is closed or signed off, and the last finished layout is release 1.1's `make signoff` of 0acd6ea. The layout of 20fca8b's RTL is `make signoff` of that commit from a clean clone, with the clock tree stage of 271dae9, which gives every first-level point a root buffer of its own, every region a first-level buffer and every macro a first stage of its own (placed on 7b42ebe's RTL: 340.8 ps at SS, skew 37.2 ps, no port register beyond 30 ps; runs/clock_split_distribution.rst). It has reached placement so far. The earlier layouts of release 1.2 missed the insertion limit once routed (378.7 ps at SS in `make signoff` of 32c8286, 435.5 ps with the clock nets on M6 and M7 in that of 6e7f998; runs/clock_release_1_2_routed.rst, runs/release_1_2_6e7f998.rst). The hand-off views in `handoff/` are those of 603f87e's second ECO block (e29b493's RTL), which is not signed off, and the sign-off figures below are release 1.1's.
 
 ## Targets and results
 
-RTL freeze of release 1.2 is declared as of commit 7b42ebe (first ecee94b, then c8fb60b and e29b493), and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
+RTL freeze of release 1.2 is declared as of commit 20fca8b (first ecee94b, then c8fb60b, e29b493 and 7b42ebe), and that of release 1.1 was 2d31d32 (Bengbu-OEI specification, section RTL freeze).
 
 ### Release 1.1
 
@@ -52,13 +52,13 @@ The figures come from the sign-off run with `--record` on the final block `eco2`
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16), the run of case far included | `make bench` (7b42ebe) |
-| far charges | every order kept while R_n is a normal number; a charge whose T overflows adds zero | case far within 6.4e-7 of its scale, R_n within 1e-6 for T from 1e6 to 3.4e38, zero R_n and no NaN for overflowing T (`tests/model/test_far_charges.py`, 5 of 5); c8fb60b gave zeros from T of about 4e8 on, e29b493 from 2^125 on and NaN once 2T overflowed | runs/boys_far_charges.rst (7b42ebe) |
+| bench | 12 runs pass bit for bit | passes with the locked testbench (lock 3 of 3, design 14 of 14, bench 16 of 16), the run of case far with its pairs of p below 1 included | `make bench` (20fca8b, cases of b980e1f) |
+| far charges | every order kept while R_n is a normal number; a charge whose T overflows adds zero | case far within 6.4e-7 of its scale, R_n within 1e-6 for T from 1e6 to 3.4e38, zero R_n and no NaN for overflowing T; for p below 1 charges past the FP32 range of \|P - C\|^2 with T finite kept (`tests/model/test_far_charges.py`, 8 of 8; charge unit test, 900 packets with p below 1); c8fb60b gave zeros from T of about 4e8 on, e29b493 from 2^125 on and NaN once 2T overflowed, 7b42ebe dropped such charges of p below 1 | runs/boys_far_charges.rst (7b42ebe), runs/front_small_p.rst (20fca8b) |
 | throughput, (d\|d) lane-cycles per charge | at most 132 | 85.7 (28.556 cycles per charge at 3 lanes; the lanes' own pace is 28.1) | same run (7b42ebe) |
 | lanes never wait on the Boys unit (R7) | no missed body start | 0 missed body starts, 0 wait cycles (release 1.1's RTL: 301 and 16,401); `check-pace` passes in `make signoff` of 32c8286 | `make unit` (7b42ebe); runs/release_1_2_32c8286.rst (32c8286) |
 | coverage | 90% of lines and branches, at least release 1.1's | 99.687% of lines, 99.738% of branches: release 1.1's 9 lines and 5 branches uncovered; branches 0.005 points below release 1.1 because the regenerated ROMs are shorter | runs/mutants_release_1_2.rst (fa32de0) |
-| coverage, 7b42ebe | 90% of lines and branches | 99.688% of lines, 99.739% of branches | signoff run --only coverage,mutants (7b42ebe) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught, the same four survivors on 7b42ebe; engine 1's `active` and the row register one are caught by unit tests, the two result port ones by the SBY proofs | runs/mutants_release_1_2.rst (e29b493); same run (7b42ebe) |
+| coverage, 20fca8b | 90% of lines and branches | 99.688% of lines, 99.740% of branches | runs/front_small_p.rst (20fca8b) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 caught, the same four survivors on 7b42ebe and 20fca8b; engine 1's `active` and the row register one are caught by unit tests, the two result port ones by the SBY proofs | runs/mutants_release_1_2.rst (e29b493); runs/front_small_p.rst (20fca8b) |
 | cells | planned about 160,000, sign-off bar 150,000 logic cells | 159,674 synthesized, 141,165 logic cells | runs/synth_release_1_2.rst (ecee94b) |
 | utilization | 53% start | 61.1% start, 64% after placement | runs/synth_release_1_2.rst (ecee94b) |
 | clock tree stage window | 345 +- 40 ps at SS | 327.1 to 384.1 ps, none outside | runs/cts_release_1_2.rst (47939e8) |
