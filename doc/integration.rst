@@ -18,8 +18,10 @@ and 960cb18, ``runs/route_sixth.rst`` and ``runs/signoff_sixth.rst``), and the t
 the section Pins come from them; its last column gives the fifth pass on the same outline (flow
 of commit 0596a86, ``runs/signoff_fifth.rst``). The sections Clocks, Port timing and Power and
 bumps are release 1.1's. The LEF abstract and Liberty models committed in ``handoff/`` are
-release 1.2's, from the second ECO block of 603f87e (ECO stage of ed50ba8,
-``runs/release_1_2_eco.rst``), and no section of these notes has yet been measured on them.
+from the second ECO block of 603f87e (e29b493's RTL, ECO stage of ed50ba8,
+``runs/release_1_2_eco.rst``), which is not signed off, and no section of these notes has been
+measured on them. Release 1.2's RTL is frozen at 20fca8b, and its views will come from that
+RTL's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
