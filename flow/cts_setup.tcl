@@ -716,27 +716,36 @@ puts [format "cts: test clock mux at (%.1f, %.1f) um on clk_level1_mux, %d leave
 
 # LEGALISATION
 # The distribution cells are fixed once legal, so that later placement steps leave them alone.
-set wanted [dict create]
+# Sizing grows a fixed cell in place, where it can overlap its neighbour, so every sizing pass
+# legalises them again. Each cell may end at most 5 um from the place that the tree gave it.
+global distribution_wanted
+set distribution_wanted [dict create]
 foreach cell $distribution_cells {
-  dict set wanted [$cell getName] [$cell getLocation]
+  dict set distribution_wanted [$cell getName] [$cell getLocation]
 }
-detailed_placement
-set worst_move 0
-set worst_cell ""
-foreach cell $distribution_cells {
-  lassign [dict get $wanted [$cell getName]] x0 y0
-  lassign [$cell getLocation] x1 y1
-  set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  if {$move > $worst_move} {
-    set worst_move $move
-    set worst_cell [format "%s from (%.1f, %.1f) um" [$cell getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+proc legalise_distribution {} {
+  foreach cell $::distribution_cells {
+    $cell setPlacementStatus PLACED
   }
-  $cell setPlacementStatus FIRM
+  detailed_placement
+  set worst_move 0
+  set worst_cell ""
+  foreach cell $::distribution_cells {
+    lassign [dict get $::distribution_wanted [$cell getName]] x0 y0
+    lassign [$cell getLocation] x1 y1
+    set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$move > $worst_move} {
+      set worst_move $move
+      set worst_cell [format "%s from (%.1f, %.1f) um" [$cell getName] [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}]]
+    }
+    $cell setPlacementStatus FIRM
+  }
+  puts [format "cts: distribution cells moved at most %.2f um by legalisation (%s)" [expr {$worst_move / double($::dbu)}] $worst_cell]
+  if {$worst_move > 5 * $::dbu} {
+    error "cts: a distribution cell moved more than 5 um from its place"
+  }
 }
-puts [format "cts: distribution cells moved at most %.2f um by legalisation (%s)" [expr {$worst_move / double($dbu)}] $worst_cell]
-if {$worst_move > 5 * $dbu} {
-  error "cts: a distribution cell moved more than 5 um from its place"
-}
+legalise_distribution
 
 # DISTRIBUTION RULE
 # Double spacing on the distribution nets only. The local nets keep the default rule, so that
@@ -942,7 +951,7 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
   foreach leaf $leaf_cells {
     incr changed [size_to $leaf $buffer_sizes $::clock_target [list latest_of [list [dict get $::latest_pin [$leaf getName]]]]]
   }
-  detailed_placement
+  legalise_distribution
   estimate_parasitics -placement
   lassign [read_leaves] earliest median latest
   puts [format "cts: sizing pass %d, %d cells resized, leaves %.1f to %.1f ps at SS, median %.1f ps, target %.1f ps" \
