@@ -115,6 +115,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 | `scripts/pace_check.sh` | lane pace check (R7) on the workload |
 | `python3 scripts/reset_x_check.py NETLIST` | four-state reset simulation in Icarus |
 | `python3 scripts/scan_shift_check.py VARIANT` | shift through every scan chain |
+| `CHECK_ODB=.../4_cts.odb PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -exit tests/flow/check_tree_fault.tcl` | the tree stage's own check on a tree database as built and with one fault at a time |
 
 ## Open items
 
