@@ -83,3 +83,11 @@ The tree stage's own check was run on this ``4_cts.odb`` by ``tests/flow/check_t
 It passes the tree as built and fails it with ``clk_level1_00`` stripped of its spacing rule,
 but passes it with ``clk_level2_00`` renamed, because its counts ask for at least 5 first-level
 and 16 region nets where the tree has 6 and 18. That miss is open.
+
+Global route
+------------
+
+Global route found no overflow after 9 extra iterations (35.62% of the resources used, 1,468 mm
+of wire). Before its repairs the block read setup -84.93 ps and hold -21.38 ps. The repairs put
+in 591 hold buffers and 90 other buffers and cleared 721 of 727 slew and load violators, and
+left setup at +9.39 ps and hold at -6.70 ps. Detailed route started at once on 12 threads.
