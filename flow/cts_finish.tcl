@@ -60,6 +60,29 @@ proc check_tree {when} {
       incr faults
     }
   }
+  # Each distribution cell drives the net named for it: the pin buffer and the repeater the two
+  # trunk nets, root buffer clk_root_K the net clk_level1_K, first-level buffer clk_level1_R the
+  # net clk_level2_R.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name eq "clk_pin_buffer"} {
+      set wanted clk_trunk_0
+    } elseif {$name eq "clk_trunk_repeater"} {
+      set wanted clk_trunk_1
+    } elseif {[regexp {^clk_root_(.+)$} $name -> key]} {
+      set wanted clk_level1_$key
+    } elseif {[regexp {^clk_level1_(.+)$} $name -> key]} {
+      set wanted clk_level2_$key
+    } else {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    set driven [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? "nothing" : [[$output getNet] getName]}]
+    if {$driven ne $wanted} {
+      puts "cts: FAIL $name drives $driven, not $wanted"
+      incr faults
+    }
+  }
   # Two trunk nets, a root net for each quadrant and the mux, a first-level net for each region
   foreach {kind least} {clk_trunk 2 clk_level1 5 clk_level2 16} {
     if {[dict get $distribution $kind] < $least} {

@@ -82,7 +82,16 @@ and left setup at -0.72 ps and hold at +5.00 ps.
 The tree stage's own check was run on this ``4_cts.odb`` by ``tests/flow/check_tree_fault.tcl``.
 It passes the tree as built and fails it with ``clk_level1_00`` stripped of its spacing rule,
 but passes it with ``clk_level2_00`` renamed, because its counts ask for at least 5 first-level
-and 16 region nets where the tree has 6 and 18. That miss is open.
+and 16 region nets where the tree has 6 and 18. The check now also asks every distribution
+cell to drive the net named for it (trunk nets for the pin buffer and repeater,
+``clk_level1_K`` for ``clk_root_K``, ``clk_level2_R`` for ``clk_level1_R``), and on the same
+database it passes as built and fails both faults::
+
+    cts: FAIL distribution net clk_level1_00 has no spacing rule
+    cts: FAIL clk_level1_00 drives clk_region_00, not clk_level2_00
+
+The resumed run carries the check as it was. The counts remain floors, so a tree without one
+whole branch is left to the depth and window checks, which no fault test has tried.
 
 Global route
 ------------

@@ -121,7 +121,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 
 - R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles), and release 1.1 keeps that miss. Release 1.2's RTL removes the cause: the step `check-pace` of `make signoff` of 32c8286 passed on its final block (0 missed body starts, 0 wait cycles), so the row for it has left `signoff/pending` (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst, runs/release_1_2_32c8286.rst).
 - Release 1.2's layout: no layout of 20fca8b's RTL has been closed or signed off yet; `make signoff` of 20fca8b is the one in progress. The earlier layouts of release 1.2 missed the insertion limit once routed, and the tree stage of 271dae9 has been read only with placement and global-route parasitics (runs/clock_split_distribution.rst). The README keeps release 1.1's figures until a clean-clone `make signoff` passes with its own checks and the release run with `--record`. The rtl failure once seen on 603f87e's second ECO block did not repeat on the same netlist, and its cause is unknown (runs/release_1_2_32c8286.rst). The incremental router puts the long nets that a round reroutes on lower layers, so a repaired long net can come out slower than before (runs/release_1_2_eco.rst).
-- The tree stage's own check counts at least 5 first-level and 16 region nets where the tree builds 6 and 18, so it passes a tree with one region net missing (`tests/flow/check_tree_fault.tcl`, which fails on that case; runs/release_1_2_20fca8b.rst).
+- The tree stage's own check is seen to fail on a first-level net without its spacing rule and on a region net under another name (`tests/flow/check_tree_fault.tcl` on the tree of `make signoff` of 20fca8b). Its net counts are floors (5 first-level and 16 region nets where the tree has 6 and 18), so a tree without one whole branch, cell and net, is caught only by the depth and window checks, which no fault test has tried (runs/release_1_2_20fca8b.rst).
 - For p below about 1.6e-10 the weight factors G_n flush below 2^-126, so R_4 is 0 where its true value is a normal number (R_3 below about 1e-14, R_2 at 1e-20). No test covers it. The front end's flush of scaled words below 2^-126 is compared with the model only where it leaves the packet unchanged (runs/front_small_p.rst).
 - Release 1.2 starts at 61.1% utilization in release 1.1's outline, against the specification's 53% (Bengbu-OEI specification, section Size). The floorplan check holds the placed design to its own ceiling of 65% (63.7% in `make signoff` of 6e7f998) and prints the final block's figure, which the tree, hold repair and the ECO rounds raise (65.9% on 32c8286's final block, over that ceiling, which is why the ceiling no longer applies there; runs/release_1_2_32c8286.rst, runs/release_1_2_6e7f998.rst).
 - Release 1.2's branch coverage is 0.005 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
