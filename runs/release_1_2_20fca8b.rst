@@ -100,3 +100,48 @@ Global route found no overflow after 9 extra iterations (35.62% of the resources
 of wire). Before its repairs the block read setup -84.93 ps and hold -21.38 ps. The repairs put
 in 591 hold buffers and 90 other buffers and cleared 721 of 727 slew and load violators, and
 left setup at +9.39 ps and hold at -6.70 ps. Detailed route started at once on 12 threads.
+
+Detailed route and the routed tree
+----------------------------------
+
+Detailed route reached 0 violations in 1:21:11 on 12 threads (peak 23,725 MB). The flow's final
+report on the base block reads setup +19.8 ps, and the first ECO round read hold -33.8 ps and
+started. ``scripts/clock_report.tcl`` on ``6_final.odb`` with ``6_final.spef``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 24 24
+
+   * - corner
+     - latest sink (ps)
+     - skew (ps)
+     - port registers beyond 30 ps
+     - latest sink
+   * - SS
+     - 316.8
+     - 66.8
+     - 153 of 413 (worst +41.5 ps)
+     - ``u_result_out/g_word[8].value[11]``
+   * - TT
+     - 264.0
+     - 57.7
+     - 128 of 413 (worst +35.4 ps)
+     - ``u_scratch.bank_data[95]``
+   * - FF
+     - 241.5
+     - 58.3
+     - 76 of 413 (worst +35.1 ps)
+     - ``u_result_out/g_word[26].value[22]``
+
+Routed, the tree meets insertion and skew at every corner, 30.3 ps earlier at SS than the
+placement estimate, but the port register spread fails at every corner. The port registers'
+mean is 249.4 ps at SS against a flop median of 269.1 ps, and the result word registers
+(``rs_data``) lie up to 41.5 ps above that mean. The placement estimate had put them all within
+30 ps, so the estimate does not predict the routed spread of this tree. Its cause has not been
+read yet.
+
+Not run
+-------
+
+The ECO rounds were still running when this was written. The views, the sign-off run and the
+own checks on the final block have not run, and there is no SIGNOFF PASS.

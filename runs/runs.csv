@@ -80,3 +80,4 @@ release_1_2_6e7f998_grt,make signoff of 6e7f998 from a clean clone (clock nets o
 release_1_2_6e7f998_base,make signoff of 6e7f998 from a clean clone: routed base block at 5:03 (detailed route 1:26:05 on 12 threads; peak 24.4 GB; 0 violations); clock report with SPEF at SS: insertion 435.5 ps and skew 135.6 ps (M2 to M7 on 32c8286: 378.7 and 79.7 ps); 38 of 413 port registers beyond 30 ps; stopped in the first ECO round; clock range taken out of the flow,,,,0,0,,release_1_2_6e7f998.rst
 front_small_p,front end T scale for p below 1 (20fca8b): tests/model/test_far_charges.py 3 of 8 fail on 271dae9 and 8 of 8 pass; bench case far 15 of 16 before and 16 of 16 after; charge unit test 308 mismatches before and 0 after; locked cases bit for bit; coverage 99.688/99.740 %; mutants 27 of 30 and 19 of 20,,,,,,,front_small_p.rst
 release_1_2_20fca8b_cts,make signoff of 20fca8b from a clean clone: synthesis 157,304 cells; placed 63% (floorplan check 64.1% passes); tree stage stopped on DPL-0033 (sized tap overlapping its neighbour); resumed from 3_place.odb at 63367aa: tree at SS 304.1 to 347.1 ps (placement estimate) with skew 43.0 ps and no port register beyond 30 ps; setup -0.72 ps and hold +5.00 ps after the repairs,-0.00072,,0.005,,,,release_1_2_20fca8b.rst
+release_1_2_20fca8b_base,make signoff of 20fca8b resumed at 63367aa: global route without overflow (35.62%); detailed route 0 violations in 1:21:11 (peak 23.7 GB); base final setup +19.8 ps; routed tree (SPEF) 316.8/264.0/241.5 ps at SS/TT/FF with skew 66.8/57.7/58.3 ps; port registers beyond 30 ps 153/128/76 of 413 (fails); first ECO round started,0.0198,0,-0.0338,0,0,,release_1_2_20fca8b.rst
