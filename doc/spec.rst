@@ -1386,6 +1386,10 @@ latest sink at 342.3 ps, since almost every group was late at its largest size.
 Routing layers and rules
 ------------------------
 
+The distribution cells are ``clk_pin_buffer``, ``clk_trunk_repeater``, the root buffers
+``clk_root_K`` and the first-level buffers ``clk_level1_buffer_R``. No cell takes the name of a
+net, since Verilog gives cells and nets one name space, and the tree check fails any that does.
+
 The distribution nets (``clk_trunk_0`` and ``_1``, the root buffers' nets ``clk_level1_*`` and
 the first-level buffers' nets ``clk_level2_*``) get the rule ``clock_trunk``, twice the spacing on M4 to M7 at the minimum
 width. A wider wire would need an odd multiple of the minimum width (M6.W.3 and M7.W.3) and vias

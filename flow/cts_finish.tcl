@@ -61,17 +61,26 @@ proc check_tree {when} {
     }
   }
   # Each distribution cell drives the net named for it: the pin buffer and the repeater the two
-  # trunk nets, root buffer clk_root_K the net clk_level1_K, first-level buffer clk_level1_R the
-  # net clk_level2_R.
+  # trunk nets, root buffer clk_root_K the net clk_level1_K, first-level buffer
+  # clk_level1_buffer_R the net clk_level2_R. No cell of the block may share its name with a
+  # net, since Verilog gives both one name space.
+  set net_names [dict create]
+  foreach net [$block getNets] {
+    dict set net_names [$net getName] 1
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $net_names $name]} {
+      puts "cts: FAIL cell $name has the name of a net"
+      incr faults
+    }
     if {$name eq "clk_pin_buffer"} {
       set wanted clk_trunk_0
     } elseif {$name eq "clk_trunk_repeater"} {
       set wanted clk_trunk_1
     } elseif {[regexp {^clk_root_(.+)$} $name -> key]} {
       set wanted clk_level1_$key
-    } elseif {[regexp {^clk_level1_(.+)$} $name -> key]} {
+    } elseif {[regexp {^clk_level1_buffer_(.+)$} $name -> key]} {
       set wanted clk_level2_$key
     } else {
       continue

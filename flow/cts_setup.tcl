@@ -296,7 +296,7 @@ dict for {region tap} $taps {
 dict for {quadrant regions} $far_regions {
   lassign [centre [lmap region $regions {lrange [dict get $taps $region] 0 1}]] x y
   dict set level1 ${quadrant}e [lrange [free_point [expr {round($x)}] [expr {round($y)}]] 0 1]
-  puts [format "cts: regions %s get first-level buffer clk_level1_%se at (%.1f, %.1f) um" [join $regions ", "] $quadrant \
+  puts [format "cts: regions %s get first-level buffer clk_level1_buffer_%se at (%.1f, %.1f) um" [join $regions ", "] $quadrant \
     [expr {[lindex [dict get $level1 ${quadrant}e] 0] / double($dbu)}] [expr {[lindex [dict get $level1 ${quadrant}e] 1] / double($dbu)}]]
 }
 set trunk_length [expr {($root_y - $pin_y) + ($root_x - $pin_x)}]
@@ -362,7 +362,7 @@ proc region_feed {region} {
     set count [dict get $level1_counts $key]
     lassign [dict get $level1 $key] x y
     set y [expr {$y + (($count % 2) ? -1 : 1) * ($count / 2) * $row_height}]
-    set buffer [new_cell $distribution_master clk_level1_$region $x $y]
+    set buffer [new_cell $distribution_master clk_level1_buffer_$region $x $y]
     [$buffer findITerm A] connect $feed
     set net [new_net clk_level2_$region]
     [$buffer findITerm Y] connect $net

@@ -1,5 +1,5 @@
 # The tree check of flow/cts_finish.tcl on a tree database (CHECK_ODB) as built, where it must
-# pass, and with each of two faults, where it must fail. Usage:
+# pass, and with each of three faults, where it must fail. Usage:
 #   CHECK_ODB=build/flow/results/asap7/oei/base/4_cts.odb PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
 #     openroad -exit -no_splash -threads 2 tests/flow/check_tree_fault.tcl
 set platform $::env(PLATFORM_DIR)
@@ -84,7 +84,8 @@ if {[catch {check_tree "as built"} message]} {
 
 # FAULTY TREES
 # One fault at a time, each undone before the next: a first-level net without its spacing rule,
-# then a region net under another name, which the count of region nets must miss.
+# a region net under another name, which the count of region nets must miss, and a first-level
+# buffer under the name of a root net (Verilog gives cells and nets one name space).
 set block [ord::get_db_block]
 set missed 0
 set net [$block findNet clk_level1_00]
@@ -107,4 +108,14 @@ if {[catch {check_tree "with a region net missing"} message]} {
   incr missed
 }
 $net rename clk_level2_00
+
+set cell [$block findInst clk_level1_buffer_00]
+$cell rename clk_level1_00
+if {[catch {check_tree "with a cell under a net's name"} message]} {
+  puts "check_tree_fault: PASS, a cell under the name of a net fails: $message"
+} else {
+  puts "check_tree_fault: FAIL the tree check passes a cell under the name of a net"
+  incr missed
+}
+$cell rename clk_level1_buffer_00
 exit [expr {$missed > 0}]
