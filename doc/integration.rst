@@ -636,9 +636,9 @@ Hand-off views
 ==============
 
 The final database is that of the last routed variant, which ``make signoff`` writes to
-``build/flow/signoff_variant``: ``base`` when the routed block needs no ECO round, else ``eco``
-or ``eco2``. ``make signoff`` builds it from the RTL and writes every view from it into
-``build/flow/handoff``, with a manifest of sizes and commands. ``make handoff`` does the same
+``build/flow/signoff_variant``: ``base`` when the routed block needs no ECO round, else the
+last round's variant, ``eco`` to ``eco3``. ``make signoff`` builds it from the RTL and writes
+every view from it into ``build/flow/handoff``, with a manifest of sizes and commands. ``make handoff`` does the same
 without the sign-off run and the checks, running the flow only where that database is missing.
 ``make FLOW_VARIANT=V handoff-views`` writes the views again from the database of variant V,
 ``make FLOW_VARIANT=V handoff-readback`` reads them back beside the platform and writes

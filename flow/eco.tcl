@@ -46,6 +46,46 @@ proc eco_slow_clock_nets {limit} {
 set slow_clock_nets [eco_slow_clock_nets 65]
 puts "eco: before, [llength $slow_clock_nets] clock leaf nets with a flop over 65 ps at SS"
 
+# SHIFT-MODE HOLD
+# flow/eco_shift.tcl has read the block in shift mode, one corner a session, and listed each
+# endpoint below the round's hold margin. A missing list or an unparsed line stops the round. An
+# endpoint below ECO_SKIP_HOLD calls for a round, as in functional timing.
+set shift_needs [dict create]
+set shift_ports {}
+set shift_short [dict create]
+foreach corner {SS TT FF} {
+  set path $::env(RESULTS_DIR)/5_eco_shift_$corner.txt
+  if {![file exists $path]} {
+    error "eco: no shift-mode hold list $path (flow/eco_shift.tcl)"
+  }
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+) (pin|port)$} $line -> endpoint slack kind]} {
+      error "eco: unparsed line in $path: $line"
+    }
+    if {$slack < $::env(ECO_SKIP_HOLD)} {
+      dict set shift_short $endpoint 1
+    }
+    if {$kind eq "port"} {
+      lappend shift_ports $endpoint
+      continue
+    }
+    # SS is judged against the slow scene's delays; TT and FF against the fast scene's, the smaller.
+    set need [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
+    set side [expr {$corner eq "SS" ? "slow" : "fast"}]
+    if {![dict exists $shift_needs $endpoint $side] || [dict get $shift_needs $endpoint $side] < $need} {
+      dict set shift_needs $endpoint $side $need
+    }
+  }
+  close $stream
+}
+set shift_ports [lsort -unique $shift_ports]
+puts "eco: before, [dict size $shift_needs] pins and [llength $shift_ports] ports below $::env(HOLD_SLACK_MARGIN) ps of hold in shift mode,\
+  [dict size $shift_short] below $::env(ECO_SKIP_HOLD) ps"
+
 # A ROUND THAT IS NOT NEEDED
 # Each round ends in a whole detailed route, since the router rips up every net in its first
 # pass. A routed block that already meets setup at ECO_SKIP_SETUP ps, hold at ECO_SKIP_HOLD ps
@@ -58,9 +98,9 @@ report_check_types -max_slew -max_capacitance -violators
 set violators [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
 puts "eco: before, $violators slew and capacitance violators"
 if {$setup_before >= $::env(ECO_SKIP_SETUP) && $hold_before >= $::env(ECO_SKIP_HOLD) && $violators == 0
-    && [llength $slow_clock_nets] == 0} {
+    && [llength $slow_clock_nets] == 0 && [dict size $shift_short] == 0} {
   set stream [open $::env(RESULTS_DIR)/5_eco_none.txt w]
-  puts $stream "setup $setup_before ps, hold $hold_before ps, $violators slew and capacitance violators"
+  puts $stream "setup $setup_before ps, hold $hold_before ps, $violators slew and capacitance violators, no shift-mode hold miss"
   close $stream
   puts "eco: the routed block meets setup at $::env(ECO_SKIP_SETUP) ps and hold at $::env(ECO_SKIP_HOLD) ps; no round"
   exit
@@ -129,6 +169,10 @@ foreach net $slow_clock_nets {
     }
   }
 }
+# Shift-mode hold first, read on the block as routed, so that hold repair in the flow SDC then
+# times its delay cells.
+source $::env(OEI_FLOW)/hold_shift_procs.tcl
+source $::env(OEI_FLOW)/eco_shift_repair.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(OEI_FLOW)/hold_shift.tcl
 source $::env(OEI_FLOW)/scan_hold_cells.tcl

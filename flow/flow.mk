@@ -97,6 +97,10 @@ ECO_SKIP_HOLD = 5
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/oei/$(ECO_FROM)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/oei/$(ECO_VARIANT)
+# Shift mode's hold is read at every corner, three sessions side by side, against the round's
+# hold margin (config.mk's HOLD_SLACK_MARGIN unless the round is given one).
+ECO_SHIFT_CORNERS = SS TT FF
+ECO_SHIFT_MARGIN = $(or $(HOLD_SLACK_MARGIN),$(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk))
 # flow/run_session.sh LOG STEP -- COMMAND runs one session and, should it fail, prints its exit
 # status (128 plus the signal when the kernel ended it) and the last lines of its log.
 RUN_SESSION = $(CURDIR)/flow/run_session.sh
@@ -109,6 +113,14 @@ flow-eco:
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_0_eco_in.sdc
 	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/5_0_eco_in.spef
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/clock_period.txt $(ECO_RESULTS)/
+	pids=""; for corner in $(ECO_SHIFT_CORNERS); do \
+		log=$(ECO_LOGS)/5_3_eco_shift_$$corner.log; \
+		( env RESULTS_DIR=$(ECO_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OEI_ROOT=$(CURDIR) SHIFT_CORNER=$$corner \
+			SHIFT_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) openroad -exit -no_splash -threads 2 $(CURDIR)/flow/eco_shift.tcl > $$log 2>&1 \
+			|| { echo "eco: shift-mode hold session at $$corner (flow/eco_shift.tcl) failed; last lines of $$log:"; tail -n 12 $$log; exit 1; } ) & \
+		pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	grep -h "^eco_shift:" $(foreach corner,$(ECO_SHIFT_CORNERS),$(ECO_LOGS)/5_3_eco_shift_$(corner).log)
 	$(RUN_SESSION) $(ECO_LOGS)/5_4_eco.log "eco: repair session (flow/eco.tcl)" -- \
 		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SKIP_SETUP=$(ECO_SKIP_SETUP) ECO_SKIP_HOLD=$(ECO_SKIP_HOLD) run

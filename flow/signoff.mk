@@ -141,25 +141,30 @@ signoff-step-%:
 
 # The flow routes once, with timing repaired after global routing. The ECO stage then reads the
 # routed block with its own extracted parasitics, and repairs it into variant eco only where it
-# misses (flow/eco.tcl). Should that round run, a second round from eco into eco2 follows under
-# the same rule, with a hold margin of 12 ps: on the sixth pass one round met hold by +5.0 ps as
-# it read the block before its reroute, and sign-off then read -0.7 ps at FF on one input port
-# path, wk_valid into u_work_in/beat_data[145] (runs/signoff_sixth.rst).
+# misses (flow/eco.tcl). Each round that runs is followed by another from its block (eco2, eco3
+# and so on, up to ECO_ROUNDS) until a round finds nothing to repair, since a round's reroute can
+# leave misses of its own, such as a long net put on lower layers than before. Rounds after the
+# first hold a margin of 12 ps: on the sixth pass one round met hold by +5.0 ps as it read the
+# block before its reroute, and sign-off then read -0.7 ps at FF on one input port path, wk_valid
+# into u_work_in/beat_data[145] (runs/signoff_sixth.rst).
+ECO_ROUNDS = 3
 ECO2_HOLD_MARGIN = 12
 signoff-flow:
 	rm -f $(SIGNOFF_VARIANT_FILE)
 	$(FLOW_MAKE) clean_all
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) clean_all
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)2 clean_all
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)$$( [ $$round -gt 1 ] && echo $$round ) clean_all || exit 1; \
+	done
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
 	variant=$(FLOW_VARIANT); \
-	if [ ! -f $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)/5_eco_none.txt ]; then \
-		variant=$(ECO_VARIANT); \
-		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco ECO_FROM=$(ECO_VARIANT) ECO_VARIANT=$(ECO_VARIANT)2 \
-			HOLD_SLACK_MARGIN=$(ECO2_HOLD_MARGIN) || exit 1; \
-		[ -f $(FLOW_WORK)/results/asap7/oei/$(ECO_VARIANT)2/5_eco_none.txt ] || variant=$(ECO_VARIANT)2; \
-	fi; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		target=$(ECO_VARIANT)$$( [ $$round -gt 1 ] && echo $$round ); \
+		margin=$$( [ $$round -gt 1 ] && echo HOLD_SLACK_MARGIN=$(ECO2_HOLD_MARGIN) ); \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco ECO_FROM=$$variant ECO_VARIANT=$$target $$margin || exit 1; \
+		[ -f $(FLOW_WORK)/results/asap7/oei/$$target/5_eco_none.txt ] && break; \
+		variant=$$target; \
+		[ $$round -lt $(ECO_ROUNDS) ] || echo "signoff-flow: $(ECO_ROUNDS) rounds ran, and the last block has not been read again"; \
+	done; \
 	echo $$variant > $(SIGNOFF_VARIANT_FILE); \
 	echo "signoff-flow: sign-off judges variant $$variant"
 

@@ -103,7 +103,7 @@ The project needs the installed tools and nothing else: the sign-off command `si
 | `make flow-clock-report` | insertion and skew of the tree at SS, TT and FF |
 | `make flow-eco` | reads the routed block with its own extracted parasitics in one session (flow/eco.tcl); where it misses setup (0 ps), hold (5 ps) or a slew or capacitance limit, repairs it in variant `eco`, saves it globally routed and runs `make flow-eco-route`; else writes `5_eco_none.txt` and no block |
 | `make flow-eco-route` | the ECO's detailed route from its saved global route in a new session with jemalloc (flow/eco_route.tcl), after a check for wires cut on their own pins; a session stopped by a pin without access (DRT-1231) is followed by a new one with that cell's nets taken off, at most three in all; any other failure stops the stage with its exit status |
-| `make signoff` | the whole flow from an empty variant (timing repaired after the tree and after global routing, one detailed route), an ECO round only where the routed block misses (a second, with 12 ps of hold margin, only where the first ran and its block still misses), the hand-off views, then side by side `signoff run --record` in both modes on the last routed variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR maps and the views' read-back, and last the netlist read-back, with a table of each step; build/flow/signoff_variant names the variant judged |
+| `make signoff` | the whole flow from an empty variant (timing repaired after the tree and after global routing, one detailed route), an ECO round only where the routed block misses, in functional timing, slew or shift-mode hold read at SS, TT and FF (each further round, with 12 ps of hold margin, only where the last one ran and its block still misses, three rounds at most), the hand-off views, then side by side `signoff run --record` in both modes on the last routed variant, the own checks on the final layout (clock tree at SS, TT and FF, SLVT share, reset X, scan shift, floorplan, lane pace, bump feed points against the grid), the IR maps and the views' read-back, and last the netlist read-back, with a table of each step; build/flow/signoff_variant names the variant judged |
 | `make handoff` | the hand-off views in build/flow/handoff from the block that sign-off judges (running the flow first where that database is missing): GDS, LEF abstract, Liberty at SS, TT and FF, final and synthesized netlists, SPEF at SS, TT and FF, SDC of each mode |
 | `make handoff-commit` | copies the rebuilt LEF abstract and Liberty files into handoff/, which sign-off compares with the rebuilt views |
 | `make FLOW_VARIANT=V handoff-readback` | reads the views back beside the platform: LEF and Liberty in OpenROAD, the GDS in KLayout, port timing from the models |
