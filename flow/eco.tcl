@@ -234,12 +234,21 @@ proc eco_neighbours {inst buckets bucket_size reach} {
   }
   return $found
 }
+# A long net keeps its wires when only a neighbour of one of its pins changed: rerouted, such a net
+# can come out on lower layers and slower than before (runs/release_1_2_eco.rst). Should its pin
+# then lack access, the route session names the cell and the next session reroutes it.
+set kept_long [dict create]
 proc eco_unroute_around {inst buckets bucket_size reach changed_name} {
   upvar $changed_name changed
+  global kept_long
   foreach other [eco_neighbours $inst $buckets $bucket_size $reach] {
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        if {[slew_net_span $net] > 60.0} {
+          dict set kept_long [$net getName] 1
+          continue
+        }
         dict set changed [$net getName] $net
       }
     }
@@ -263,6 +272,13 @@ foreach inst $moved_cells {
 }
 close $stream
 puts "eco: [llength $moved_cells] cells new, moved or resized; [expr {[dict size $changed] - $touched}] nets of their neighbours added"
+set kept_count 0
+foreach name [dict keys $kept_long] {
+  if {![dict exists $changed $name]} {
+    incr kept_count
+  }
+}
+puts "eco: $kept_count nets longer than 60 um beside a changed cell keep their wires"
 
 foreach net $slow_clock_nets {
   dict set changed [$net getName] $net

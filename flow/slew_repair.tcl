@@ -143,6 +143,16 @@ proc slew_wide_net {net} {
   return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > 30 * $dbu}]
 }
 
+# LONG NETS
+# The half-perimeter of all the pins of a signal net, in um, 0 for a net on a port.
+proc slew_net_span {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTerms] ne ""} {
+    return 0
+  }
+  set box [$net getTermBBox]
+  return [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 proc slew_split_net {net} {
   set groups [slew_load_groups [slew_net_loads $net]]
   foreach group $groups {
@@ -227,6 +237,21 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     if {$wide && [slew_boost_allowed $inst]} {
+      incr resized [slew_boost_driver $inst]
+      continue
+    }
+    # In an ECO a driver whose net spans more than 60 um gets the BUFx16f too, whatever its load
+    # count: such a net's slew is mostly wire, which a size up of the driver barely moves. On the
+    # routed block of make signoff of 3498c4c the trunk from the Boys decode AND3x2
+    # u_boys/u_engine/_12343_ to nine load-group buffers spanned 66 by 48 um and read 321 ps at
+    # SS in sign-off.
+    set long 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [slew_net_span [$iterm getNet]] > 60.0} {
+        set long 1
+      }
+    }
+    if {$long && [slew_boost_allowed $inst]} {
       incr resized [slew_boost_driver $inst]
       continue
     }
