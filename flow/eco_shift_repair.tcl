@@ -8,7 +8,8 @@
 # pin: the net ahead of them has lost its extracted wire to the pin, and the slack at the pin
 # would count that loss against the cells. No cell goes where the flow SDC's setup slack through
 # it would fall below 20 ps at the slow scene. A pin that cannot be mended, and every listed port,
-# is printed and left to the next reading.
+# is printed and left to the next reading. A pin that the delay cells drive too slowly gets a buffer
+# between them and it (eco_shift_drive).
 proc eco_shift_gain {first_input pin_name scene} {
   foreach path_end [find_timing_paths -through $first_input -to $pin_name -path_delay min -scenes $scene -group_path_count 1] {
     set start ""
@@ -26,6 +27,17 @@ proc eco_shift_gain {first_input pin_name scene} {
   return ""
 }
 
+# The place of the pin itself: a macro's pins lie along its edge, far from its origin. Placed at
+# the origin of fakeram_256x128, the delay cells of the first ECO block of make signoff of 3498c4c
+# drove their macro inputs over up to 24.7 fF of wire and read up to 573 ps of slew at SS.
+proc eco_shift_pin_place {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc eco_shift_mend {pin_name needs} {
   set block [ord::get_db_block]
   set cells [hold_shift_delay_cells]
@@ -37,8 +49,7 @@ proc eco_shift_mend {pin_name needs} {
     while {[$block findInst eco_shift_$index] ne "NULL" || [$block findNet eco_shift_net_$index] ne "NULL"} {
       incr index
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
+    lassign [eco_shift_pin_place $pin] x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell [lindex [get_lib_cells */[[lindex $cells 0] getName]] 0] -load_pins [list $pin] \
       -buffer_name eco_shift_$index -net_name eco_shift_net_$index \
@@ -89,11 +100,39 @@ proc eco_shift_mend {pin_name needs} {
     }
     puts "eco shift: [$cell getName] ([$kept getName]) at $pin_name, [join $gained {, }]"
     if {$mended} {
-      return $added
+      break
     }
   }
-  puts "eco shift: $pin_name not mended after $added delay cells"
+  if {$added > 0} {
+    incr added [eco_shift_drive $pin_name]
+  }
+  if {!$mended} {
+    puts "eco shift: $pin_name not mended after $added cells"
+  }
   return $added
+}
+
+# A delay cell drives weakly. Where the pin's slew, as read in this session, exceeds 250 ps, a
+# BUFx4f goes between the delay cells and the pin.
+proc eco_shift_drive {pin_name} {
+  set slew [get_property [get_pins $pin_name] slew_max]
+  if {$slew <= 250.0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set pin [sta::find_pin $pin_name]
+  set index 0
+  while {[$block findInst eco_shift_$index] ne "NULL" || [$block findNet eco_shift_net_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [eco_shift_pin_place $pin] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0] -load_pins [list $pin] \
+    -buffer_name eco_shift_$index -net_name eco_shift_net_$index \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts [format "eco shift: BUFx4f at %s, whose slew was %.1f ps behind the delay cells, now %.1f ps" $pin_name $slew \
+    [get_property [get_pins $pin_name] slew_max]]
+  return 1
 }
 
 set shift_cells 0
