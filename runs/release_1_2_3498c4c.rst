@@ -1,0 +1,213 @@
+Sign-off misses of make signoff of bed2fab, and their mends
+==========================================================
+
+``make signoff`` of bed2fab from a clean checkout ended with these sign-off items open, none of
+them listed as pending:
+
+- rtl, structure, crossings, equiv, power, ir and gate simulation could not run: yosys stopped
+  reading ``final.v`` (``Cannot add cell \clk_level1_00 because a signal with the same name was
+  already created``);
+- parasitics: 4 of 160,973 nets without or with partial parasitics at every corner, the root
+  nets ``clk_level1_00``, ``_01``, ``_10`` and ``_11``;
+- electrical: 5 pins over 320 ps at every corner, worst ``slew_buffer_1013/A`` at 533.3 ps (SS),
+  and the same items in shift mode;
+- slack: shift-mode hold, ``scan_in[10]`` into the scan input of
+  ``u_reg_port.u_host.rp_rdata[31]`` at -15.5 ps (SS), -14.9 ps (TT) and -16.1 ps (FF), with 20
+  endpoints short at FF (0.12 ns in all).
+
+This record holds the runs made to read and mend them. None of them is a clean-clone
+``make signoff`` of one commit, and no block here is signed off.
+
+Runs
+----
+
+Run A: a clean clone of bed2fab (lock copy beside it, build folder of its own). ``make
+flow-place``, then the clone pulled to 3498c4c and ``make flow-final`` (tree stage to the final
+report). The flow up to placement is the same in both commits. ECO rounds then ran by hand in the
+same clone: the first (variant ``eco``) at 8ee13c1, with that commit's new line of
+``constraints/oei_flow.sdc`` (the false path from ``scan_in`` toward ``reg_clk``) appended to
+the base block's ``5_route.sdc``, since the base had been built before it; the second
+(``eco2``, hold margin 12 ps) at 5c8f40c. Sign-off ran on the base and on each ECO block with
+``--only`` and an output folder of its own.
+
+Run B: ``make signoff`` in a clean clone of 8ee13c1, pulled to 56bd96d before its ECO stage (the
+flow before the ECO is the same in both). It had not finished when this record was written.
+
+Names in the tree (3498c4c)
+---------------------------
+
+The first-level buffer of region 00 was named ``clk_level1_00``, like the root net of quadrant
+00, and Verilog gives cells and nets one name space. The first-level buffers are now
+``clk_level1_buffer_R``, and the tree check fails any cell that takes the name of a net.
+
+- ``tests/flow/check_tree_fault.tcl`` on run A's ``4_cts.odb``: the tree as built passes; each
+  of the three faults fails it (a first-level net without its spacing rule, a region net under
+  another name, and the new case, ``clk_level1_buffer_00`` renamed ``clk_level1_00``: ``cts:
+  FAIL cell clk_level1_00 has the name of a net``).
+- Sign-off on run A's base block (``--only rtl,structure,parasitics,electrical,slack``):
+  structure passes (6 of 6) and parasitics passes (3 of 3) at every corner. equiv passes on the
+  same block (``--only equiv``). rtl now runs; see below.
+
+Tree and route of run A
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage
+     - run A (3498c4c from placement)
+   * - synthesis and placement
+     - placed 41 minutes after the start
+   * - tree stage
+     - 29 minutes; sinks at SS 304.1 to 347.1 ps (placement parasitics), none outside
+       320 +- 40 ps, none over 60 ps of slew
+   * - global route
+     - about 50 minutes; setup -84.93 ps and hold -21.38 ps before its repairs, +9.39 ps and
+       -6.70 ps after; slew and load violators 727 before, 6 after
+   * - detailed route
+     - 0 violations in 40:48 on 12 threads, peak 24.3 GB
+   * - final report
+     - 2:35 after the start
+
+The figures before and after global route's repairs equal those of ``make signoff`` of 20fca8b
+(runs/release_1_2_20fca8b.rst), whose flow differs only in the names of the first-level buffers.
+
+Shift-mode hold
+---------------
+
+The flow SDC leaves ``scan_mode`` and ``scan_en`` free, so that the flow times and repairs the
+shift paths, and its input delays follow the mean clock arrival of that reading. Sign-off times
+shift mode with ``constraints/oei_shift.sdc``, where OpenSTA passes no edge through a clock gate
+whose test enable is held, so the gated flops drop out of shift mode's mean. Read on run A's tree
+with placement parasitics (``at_mean_arrival clk`` in each SDC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - corner
+     - flow SDC: mean clk arrival
+     - shift SDC: mean clk arrival
+   * - FF
+     - 367.4 ps
+     - 357.8 ps
+   * - SS
+     - 428.4 ps
+     - 418.4 ps
+
+Inputs therefore reach their flops about 10 ps earlier in shift mode than the flow reads them. On
+the path of the sign-off miss, ``scan_in[10]`` into ``rp_rdata[31]/SI``, the tree read hold at
++30.8 ps in shift mode and +38.5 ps in the flow SDC (FF, before any hold repair).
+
+The flow SDC also timed ``scan_in`` into the register port's flops under ``reg_clk``, through the
+crossing bound ``set_max_delay 1066.6 -ignore_clock_latency``. The input delay carries clk's
+latency at the reference register (472.1 ps at SS), which the bound leaves out at the capture, so
+that path read -82.0 ps at SS, in no mode that the block has. It also kept a delay cell from that
+scan input (setup through it below 20 ps). 8ee13c1 declares it false in the flow SDC only: that
+scan input captures only in shift mode, where the mux clocks those flops with clk.
+
+Each ECO round now reads shift-mode hold as sign-off does (``flow/eco_shift.tcl``: one session a
+corner, the corner's Liberty, the block's SPEF, ``constraints/oei_shift.sdc``), lists every
+endpoint below the round's hold margin, and puts delay cells right at each listed pin ahead of
+hold repair, until their own delay, read across them in the flow SDC, covers what the pin lacks
+(``flow/eco_shift_repair.tcl``). A pin below ``ECO_SKIP_HOLD`` in shift mode calls for a round.
+The slack at the pin itself is not used for that: the net ahead of the new cells loses its
+extracted wire to the pin, and on the tree with placement SPEF the slack rose by only +0.3 ps
+for an HB4xp67, whose own delay there was about 41 ps.
+
+Slew of long trunks
+-------------------
+
+Sign-off on run A's base block read 14 pins over 320 ps at SS, 12 of them load-group buffers on
+trunks from Boys decodes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - driver (net)
+     - loads and span
+     - worst pin at SS
+   * - ``u_boys/u_engine/_12343_`` AND3x2 (``_06377_``)
+     - 9 BUFx4f over 66.3 by 48.3 um
+     - ``slew_buffer_1014/A`` 321.0 ps
+   * - ``u_boys/u_engine/_12177_`` AND4x2 (``_06211_``)
+     - 9 BUFx4f over 60.3 by 48.1 um
+     - ``slew_buffer_1057/A`` 379.9 ps
+   * - ``u_boys/u_engine1/_09024_`` INVx1 (``_03120_``)
+     - 5 BUFx4f over 44.0 by 31.9 um
+     - ``slew_buffer_1933/A`` 328.6 ps
+
+The net of ``slew_buffer_1013`` and ``1014`` is the one that read 533.3 ps after the second ECO
+round of bed2fab's run. Its slew is mostly wire. 5c8f40c gives a driver whose net spans more than
+60 um (half perimeter) a BUFx16f beside it in an ECO, in place of one size up, and lets a net that
+long keep its wires where only a neighbour of one of its pins changed.
+
+signoff-flow now runs a round while the last round's block still misses, three rounds at most
+(8ee13c1), so that a block rerouted by a round is read again.
+
+ECO rounds of run A
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 
+     - first round (``eco``)
+     - second round (``eco2``, margin 12 ps)
+   * - read before the round
+     - setup +17.8 ps, hold -9.8 ps (flow SDC); 29 slew and load violators at 310 ps; shift
+       mode: SS worst +7.09 ps, TT +7.89 ps, FF -9.64 ps with 128 pins below 5 ps (fakeram
+       inputs of ``u_pair_mem1`` and ``u_charge_mem``, ``beat_data``)
+     - setup +17.9 ps, hold +4.3 ps; 198 slew and load violators; shift mode: SS +8.71 ps,
+       TT +8.74 ps, FF +4.29 ps, 91 pins below 12 ps
+   * - repairs
+     - 8 slew drivers; 128 shift-mode delay cells (one HB1xp67 each, +29 to +33 ps at FF for 6.8
+       to 14.6 ps needed); 6 hold buffers; 142 cells new, moved or resized; 554 nets touched
+     - 119 slew drivers (BUFx16f beside the first round's macro-input delay cells); 91
+       shift-mode delay cells; 420 hold buffers; 630 cells; 3,751 nets touched, 3,121 unrouted;
+       88 nets over 60 um kept their wires
+   * - route
+     - clean, one session; round 40 minutes in all
+     - ROUND2_ROUTE
+   * - sign-off (``--only``)
+     - slack 36 of 36 (setup +14.57 ps, hold +4.29 ps, both modes); parasitics 3 of 3;
+       electrical 1 of 13: 131 pins over 320 ps at SS, worst 573.0 ps at the output of the
+       delay cell ``eco_shift_022321`` on a fakeram_256x128 input (24.69 fF against 23.04),
+       and ``slew_buffer_1014/A`` at 324.5 ps at FF
+     - ROUND2_SIGNOFF
+
+The first round had put its delay cells at the macro's origin, as the instance of the pin,
+rather than beside the pin on the macro's west edge, so each drove up to 24.7 fF of wire. 56bd96d
+places them at the pin and puts a BUFx4f behind them where the pin reads over 250 ps. The second
+round of run A ran before that commit.
+
+rtl
+---
+
+With the names mended, rtl runs, and fails on the base block, the same twice (493 s and 466 s)::
+
+    fail registers: 2 of 20445 registers' next states differ from the RTL:
+         u_boys.u_engine1.g_misc.u_misc.s2_value[22], u_charge_front.u_engine.operand_b[29]
+    note: 59 registers of the RTL have no partner: u_boys.u_engine1.g_misc.u_misc.s1_seed_special_value[22],
+          u_charge_front.ahead_ts[29], ...
+    note: 1 registers of the final netlist have no partner: u_boys.u_engine1.g_misc.u_misc.s1_seed_special_value[22]
+
+equiv proves the same final netlist equal to the synthesized one. ``ahead_ts`` is loaded with
+``{1'b0, 8'd127 - {2'd0, job_shift}, 23'd0}``, and with a 6-bit ``job_shift`` bit 29 (exponent
+bit 6) is 1 at every load. The register has no reset, so synthesis replaced it by a constant 1
+(the synthesized netlist feeds that bit of the front end engine's external word from a constant), while rtl
+compares next states from free register states, in which the RTL's ``ahead_ts[29]`` may be 0.
+``operand_b[29]`` follows from it. The failure of ``s1_seed_special_value[22]`` in the second
+Boys engine alone, whose module is the same as the first engine's, has not been read. Neither is
+mended here.
+
+Not done
+--------
+
+- No clean-clone ``make signoff`` of one commit has finished with these mends, and no block here
+  is signed off.
+- crossings, power, ir, gate simulation, DRC, LVS and the own checks were not run on run A's
+  blocks.

@@ -6,7 +6,7 @@ Bengbu-OEI is the one-electron integral engine of the quantum chemistry accelera
 
 Release 1.1 is the final block (`eco2`) of `make signoff` of commit 0acd6ea, run in one piece from a clean clone in 3:41:19. The sign-off command passes on it (`SIGNOFF PASS oei: 28 passed`, and 29 with the release bars, record 20 of 20), and every own check passes except the lane pace check (R7), a listed miss in `signoff/pending`, so `make signoff` exits 1 on that step and the design is not yet signed off. The run is recorded in runs/release_1_1_final.rst, and the history of both releases is in runs/history.rst.
 
-Release 1.2 is in progress. Its RTL (frozen at 20fca8b) adds a second Boys engine, which removes the cause of R7, keeps every order of a far charge up to the largest finite T, with zero added by a charge whose T overflows (runs/boys_far_charges.rst), and for p below 1 forms T from the distance times a power of two, so that a charge whose |P - C|^2 passes the FP32 range while T is finite is kept (runs/front_small_p.rst). It passes the locked bench bit for bit and the pace check. No layout of release 1.2 is closed or signed off, and the last finished layout is release 1.1's `make signoff` of 0acd6ea. The layout of 20fca8b's RTL is `make signoff` of that commit from a clean clone. Its tree stage gives every first-level point a root buffer of its own, every region a first-level buffer and every macro a first stage of its own. The run stopped at the end of that stage on a sized tap that overlapped its neighbour, and was resumed from its placed database at 63367aa, which legalises the distribution cells after every sizing pass. Its base block routed with 0 violations. With that block's SPEF the tree meets insertion and skew at every corner (316.8 ps and 66.8 ps at SS), but 153 of 413 port registers lie more than 30 ps from their mean at SS (128 at TT, 76 at FF), so the clock steps would fail. The run had reached its first ECO round when this was written, and no views, sign-off run or own checks of it exist (runs/release_1_2_20fca8b.rst). The earlier layouts of release 1.2 missed the insertion limit once routed (378.7 ps at SS in `make signoff` of 32c8286, 435.5 ps with the clock nets on M6 and M7 in that of 6e7f998; runs/clock_release_1_2_routed.rst, runs/release_1_2_6e7f998.rst). The hand-off views in `handoff/` are those of 603f87e's second ECO block (e29b493's RTL), which is not signed off, and the sign-off figures below are release 1.1's.
+Release 1.2 is in progress. Its RTL (frozen at 20fca8b) adds a second Boys engine, which removes the cause of R7, keeps every order of a far charge up to the largest finite T, with zero added by a charge whose T overflows (runs/boys_far_charges.rst), and for p below 1 forms T from the distance times a power of two, so that a charge whose |P - C|^2 passes the FP32 range while T is finite is kept (runs/front_small_p.rst). It passes the locked bench bit for bit and the pace check. No layout of release 1.2 is closed or signed off, and the last finished layout is release 1.1's `make signoff` of 0acd6ea. The layout of 20fca8b's RTL is `make signoff` of that commit from a clean clone. Its tree stage gives every first-level point a root buffer of its own, every region a first-level buffer and every macro a first stage of its own. The run stopped at the end of that stage on a sized tap that overlapped its neighbour, and was resumed from its placed database at 63367aa, which legalises the distribution cells after every sizing pass. Its base block routed with 0 violations. With that block's SPEF the tree meets insertion and skew at every corner (316.8 ps and 66.8 ps at SS), but 153 of 413 port registers lie more than 30 ps from their mean at SS (128 at TT, 76 at FF), so the clock steps would fail. No views, sign-off run or own checks of that run exist (runs/release_1_2_20fca8b.rst). `make signoff` of bed2fab from a clean checkout ended with sign-off items open (a cell named like a net, slew on a load-group trunk, shift-mode hold); their mends, and the partial runs that read them, are in runs/release_1_2_3498c4c.rst. The earlier layouts of release 1.2 missed the insertion limit once routed (378.7 ps at SS in `make signoff` of 32c8286, 435.5 ps with the clock nets on M6 and M7 in that of 6e7f998; runs/clock_release_1_2_routed.rst, runs/release_1_2_6e7f998.rst). The hand-off views in `handoff/` are those of 603f87e's second ECO block (e29b493's RTL), which is not signed off, and the sign-off figures below are release 1.1's.
 
 ## Targets and results
 
@@ -120,8 +120,8 @@ The project needs the installed tools and nothing else: the sign-off command `si
 ## Open items
 
 - R7: release 1.1's Boys unit sets the pace, so its lanes wait in (d|d) jobs (301 missed body starts, 16,401 wait cycles), and release 1.1 keeps that miss. Release 1.2's RTL removes the cause: the step `check-pace` of `make signoff` of 32c8286 passed on its final block (0 missed body starts, 0 wait cycles), so the row for it has left `signoff/pending` (Bengbu-OEI specification, section Throughput; runs/bench_pace.rst, runs/release_1_2_32c8286.rst).
-- Release 1.2's layout: no layout of 20fca8b's RTL has been closed or signed off. In `make signoff` of 20fca8b (resumed at 63367aa) the routed tree meets insertion and skew but misses the port register spread at every corner (153 of 413 beyond 30 ps at SS, worst +41.5 ps on `rs_data`), which the placement estimate did not show; the cause is not yet read (runs/release_1_2_20fca8b.rst). The README keeps release 1.1's figures until a clean-clone `make signoff` passes with its own checks and the release run with `--record`. The rtl failure once seen on 603f87e's second ECO block did not repeat on the same netlist, and its cause is unknown (runs/release_1_2_32c8286.rst). The incremental router puts the long nets that a round reroutes on lower layers, so a repaired long net can come out slower than before (runs/release_1_2_eco.rst).
-- The tree stage's own check is seen to fail on a first-level net without its spacing rule and on a region net under another name (`tests/flow/check_tree_fault.tcl` on the tree of `make signoff` of 20fca8b). Its net counts are floors (5 first-level and 16 region nets where the tree has 6 and 18), so a tree without one whole branch, cell and net, is caught only by the depth and window checks, which no fault test has tried (runs/release_1_2_20fca8b.rst).
+- Release 1.2's layout: no layout of 20fca8b's RTL has been closed or signed off. `make signoff` of bed2fab ended with four sign-off items open: a first-level buffer named like a root net (`clk_level1_00`), so that yosys could not read the final netlist and four root nets read without parasitics; 533 ps of slew on a load-group trunk after the second ECO round; and shift-mode hold at -15.5 ps (SS) to -16.1 ps (FF) from `scan_in[10]`. 3498c4c renames the first-level buffers, and on its base block structure, equiv and parasitics pass. 8ee13c1 reads shift-mode hold in each ECO round as sign-off does and mends it there, declares false the flow SDC's path from `scan_in` toward `reg_clk`, and repeats ECO rounds while a block still misses (three at most); 5c8f40c boosts the drivers of nets over 60 um in an ECO and keeps such nets' wires beside changed cells; 56bd96d places the shift-mode delay cells at their pins. On the first ECO block built this way slack passes 36 of 36 in both modes, and electrical fails on 131 pins, the delay cells that 56bd96d now places at their macro pins (runs/release_1_2_3498c4c.rst). No clean-clone `make signoff` of one commit has run with these mends. rtl fails on the base block of 3498c4c: 2 of 20,445 registers, `u_charge_front.u_engine.operand_b[29]`, behind `ahead_ts[29]`, which synthesis turns into the constant 1 that every load gives it, and `u_boys.u_engine1.g_misc.u_misc.s2_value[22]`, whose cause is not read; equiv passes on the same block. In `make signoff` of 20fca8b (resumed at 63367aa) the routed tree met insertion and skew but missed the port register spread at every corner (153 of 413 beyond 30 ps at SS), which the placement estimate did not show; the cause is not yet read (runs/release_1_2_20fca8b.rst). The README keeps release 1.1's figures until a clean-clone `make signoff` passes with its own checks and the release run with `--record`. The incremental router puts the long nets that a round reroutes on lower layers, so a repaired long net can come out slower than before (runs/release_1_2_eco.rst).
+- The tree stage's own check is seen to fail on a first-level net without its spacing rule, on a region net under another name and on a cell under the name of a net (`tests/flow/check_tree_fault.tcl` on the tree of 3498c4c, runs/release_1_2_3498c4c.rst). Its net counts are floors (5 first-level and 16 region nets where the tree has 6 and 18), so a tree without one whole branch, cell and net, is caught only by the depth and window checks, which no fault test has tried (runs/release_1_2_20fca8b.rst).
 - For p below about 1.6e-10 the weight factors G_n flush below 2^-126, so R_4 is 0 where its true value is a normal number (R_3 below about 1e-14, R_2 at 1e-20). No test covers it. The front end's flush of scaled words below 2^-126 is compared with the model only where it leaves the packet unchanged (runs/front_small_p.rst).
 - Release 1.2 starts at 61.1% utilization in release 1.1's outline, against the specification's 53% (Bengbu-OEI specification, section Size). The floorplan check holds the placed design to its own ceiling of 65% (63.7% in `make signoff` of 6e7f998) and prints the final block's figure, which the tree, hold repair and the ECO rounds raise (65.9% on 32c8286's final block, over that ceiling, which is why the ceiling no longer applies there; runs/release_1_2_32c8286.rst, runs/release_1_2_6e7f998.rst).
 - Release 1.2's branch coverage is 0.005 points below release 1.1's (same uncovered points, shorter ROMs); the locked bench cannot reach them (runs/mutants_release_1_2.rst).
@@ -129,5 +129,6 @@ The project needs the installed tools and nothing else: the sign-off command `si
 - Hold meets by 12.0 ps at FF on the final block (runs/release_1_1_final.rst).
 - Power and IR figures are estimates, since the macros have abstract views with typical power only (runs/release_1_1_final.rst).
 - The hand-off read-back timed only mode `func` from the models and routed no top to the abstract. The timing models read hold 14 to 65 ps better than the flat layout, so a top must keep its own margin at the block's ports (runs/handoff_readback.rst; Bengbu-OEI integration notes, section Port timing).
+- The netlist read-back's count of nets without parasitics takes the first number after the word 'unannotated' in OpenSTA's report, which is that of the partly annotated drivers (`Found N unannotated drivers. Found M partially unannotated drivers.`), so drivers with no parasitics at all pass it. Found by reading the report format while writing flow/eco_shift.tcl, which reads both counts; not mended.
 - The netlist read-back times shift mode but does not compare it, since OpenSTA leaves the 26,729 endpoints behind the clock gates untimed with `scan_en` held at 1 (runs/netlist_readback.rst).
 - A global-route hold margin of 15 ps (in place of 8) and an ECO gate that counts slew against sign-off's 320 ps (in place of the flow's 260 ps target) might save one or both ECO rounds (about 40 minutes each). Each gives another layout and other models, and neither has been run, so release 1.1 keeps the settings that built its models (runs/release_1_1_final.rst).
