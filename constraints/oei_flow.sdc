@@ -45,12 +45,11 @@ set_input_delay {*}$core_clock -max 533.3 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 533.3 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
-# scan_in reaches the register port's flops only at their scan inputs, which capture only in shift
-# mode, where the mux clocks those flops with clk. Its input delay carries clk's latency at the
-# reference register, which the crossing bound below leaves out at the capturing end, so toward
-# reg_clk that bound would read a miss that no mode has (-82 ps at SS on the tree of make signoff
-# of 3498c4c), and it would keep hold delay away from those scan inputs.
-set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+# scan_in also reaches the register port's flops under reg_clk, at their scan inputs, through the
+# crossing bound below. Its input delay carries clk's latency at the reference register, which
+# -ignore_clock_latency leaves in, so the bound leaves that path little room (about 24 ps at SS).
+# Functional sign-off (constraints/oei_func.sdc) reads it the same way, so the flow times it too,
+# and the ECO puts no shift-mode delay cell where that path would then miss.
 
 # REGISTER PORT ON REG_CLK
 set register_clock [at_mean_arrival reg_clk]
