@@ -31,7 +31,8 @@ the base block's ``5_route.sdc``, since the base had been built before it; the s
 ``--only`` and an output folder of its own.
 
 Run B: ``make signoff`` in a clean clone of 8ee13c1, pulled to 56bd96d before its ECO stage (the
-flow before the ECO is the same in both). It had not finished when this record was written.
+flow before the ECO is the same in both). Its flow SDC holds the false path that 3b58915 takes
+out again. It had not finished when this record was written.
 
 Names in the tree (3498c4c)
 ---------------------------
@@ -103,9 +104,10 @@ the path of the sign-off miss, ``scan_in[10]`` into ``rp_rdata[31]/SI``, the tre
 The flow SDC also timed ``scan_in`` into the register port's flops under ``reg_clk``, through the
 crossing bound ``set_max_delay 1066.6 -ignore_clock_latency``. The input delay carries clk's
 latency at the reference register (472.1 ps at SS), which the bound leaves out at the capture, so
-that path read -82.0 ps at SS, in no mode that the block has. It also kept a delay cell from that
-scan input (setup through it below 20 ps). 8ee13c1 declares it false in the flow SDC only: that
-scan input captures only in shift mode, where the mux clocks those flops with clk.
+that path read -82.0 ps at SS. It also kept a delay cell from that scan input (setup through it
+below 20 ps). 8ee13c1 declared it false in the flow SDC, since that scan input captures only in
+shift mode, where the mux clocks those flops with clk; 3b58915 takes that out again, since
+functional sign-off times the path the same way (below).
 
 Each ECO round now reads shift-mode hold as sign-off does (``flow/eco_shift.tcl``: one session a
 corner, the corner's Liberty, the block's SPEF, ``constraints/oei_shift.sdc``), lists every
@@ -171,18 +173,38 @@ ECO rounds of run A
        88 nets over 60 um kept their wires
    * - route
      - clean, one session; round 40 minutes in all
-     - ROUND2_ROUTE
+     - clean after pass 4, one session; round 55 minutes in all, beside run B's detailed route
    * - sign-off (``--only``)
      - slack 36 of 36 (setup +14.57 ps, hold +4.29 ps, both modes); parasitics 3 of 3;
        electrical 1 of 13: 131 pins over 320 ps at SS, worst 573.0 ps at the output of the
        delay cell ``eco_shift_022321`` on a fakeram_256x128 input (24.69 fF against 23.04),
        and ``slew_buffer_1014/A`` at 324.5 ps at FF
-     - ROUND2_SIGNOFF
+     - structure 6 of 6, crossings 5 of 5, parasitics 3 of 3; slack 35 of 36: setup/func/SS
+       -33.0 ps on ``scan_in[10]`` into ``rp_rdata[31]/SI`` (see below); electrical 7 of 13: 19
+       pins over 320 ps at SS, worst 501.3 ps at the second round's delay cell
+       ``eco_shift_022461`` on a ``u_charge_mem`` input (placed at the macro's origin, as in
+       the first round), and ``slew_buffer_1014/A`` at 330.0 ps (TT) and 332.4 ps (FF); power
+       and ir had not reported when this was written
 
 The first round had put its delay cells at the macro's origin, as the instance of the pin,
 rather than beside the pin on the macro's west edge, so each drove up to 24.7 fF of wire. 56bd96d
 places them at the pin and puts a BUFx4f behind them where the pin reads over 250 ps. The second
 round of run A ran before that commit.
+
+The crossing bound and the scan input of the register port
+-----------------------------------------------------------
+
+The second round's shift-mode list held ``rp_rdata[31]/SI`` at +8.7 ps (SS), and the round put an
+HB1xp67 there (+39.5 ps at SS). Its rounds read the flow SDC with the false path of 8ee13c1, so
+they did not see that functional sign-off times ``scan_in`` into that scan input through the
+crossing bound ``set_max_delay 1066.6 -ignore_clock_latency`` toward ``reg_clk``: the input
+delay there also carries clk's latency at the reference register, so the path has about 24 ps at
+SS, and sign-off read setup/func/SS at -33.0 ps. 3b58915 takes that false path out again, so that
+the flow times the path as functional sign-off does and the shift-mode repair refuses a cell
+there (setup through it below 20 ps at SS, as on the tree of 3498c4c). Where that pin then lacks
+shift-mode hold, as in bed2fab's run (-15.5 ps at SS), the two readings ask for opposite changes
+on one path, and the block misses one of them. Neither the bound nor the port's budget has been
+changed.
 
 rtl
 ---
