@@ -183,8 +183,8 @@ ECO rounds of run A
        -33.0 ps on ``scan_in[10]`` into ``rp_rdata[31]/SI`` (see below); electrical 7 of 13: 19
        pins over 320 ps at SS, worst 501.3 ps at the second round's delay cell
        ``eco_shift_022461`` on a ``u_charge_mem`` input (placed at the macro's origin, as in
-       the first round), and ``slew_buffer_1014/A`` at 330.0 ps (TT) and 332.4 ps (FF); power
-       and ir had not reported when this was written
+       the first round), and ``slew_buffer_1014/A`` at 330.0 ps (TT) and 332.4 ps (FF); power 4
+       of 4 (140.28 mW, an estimate on the macros' typical views) and ir 2 of 2
 
 The first round had put its delay cells at the macro's origin, as the instance of the pin,
 rather than beside the pin on the macro's west edge, so each drove up to 24.7 fF of wire. 56bd96d
