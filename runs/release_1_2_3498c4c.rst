@@ -186,6 +186,17 @@ ECO rounds of run A
        the first round), and ``slew_buffer_1014/A`` at 330.0 ps (TT) and 332.4 ps (FF); power 4
        of 4 (140.28 mW, an estimate on the macros' typical views) and ir 2 of 2
 
+signoff-flow would have run a third round on the second block, since it still missed slew and
+shift-mode hold was below 12 ps at one pin. It ran by hand at 26a1389 (ECO scripts as at 56bd96d;
+variant ``eco3``, margin 12 ps). It read setup +18.8 ps, hold +10.7 ps, 32 slew and load violators
+at 310 ps, and shift-mode hold at +31.5 ps (SS), +20.1 ps (TT) and +10.7 ps (FF) with one pin below
+12 ps; it repaired 21 drivers and then 6 more, put in one shift-mode delay cell and 7 hold buffers,
+and routed clean in one session (round 57 minutes beside run B). The flow's final report then
+reads 3 pins over 310 ps and none over 320 ps (worst 318.8 ps). Sign-off on it (``--only
+parasitics,electrical,slack``): electrical 13 of 13 (the trunk of ``slew_buffer_1014`` no longer
+over), parasitics 3 of 3, slack 35 of 36 with hold +12.0 ps and setup/func/SS at -32.7 ps on the
+path of the second round's delay cell at ``rp_rdata[31]/SI`` (below).
+
 The first round had put its delay cells at the macro's origin, as the instance of the pin,
 rather than beside the pin on the macro's west edge, so each drove up to 24.7 fF of wire. 56bd96d
 places them at the pin and puts a BUFx4f behind them where the pin reads over 250 ps. The second
@@ -225,6 +236,20 @@ compares next states from free register states, in which the RTL's ``ahead_ts[29
 ``operand_b[29]`` follows from it. The failure of ``s1_seed_special_value[22]`` in the second
 Boys engine alone, whose module is the same as the first engine's, has not been read. Neither is
 mended here.
+
+First ECO round of run B
+------------------------
+
+Run B's base block (its flow SDC with the false path of 8ee13c1) read setup +6.07 ps and hold
++5.32 ps after global route's repairs (-78.95 ps and -21.60 ps before). Its first round, with the
+ECO scripts of 56bd96d, read setup +8.0 ps and 19 pins below 5 ps of shift-mode hold, repaired 12
+slew drivers, put in 19 shift-mode delay cells (at their pins) and 4 hold buffers, and routed
+clean. Sign-off on that block (``--only parasitics,electrical,slack``): slack 36 of 36 (setup
++4.6 ps, hold +5.1 ps, both modes), parasitics 3 of 3, electrical 7 of 13 with 2 pins over 320 ps
+at every corner, ``slew_buffer_589/A`` at 336.6 ps (SS), 332.2 ps (TT) and 333.1 ps (FF), another
+load-group trunk whose slew is mostly wire. No delay cell read over the limit. Its second round
+(127 shift-mode delay cells and 415 hold buffers at the 12 ps margin, 547 cells, 3,307 nets
+touched) was routing when this record was written.
 
 Not done
 --------

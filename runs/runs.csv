@@ -79,5 +79,10 @@ release_1_2_32c8286_eco2_rtl,sign-off rtl check alone on the second ECO round's 
 release_1_2_6e7f998_grt,make signoff of 6e7f998 from a clean clone (clock nets on M6 and M7): placed utilization 63.7% (floorplan check passes); global route without overflow (35.63%) after 30 extra iterations; clock at SS from the global routes 315.5 to 440.6 ps (median 372.6); setup -195.4 ps on one detoured Boys memory output net and hold -7.6 ps after the repairs; detailed route at 558 violations after four passes,-0.1954,-0.3906,-0.0076,0,,,release_1_2_6e7f998.rst
 release_1_2_6e7f998_base,make signoff of 6e7f998 from a clean clone: routed base block at 5:03 (detailed route 1:26:05 on 12 threads; peak 24.4 GB; 0 violations); clock report with SPEF at SS: insertion 435.5 ps and skew 135.6 ps (M2 to M7 on 32c8286: 378.7 and 79.7 ps); 38 of 413 port registers beyond 30 ps; stopped in the first ECO round; clock range taken out of the flow,,,,0,0,,release_1_2_6e7f998.rst
 front_small_p,front end T scale for p below 1 (20fca8b): tests/model/test_far_charges.py 3 of 8 fail on 271dae9 and 8 of 8 pass; bench case far 15 of 16 before and 16 of 16 after; charge unit test 308 mismatches before and 0 after; locked cases bit for bit; coverage 99.688/99.740 %; mutants 27 of 30 and 19 of 20,,,,,,,front_small_p.rst
-release_1_2_20fca8b_cts,make signoff of 20fca8b from a clean clone: synthesis 157,304 cells; placed 63% (floorplan check 64.1% passes); tree stage stopped on DPL-0033 (sized tap overlapping its neighbour); resumed from 3_place.odb at 63367aa: tree at SS 304.1 to 347.1 ps (placement estimate) with skew 43.0 ps and no port register beyond 30 ps; setup -0.72 ps and hold +5.00 ps after the repairs,-0.00072,,0.005,,,,release_1_2_20fca8b.rst
+release_1_2_20fca8b_cts,make signoff of 20fca8b from a clean clone: synthesis 157304 cells; placed 63% (floorplan check 64.1% passes); tree stage stopped on DPL-0033 (sized tap overlapping its neighbour); resumed from 3_place.odb at 63367aa: tree at SS 304.1 to 347.1 ps (placement estimate) with skew 43.0 ps and no port register beyond 30 ps; setup -0.72 ps and hold +5.00 ps after the repairs,-0.00072,,0.005,,,,release_1_2_20fca8b.rst
 release_1_2_20fca8b_base,make signoff of 20fca8b resumed at 63367aa: global route without overflow (35.62%); detailed route 0 violations in 1:21:11 (peak 23.7 GB); base final setup +19.8 ps; routed tree (SPEF) 316.8/264.0/241.5 ps at SS/TT/FF with skew 66.8/57.7/58.3 ps; port registers beyond 30 ps 153/128/76 of 413 (fails); first ECO round started,0.0198,0,-0.0338,0,0,,release_1_2_20fca8b.rst
+release_1_2_3498c4c_base,run A: make flow-place of bed2fab then make flow-final at 3498c4c: tree at SS 304.1 to 347.1 ps; global route setup -84.93/+9.39 ps and hold -21.38/-6.70 ps before/after repair; detailed route 0 violations in 40:48 (24.3 GB); sign-off on the base: structure 6/6 and parasitics 3/3 (names mended); equiv passes; rtl 2 of 20445 registers; electrical 14 pins over 320 ps at SS (worst 379.9 ps; load-group trunks); slack 34/36 (hold -9.8 ps at FF in both modes),0.0144,,-0.0098,0,0,,release_1_2_3498c4c.rst
+release_1_2_3498c4c_eco,run A first ECO round (8ee13c1): 128 shift-mode delay cells; 6 hold buffers; 8 slew drivers; sign-off slack 36/36 (setup +14.57 ps and hold +4.29 ps in both modes); parasitics 3/3; electrical 131 pins over 320 ps at SS (delay cells placed at macro origins),0.01457,,0.00429,0,0,,release_1_2_3498c4c.rst
+release_1_2_3498c4c_eco2,run A second ECO round (5c8f40c; margin 12 ps): sign-off structure 6/6; crossings 5/5; parasitics 3/3; power 4/4 (140.28 mW estimate); ir 2/2; slack 35/36 (setup/func/SS -33.0 ps on scan_in[10] into rp_rdata[31]/SI behind a shift-mode delay cell); electrical 19 pins at SS,-0.0330,,0.0107,0,0,,release_1_2_3498c4c.rst
+release_1_2_3498c4c_eco3,run A third ECO round (ECO scripts of 56bd96d): sign-off electrical 13/13; parasitics 3/3; slack 35/36 (setup/func/SS -32.7 ps on the same scan input path; hold +12.0 ps),-0.0327,,0.0120,0,0,,release_1_2_3498c4c.rst
+release_1_2_8ee13c1_eco,run B make signoff of 8ee13c1 (ECO at 56bd96d) first ECO block: sign-off slack 36/36 (setup +4.6 ps; hold +5.1 ps); parasitics 3/3; electrical 2 pins over 320 ps at every corner (slew_buffer_589/A 336.6 ps at SS),0.0046,,0.0051,0,0,,release_1_2_3498c4c.rst
