@@ -237,6 +237,9 @@ compares next states from free register states, in which the RTL's ``ahead_ts[29
 Boys engine alone, whose module is the same as the first engine's, has not been read. Neither is
 mended here.
 
+The layout picture ``layout_release_1_2_3498c4c_eco3.png`` (``scripts/layout_picture.py`` on
+the third ECO block's DEF) shows that block, cells coloured by unit.
+
 First ECO round of run B
 ------------------------
 
