@@ -240,8 +240,8 @@ mended here.
 The layout picture ``layout_release_1_2_3498c4c_eco3.png`` (``scripts/layout_picture.py`` on
 the third ECO block's DEF) shows that block, cells coloured by unit.
 
-First ECO round of run B
-------------------------
+ECO rounds of run B
+-------------------
 
 Run B's base block (its flow SDC with the false path of 8ee13c1) read setup +6.07 ps and hold
 +5.32 ps after global route's repairs (-78.95 ps and -21.60 ps before). Its first round, with the
@@ -252,7 +252,11 @@ clean. Sign-off on that block (``--only parasitics,electrical,slack``): slack 36
 at every corner, ``slew_buffer_589/A`` at 336.6 ps (SS), 332.2 ps (TT) and 333.1 ps (FF), another
 load-group trunk whose slew is mostly wire. No delay cell read over the limit. Its second round
 (127 shift-mode delay cells and 415 hold buffers at the 12 ps margin, 547 cells, 3,307 nets
-touched) was routing when this record was written.
+touched, 73 nets over 60 um kept their wires) routed clean in one session. Sign-off on the second
+block (``--only parasitics,electrical,slack``): electrical 13 of 13, parasitics 3 of 3, slack 36
+of 36 (setup +10.4 ps, hold +11.6 ps, both modes). signoff-flow then started a third round on it,
+which had not ended when this record was written; no views, full sign-off run or own check of
+run B exists yet.
 
 Not done
 --------
