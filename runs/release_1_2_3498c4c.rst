@@ -32,7 +32,7 @@ the base block's ``5_route.sdc``, since the base had been built before it; the s
 
 Run B: ``make signoff`` in a clean clone of 8ee13c1, pulled to 56bd96d before its ECO stage (the
 flow before the ECO is the same in both). Its flow SDC holds the false path that 3b58915 takes
-out again. It had not finished when this record was written.
+out again.
 
 Names in the tree (3498c4c)
 ---------------------------
@@ -254,14 +254,41 @@ load-group trunk whose slew is mostly wire. No delay cell read over the limit. I
 (127 shift-mode delay cells and 415 hold buffers at the 12 ps margin, 547 cells, 3,307 nets
 touched, 73 nets over 60 um kept their wires) routed clean in one session. Sign-off on the second
 block (``--only parasitics,electrical,slack``): electrical 13 of 13, parasitics 3 of 3, slack 36
-of 36 (setup +10.4 ps, hold +11.6 ps, both modes). signoff-flow then started a third round on it,
-which had not ended when this record was written; no views, full sign-off run or own check of
-run B exists yet.
+of 36 (setup +10.4 ps, hold +11.6 ps, both modes). The third round's sessions read it at setup
++10.4 ps, hold +11.6 ps, no slew or load violator and no shift-mode pin below 5 ps (+11.9 ps at FF
+worst), so it wrote no block, and signoff-flow ended at 09:19:00 with variant ``eco2`` (synthesis
+to the last block in 5:24, beside run A's rounds).
+
+Run B's sign-off run and own checks
+-----------------------------------
+
+The sign-off run of ``make signoff`` (``--record``, variant ``eco2``) ended::
+
+    SIGNOFF FAIL oei (not signed off): 27 passed; failed: rtl, rebuilt;
+    not applicable: frozen, antenna, levels, faults, record
+
+- Passed, among the 27: lock, size, placement, structure, design, bench (16 of 16), grid,
+  crossings, coverage, LVS, electrical (13 of 13), parasitics, slack (36 of 36), corners, macros,
+  power, gate simulation (24 of 24), exceptions, clocks (13 of 13), constrained, sdc, ir, equiv,
+  DRC, mutants, routing and goals.
+- rtl: 3 of 20,444 registers' next states differ from the RTL: ``u_charge_front.u_engine.operand_b[29]``
+  and ``s2_value[22]`` of the misc unit of both Boys engines (run A's base had the second engine's
+  only).
+- rebuilt: the committed views in ``handoff/`` are those of 603f87e's block, and the views built
+  from this block differ (``make handoff-commit`` was not run: run B's flow SDC holds the false
+  path that 3b58915 takes out, so its views are not those of any one commit).
+
+Own checks on the same block: floorplan, SLVT share (20.8%), reset X, scan shift (16 chains,
+19,945 flops), lane pace, bump feed points (360) and the views' read-back pass. The clock check
+passes at TT (insertion 298.6 ps, skew 58.7 ps) and FF (274.2 ps, 58.0 ps) and fails at SS:
+insertion 355.7 ps against the limit of 350 ps at ``u_sequencer/u_lanes/u_scratch.write_data[188]``
+(flops 286.4 to 355.7 ps, median 305.8 ps), skew 69.3 ps. No port register lies more than 30 ps
+from the mean at any corner (worst -11.9 ps at SS).
 
 Not done
 --------
 
 - No clean-clone ``make signoff`` of one commit has finished with these mends, and no block here
-  is signed off.
+  is signed off. Run B is the nearest: one commit up to its ECO stage and another from there.
 - crossings, power, ir, gate simulation, DRC, LVS and the own checks were not run on run A's
   blocks.

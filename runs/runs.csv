@@ -87,3 +87,4 @@ release_1_2_3498c4c_eco2,run A second ECO round (5c8f40c; margin 12 ps): sign-of
 release_1_2_3498c4c_eco3,run A third ECO round (ECO scripts of 56bd96d): sign-off electrical 13/13; parasitics 3/3; slack 35/36 (setup/func/SS -32.7 ps on the same scan input path; hold +12.0 ps),-0.0327,,0.0120,0,0,,release_1_2_3498c4c.rst
 release_1_2_8ee13c1_eco,run B make signoff of 8ee13c1 (ECO at 56bd96d) first ECO block: sign-off slack 36/36 (setup +4.6 ps; hold +5.1 ps); parasitics 3/3; electrical 2 pins over 320 ps at every corner (slew_buffer_589/A 336.6 ps at SS),0.0046,,0.0051,0,0,,release_1_2_3498c4c.rst
 release_1_2_8ee13c1_eco2,run B second ECO block (ECO at 56bd96d; margin 12 ps): sign-off electrical 13/13; parasitics 3/3; slack 36/36 (setup +10.4 ps; hold +11.6 ps; both modes); third round started by signoff-flow,0.0104,,0.0116,0,0,,release_1_2_3498c4c.rst
+release_1_2_8ee13c1_signoff,run B make signoff of 8ee13c1 (ECO at 56bd96d) on variant eco2: SIGNOFF FAIL with 27 passed and rtl (3 of 20444 registers) and rebuilt (committed views from 603f87e) failed; own clock check fails at SS (insertion 355.7 ps against 350); other own checks pass; power 140.26 mW (estimate),0.0104,,0.0116,0,0,,release_1_2_3498c4c.rst
