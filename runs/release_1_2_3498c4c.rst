@@ -283,7 +283,9 @@ Own checks on the same block: floorplan, SLVT share (20.8%), reset X, scan shift
 passes at TT (insertion 298.6 ps, skew 58.7 ps) and FF (274.2 ps, 58.0 ps) and fails at SS:
 insertion 355.7 ps against the limit of 350 ps at ``u_sequencer/u_lanes/u_scratch.write_data[188]``
 (flops 286.4 to 355.7 ps, median 305.8 ps), skew 69.3 ps. No port register lies more than 30 ps
-from the mean at any corner (worst -11.9 ps at SS).
+from the mean at any corner (worst -11.9 ps at SS). The IR maps pass (1.71% worst at 1.25 times
+peak, 206.1 mA a rail) and the netlist read-back passes. ``make signoff`` ended at 10:23 with exit
+status 2 (steps signoff-run and check-clock-SS failed), 5:28 after its start.
 
 Not done
 --------
